@@ -36,7 +36,7 @@ else \
 fi
 endef
 
-.PHONY: all libs synth floorplan pdn gplace place cts route final check-floorplan check-floorplan-faults power-sources ci-flow ci unit
+.PHONY: run-tcl run-python all libs synth floorplan pdn gplace place cts route final check-floorplan check-floorplan-faults power-sources ci-flow ci unit
 
 all: final
 
@@ -174,3 +174,11 @@ unit:
 	$(VERILATOR_UNIT) --timescale 1ns/1ps --top-module rate_matcher_tb -Mdir $(UNIT_BUILD)/ratematch -o ratematch_sim \
 	  tests/unit/rate_matcher_tb.sv rtl/rate_match*.sv rtl/sram_256x128.sv rtl/clock_gate.sv tb/macros/fakeram_256x128.sv tb/macros/ICGx1_ASAP7_75t_R.sv > $(UNIT_BUILD)/ratematch.log
 	for test in mixed edge stress blocks reset rate rate_traffic rate_burst; do $(UNIT_BUILD)/ratematch/ratematch_sim +case=tests/cases/ratematch/$$test | grep -E "^PASS" || exit 1; done
+
+# one Tcl or Python script in the flow's environment, for analysis:
+# make run-tcl SCRIPT=file.tcl BUILD=build/flow
+run-tcl:
+	$(OPENROAD) $(SCRIPT)
+
+run-python:
+	$(OPENROAD_PYTHON) $(SCRIPT)

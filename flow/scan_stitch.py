@@ -45,10 +45,33 @@ band = 5 * block.getDbUnitsPerMicron()
 sizes = [length] * (chains - 1) + [len(core_flops) - length * (chains - 1)]
 if sizes[-1] < 1:
     raise SystemExit("scan: too few flops for the chains")
+
+
+def clock_net(inst):
+    net = inst.findITerm("CLK").getNet()
+    return net.getName() if net is not None else ""
+
+
+def by_clock(insts):
+    # Flops of one clock net follow each other, so that after the clock tree
+    # a shift path crosses from one gated branch to another only where the
+    # chain leaves a net. Nets are taken in the order of their centres.
+    nets = {}
+    for inst in insts:
+        nets.setdefault(clock_net(inst), []).append(inst)
+    def net_centre(members):
+        points = [centre(inst) for inst in members]
+        return (sum(p[1] for p in points) // len(points) // (4 * band), sum(p[0] for p in points) // len(points))
+    ordered = []
+    for name in sorted(nets, key=lambda name: net_centre(nets[name])):
+        ordered += serpentine(nets[name], band)
+    return ordered
+
+
 groups = []
 start = 0
 for size in sizes:
-    groups.append(serpentine(core_sorted[start:start + size], band))
+    groups.append(by_clock(core_sorted[start:start + size]))
     start += size
 
 # never end a chain on a synchroniser's first stage
@@ -82,7 +105,7 @@ lockup_master = db.findMaster(os.environ["LOCKUP_LATCH"])
 for index, group in enumerate(groups):
     previous = port_net(f"scan_in[{index}]")
     if index == chains - 1 and fabric_flops:
-        fabric_order = serpentine(fabric_flops, band)
+        fabric_order = by_clock(fabric_flops)
         for inst in fabric_order:
             inst.findITerm("SI").connect(previous)
             previous = qn_net(inst)

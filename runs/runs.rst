@@ -14,6 +14,9 @@ P2    placement  -234.5       -25.87       -1.7      n/a      n/a       14,339  
 P3    placement  -42.6        -0.80        -1.9      n/a      n/a       14,270     p3_within_budget.rst
 P4    placement  -60.9        -3.76        -2.1      n/a      n/a       14,299     p4_reset_copy.rst
 P5    placement  +2.3         0            -2.1      n/a      n/a       14,299     p5_place_repair.rst
+C1    clock tree -77.6        -5.67        -122.9    n/a      n/a       16,088     c2_scan_by_clock.rst
+C2    clock tree -105.7       -8.69        +7.2      n/a      n/a       15,940     c2_scan_by_clock.rst
+R1    global rt. -84.6        -6.11        -1.6      0        not run   15,979     c2_scan_by_clock.rst
 ===== ========== ============ ============ ========= ======== ========= ========== ==========================
 
 Run G1 (g1_gate_level.rst) is the sign-off tool's gate-level simulation of

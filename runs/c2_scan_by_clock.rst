@@ -25,7 +25,7 @@ depth of the tree below its gate::
 
 With 5% derates on 700 ps of clock path, branches that part near the root
 lose about 60 ps to each other, and location-only scan order crossed between
-branches at 8,221 of 18,562 shift paths. Hold repair inserted 4,981 buffers
+branches at 8,221 of 18,564 shift paths. Hold repair inserted 4,981 buffers
 and stopped with RSZ-0064 at -122.9 ps (``u_ahb_bridge.reg_addr[7]_reg/SI``
 from ``scan_in[10]``, then SRAM write data and ``beat_rssi`` registers).
 

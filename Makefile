@@ -130,7 +130,8 @@ final: route
 check-floorplan:
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/2_5_tapcell.odb $(BUILD)/3_2_scan_stitch.odb
 
-power-sources: pdn
+# the grid must exist: this reads it and builds nothing
+power-sources:
 	$(OPENROAD_PYTHON) flow/power_sources.py $(BUILD)/2_6_pdn.odb | grep "^\[power\]\|^sources\." > $(REPORTS)/power_sources.toml
 	@echo "[power] sources for signoff/$(DESIGN).toml are in $(REPORTS)/power_sources.toml"
 
@@ -138,7 +139,7 @@ power-sources: pdn
 ci-flow: gplace
 
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
 	$(MAKE) ci-flow
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_2_scan_stitch.odb
 	$(MAKE) check-floorplan

@@ -69,7 +69,11 @@ Case      Contents
 basic     one slot, one subchannel, QPSK, base graph 2, one code block
 coding    11 slots: A = 3,824 and 3,840 on both base graphs, several code
           blocks on both, every RV, Qm 2 to 8, Zc 7 to 384, two PSCCH
-          symbols, three and four DMRS symbols
+          symbols, three and four DMRS symbols, then 13 single-block
+          slots on base graph 2 (Zc 8 to 128, K_b 6, 8, 9 and 10) whose
+          lifting sizes take every path of the planner's search, with
+          the MCS rows 2, 3, 5, 7, 8, 12, 14, 21 and 23, which the
+          slots before do not use
 wide      27 subchannels of 10 PRBs at MCS 27 (31 code blocks, symbol 1
           spans three), then two subchannels of 25 PRBs with DMRS at
           symbol 1 beside a 3-symbol, 25-PRB PSCCH and the largest SCI-2
@@ -78,7 +82,7 @@ limits    CBR window 3, CR window 4, 8 pool subchannels, the range up to
           15 and down again, entries below the descriptor, every flag, P above ``P_MAX`` but
           within the entry, an entry written in two halves around a
           descriptor, a descriptor right after a table write and right
-          after a slot close
+          after a slot close, then the power sweep below
 tags      tag wrap, an SCI packet without its TB and a TB without its SCI
           packet, each dropped as the older head
 reset     ``rst_n`` in a TB (beat 12 of 40), in an SCI packet and in an
@@ -90,32 +94,145 @@ partial   six slots of one subchannel, QPSK, Zc 96 (partial load, run
 idle      no TB, two S-RSSI slots one slot period (552,960 cycles) apart
 ========= ===============================================================
 
+The power sweep at the end of the limits case sends 246 one-beat TBs without
+SCI packets, each followed by an SCI packet without a TB with the next tag,
+so every TB and every SCI packet but the last is dropped as the older head
+and only the limits words leave. Between groups of TBs, SUBCH_SIZE takes 36
+values from 1 to 127 so that the descriptor counts of 1 to 27 make every
+M_RB up to 275 that such a product can make. Each group has its own alpha
+code (all eight in turn) and path loss. P0 is -200 dBm, so that no table
+entry or ``P_MAX`` clamps P and the power field shows the logarithm table
+entry of every M_RB. The own-use count of that slot saturates at 255. A
+whole slot then drops the last TB and shows that the block still pairs
+and codes.
+
 Results
 -------
 
-All figures are from commit e7ac62c.
+The figures below come from the runs of 2026-12-22 that each row names
+(signoff 1.6d, each run with its own output folder under build/cov/), on the
+RTL of commit eb8a8ac with the cases, bench and exclusions of this section.
 
 ==================================== ==========================================
 Check                                Result
 ==================================== ==========================================
-sign-off ``bench``, 11 runs          15 of 15 items pass, workload figure 1000
-sign-off ``mutants``                 2 of 2 items pass, 3 control survivors
-model self-tests                     41 passed (tests/model/run.py)
-unit benches (``make unit``)         every run passes
-sign-off ``gatesim``                 24 of 24 items pass on the synthesised
-                                     and placed netlists (run G1)
+sign-off ``bench``, 12 runs          16 of 16 items pass, workload figure
+                                     1000 (bench run of 2026-12-22,
+                                     build/cov/bench)
+sign-off ``coverage``                36 of 36 items pass: lines 99.104 %
+                                     (4,204 of 4,242), branches 97.623 %
+                                     (1,848 of 1,893) (coverage run of
+                                     2026-12-22, build/cov/coverage)
+sign-off ``mutants``                 2 of 2 items pass: 30 of 30 over all
+                                     modules (100 %), 17 of 20 in control
+                                     logic (85 %), survivors 96, 97 and 112;
+                                     3 more proved equivalent and replaced
+                                     (mutants run of 2026-12-22,
+                                     build/cov/mutants)
+model self-tests                     38 passed, 3 skipped (the py3gpp
+                                     cross-check below), in ``make unit``
+unit benches (``make unit``)         every run passes (run of 2026-12-22,
+                                     build/unit)
 ==================================== ==========================================
 
-The mutation check left three control mutants alive, and no test yet
-catches them:
+The same checks run together as the first line of ``make ci``
+(``--only lock,design,bench,mutants,coverage``) gave the same figures in
+10 min 43 s with ``-j 4`` (run of 2026-12-22, build/cov/ci), of which the
+coverage check took 335 s beside the others; alone it took 129 s.
 
-* ``u_ldpc_encoder.u_rom.advance`` stuck at 1 in the schedule ROM's middle
-  register (rtl/ldpc_schedule_rom.sv).
-* ``phase == IDLE && rm_valid`` stuck at 1 in the rate matcher's E0 block
-  count (rtl/rate_match_setup.sv), which then loads while the planner's
-  parameters are not yet valid.
-* ``u_ldpc_encoder.stage_result_lanes[0]`` stuck at 1, the enable of lane
-  0's result register, which every lifting size uses.
+The gate-level run G1 (24 of 24 items on the synthesised and placed
+netlists) predates the longer coding and limits cases and the status reads,
+and was not repeated for them.
+
+Coverage
+~~~~~~~~
+
+Without the power sweep, the search slots, the status reads and the
+exclusions, as committed in eb8a8ac, the same check reaches 91.462 % of
+lines (3,910 of 4,275) and fails on 81.672 % of branches (1,573 of 1,926)
+(coverage run of 2026-12-22, build/cov/coverage_eb8a8ac). Most of the
+missing branches are the 277 entries of the logarithm table
+(``power_log_rom``), of which those cases reach 8.
+
+Two exclusions in signoff/havant_sltx.toml take out code that no legal
+input reaches, each with its reason. In ``power_log_rom`` these are the
+entries for M_RB = 0, the default arm (M_RB above 275) and the 29 values
+up to 275 that are not a product of a subchannel count of 1 to 27 and a
+7-bit SUBCH_SIZE (the primes above 127, 262 and 274). In ``tb_planner``
+they are the search entries for Zc 3 and 4, which only a Z_min of 5 or
+less visits, while A of at least 24 bits gives a Z_min of at least 7.
+
+Among the 45 branches still missed are reset and timing corners that no
+case forces, such as an AHB request still armed across a bridge reset, a
+descriptor in the cycle of a slot close, a CR window of 0 and ``test_mode``.
+The encoder's freeze arms (rtl/ldpc_encoder.sv, lines 407 to 667) need
+``cw_ready`` low while an output waits. The rate matcher drives
+``cw_ready`` high whenever it is awake, and it is awake from the cycle
+after the planner issues a TB's parameters to the end of that TB, so no
+case reaches them. The arms for a k0 inside the filler (rtl/tb_planner.sv
+line 667, rtl/rate_match_setup.sv line 295) are not reached either. RV 1
+to 3 put k0 at or beyond the end of the filler (20 Zc on base graph 1,
+8 Zc on base graph 2), except RV 1 on base graph 1, which would need K' of
+at most 19 Zc. No lifting size of 8 or more is more than 22/19 times the
+one below it, so the smallest lifting size with 22 Zc of at least K'
+never allows that.
+
+Mutants
+~~~~~~~
+
+The mutation check leaves three control mutants as survivors: the tool's
+proof did not decide them in its time, so they are neither caught nor
+proved equivalent. The reasons below argue that none of them changes an
+output of the block for any input sequence that the interface allows; this
+is analysis, not a proof. The check's own mutant bench
+(build/cov/mutants/mutants/bench0, mutants run of 2026-12-22) was also run
+with each of the three through 57 runs beyond the 12: the cases basic,
+coding, wide, partial, workload, reset, tags and limits each with
+``+stall=1`` at three new seeds, with ``+ready_one_in`` of 2, 3 and 7, and
+with a new seed alone, and partial with ``+test=ahb_reset`` at a new seed.
+None of these 171 runs failed.
+
+If the reasons hold, no top-level run can tell survivors 96 and 97 from
+the design, because the block's own modules never drive the encoder and the
+rate matcher in the way that shows them. The unit benches drive those
+modules directly, and with each mutant made by hand in a copy of the RTL
+they catch both. Since the mutants check runs only the top-level bench,
+both stay survivors there.
+
+* Survivor 96: ``u_ldpc_encoder.u_rom.advance`` stuck at 1 in the logic of
+  the schedule ROM's middle register (rtl/ldpc_schedule_rom.sv line 51).
+  The mutant rotates the middle field when the low field sits at its last
+  position while the issue stalls. Without a freeze, the stalls fall at
+  fixed entries of each schedule (27, 31, 34, 36 and 40 on base graph 2,
+  67, 71, 73 and 76 on base graph 1), whatever the TB, and at none of them
+  is the prefetch address at the last position of the low field. A stall
+  after the last issue is followed by a restart before the next read. In
+  the block the encoder never freezes (see Coverage). The encoder's unit bench
+  catches the mutant once ``cw_ready`` is held back: ``make unit`` runs it
+  a second time with ``+ready=30 +write=50 +hold=20 +seed=1``
+  (scripts/run_ldpc_tb.sh), where 16 of its 84 blocks fail with the mutant,
+  and the unit bench now ends in an error when a block fails.
+* Survivor 97: ``phase == IDLE && rm_valid`` stuck at 1 in the rate
+  matcher's E0 block count (rtl/rate_match_setup.sv line 277). The mutant
+  reloads the count from ``rm_c0`` in every accepting cycle. The planner
+  holds ``rm_c0`` from the start of a setup until the setup has taken it.
+  It moves on only once the symbol builder has taken the slot of that TB,
+  which happens after the previous slot has been sent and so after the
+  previous TB has ended in the rate matcher. By then the TB just set up has
+  started with the count loaded at the start of its setup, and later
+  reloads fall in cycles where its fetch is done and the count is no longer
+  read. The rate matcher's unit bench, which offers the next TB's
+  parameters, ``rm_c0`` among them, as soon as the previous ones are taken
+  and so while a TB is under way, catches it: its cases edge and blocks
+  fail.
+* Survivor 112: ``u_ldpc_encoder.stage_result_lanes[0]`` stuck at 1
+  (rtl/ldpc_encoder.sv line 479). With ``PARITY_ROWS`` = 1 the result
+  drain reads the lane flags only on the last entry of a row, and on every
+  such entry that is issued the lane is on. The only issued entry with its
+  lane off is the first entry of the row past ``enc_rows``, which ends the
+  block. Every extension row has at least three entries, so that entry is
+  never the last of its row. No bench catches it: the encoder's unit bench
+  passes with the mutant at full rate and at five back-pressure settings.
 
 The model's cross-check against an outside implementation
 (tests/model/test_crosscheck.py) runs only where the Python package py3gpp

@@ -169,6 +169,27 @@ class Case:
         self.send(tb_beats, sci_beats)
         return coding
 
+    def next_tag(self):
+        tag = self.tags % 16
+        self.tags += 1
+        return tag
+
+    def lone_tb(self, num_subch, priority, mcs):
+        """One-beat TB with no SCI packet, dropped once the next SCI header arrives."""
+        desc = slot.Descriptor(
+            tag=self.next_tag(), mcs=mcs, rv=0, start_subch=0, num_subch=num_subch,
+            priority=priority, tbs=120, n_id=int(self.rng.integers(0, 1 << 16)),
+            slot=int(self.rng.integers(0, 20)))
+        payload = self.rng.integers(0, 256, 15, dtype=np.uint8).tobytes()
+        self.send(ports.tb_beats(desc, payload), ())
+
+    def lone_sci(self):
+        """SCI packet with no TB, dropped once the next descriptor arrives."""
+        cfg = self.block.regs.slot_config()
+        sci1 = self.rng.integers(0, 2, cfg.sci1_bits)
+        sci2 = self.rng.integers(0, 2, 2 * int(self.rng.integers(1, 40)))
+        self.send((), ports.sci_beats(self.next_tag(), sci1, sci2))
+
     def order_free(self, values, tb_beats, sci_beats=()):
         """True when a descriptor gets the same word before or after the slot close."""
         early = copy.deepcopy(self.block)
@@ -259,6 +280,17 @@ def coding():
     plans.append(case.slot(mcs=6, num_subch=2, start_subch=8, rv=1))
     case.write(("SL_CONFIG", sl_config(subch_size=15, pool_subch=18, pscch_prb=15, dmrs_count=4)))
     plans.append(case.slot(mcs=19, num_subch=2, start_subch=16, rv=2))
+
+    # single-block base graph 2 TBs whose lifting sizes take every path of the
+    # planner's search, with K_b of 6, 8, 9 and 10 and the MCS rows not used above
+    case.write(("SL_CONFIG", sl_config()))
+    searches = [(32, 8, 7), (40, 10, 21), (56, 12, 23), (80, 16, 14), (104, 20, 3),
+                (128, 24, 5), (152, 28, 8), (176, 32, 2), (304, 40, 7), (368, 48, 14),
+                (432, 56, 6), (600, 72, 9), (1264, 128, 12)]
+    for index, (tbs, zc, mcs) in enumerate(searches):
+        coding = case.slot(mcs=mcs, num_subch=1, start_subch=index, rv=index % 4, tbs=tbs)
+        assert (coding.seg.bg, coding.seg.c, coding.seg.zc) == (2, 1, zc), (tbs, coding.seg)
+        plans.append(coding)
 
     summary = {(p.seg.bg, p.tbs) for p in plans}
     assert {(2, 3824), (1, 3824), (2, 3840), (1, 3840)} <= summary
@@ -370,7 +402,48 @@ def limits():
     for bit in range(29, 33):
         assert {(word >> bit) & 1 for word in case.block.lim_words} == {0, 1}, bit
     assert len({(word >> 22) & 0xF for word in case.block.lim_words}) >= 4
+
+    power_sweep(case, pool)
     return case
+
+
+def power_sweep(case, pool):
+    """Lone TBs over every M_RB that 1 to 27 subchannels can make, and every alpha.
+
+    P0 sits so low that no limit clamps P, so the power field shows the table
+    entry of each M_RB.
+    """
+    rng = case.rng
+    sizes = []
+    left = {n * s for n in range(1, 28) for s in range(1, 128) if n * s <= 275}
+    while left:
+        size = max(range(1, 128), key=lambda s: (sum(n * s in left for n in range(1, 28)), -s))
+        counts = [n for n in range(1, 28) if n * size in left]
+        left -= {n * size for n in counts}
+        sizes.append((size, counts))
+
+    drops = case.block.drop_count
+    seen = set()
+    for group, (size, counts) in enumerate(sizes):
+        pathloss = int(rng.integers(0, 1201))
+        case.write(("SL_CONFIG", sl_config(subch_size=size, pool_subch=pool)),
+                   ("POWER_CONFIG", power_config(-1600, group % 8, 2047)),
+                   ("PATHLOSS", pathloss))
+        for count in counts:
+            case.lone_tb(num_subch=count, priority=int(rng.integers(0, 8)),
+                         mcs=int(rng.integers(0, 28)))
+            seen.add(count * size)
+            if count != counts[-1] or group != len(sizes) - 1:
+                case.lone_sci()
+            p = open_loop_power(-1600, group % 8, pathloss, count * size)
+            assert (case.block.lim_words[-1] >> 10) & 0xFFF == p & 0xFFF
+
+    # the last lone TB is dropped by the SCI packet of a whole slot
+    case.write(("SL_CONFIG", sl_config(pool_subch=pool)),
+               ("POWER_CONFIG", power_config(-720, 5, 184)))
+    case.slot(mcs=7, num_subch=2, start_subch=1, priority=4)
+    assert len(seen) == 246
+    assert case.block.drop_count - drops == 2 * len(seen) - 1
 
 
 def tags():

@@ -1,6 +1,9 @@
 #!/bin/sh
 # lint, build and run the ldpc encoder unit bench, for example
 #   scripts/run_ldpc_tb.sh 1 +ready=60 +write=70 +hold=40 +seed=3
+# with no plusargs it runs twice: at full rate, then with cw_ready low in 70%
+# of cycles, gaps between info writes and each coded buffer slot held busy
+# after its block, so that the encoder's pipeline freezes and rewinds
 # output under $LDPC_BUILD, build/ldpc unless set
 set -e
 cd "$(dirname "$0")/.."
@@ -16,4 +19,9 @@ verilator --lint-only -Wall -GPARITY_ROWS="$rows" --top-module ldpc_encoder $mod
 verilator --binary --timing -j 2 -Wno-fatal -Wno-DECLFILENAME \
   --top-module ldpc_encoder_tb -GPARITY_ROWS="$rows" -Mdir "$out" -o ldpc_encoder_tb \
   $models $rtl tests/unit/ldpc_encoder_tb.sv > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
-"$out/ldpc_encoder_tb" "$@"
+if [ $# -gt 0 ]; then
+  "$out/ldpc_encoder_tb" "$@"
+else
+  "$out/ldpc_encoder_tb"
+  "$out/ldpc_encoder_tb" +ready=30 +write=50 +hold=20 +seed=1
+fi

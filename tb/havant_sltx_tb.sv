@@ -21,6 +21,9 @@ module havant_sltx_tb;
   localparam logic [15:0] LIMIT_INDEX_ADDR  = 16'h01C;
   localparam logic [15:0] LIMIT_LO_ADDR     = 16'h020;
   localparam logic [15:0] LIMIT_HI_ADDR     = 16'h024;
+  localparam logic [15:0] STATUS_ADDR       = 16'h028;
+  localparam logic [15:0] CBR_STATUS_ADDR   = 16'h02C;
+  localparam logic [15:0] CR_STATUS_ADDR    = 16'h030;
   localparam logic [15:0] TB_COUNT_ADDR     = 16'h034;
   localparam logic [15:0] DROP_COUNT_ADDR   = 16'h038;
 
@@ -1125,6 +1128,11 @@ module havant_sltx_tb;
     ahb_claim();
     ahb_read_check(TB_COUNT_ADDR, tb_accepted, 32'hFFFFFFFF);
     ahb_read_check(ID_ADDR, ID_VALUE, 32'hFFFFFFFF);
+
+    // with the block quiet the clear is done and no table write waits
+    ahb_read_check(STATUS_ADDR, 32'h1, 32'hFFFFFFFF);
+    ahb_read_check(CBR_STATUS_ADDR, 32'h0, 32'hFF0000F0);
+    ahb_read_check(CR_STATUS_ADDR, 32'h0, 32'hFFFFF800);
     ahb_release();
   endtask
 

@@ -365,6 +365,8 @@ module ldpc_encoder_tb;
       failed++;
     $display("parity rows %0d, cw_ready %0d%%, seed %0d", PARITY_ROWS, ready_percent, seed);
     $display("ldpc_encoder: %0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "ldpc_encoder: %0d blocks failed", failed);
     $finish;
   end
 

@@ -36,7 +36,7 @@ else \
 fi
 endef
 
-.PHONY: run-tcl run-python all libs synth floorplan pdn gplace place cts route final check-floorplan check-floorplan-faults power-sources ci-flow ci unit
+.PHONY: signoff run-tcl run-python all libs synth floorplan pdn gplace place cts route final check-floorplan check-floorplan-faults power-sources ci-flow ci unit
 
 all: final
 
@@ -126,6 +126,17 @@ final: route
 	    GDS_OUT=$(BUILD)/6_final.gds klayout -zz -r flow/gds.py && \
 	  $(OPENROAD_PYTHON) flow/layout_picture.py $(BUILD)/6_final.odb $(REPORTS)/6_final.png,$(BUILD)/6_final.gds)
 
+# sign-off of the built layout: the sign-off command in both modes with its
+# figures recorded, then the project's own checks. Every step runs, and the
+# target fails at the end if any step failed.
+signoff: final
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --record --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) xsim || status=1; \
+	$(MAKE) power || status=1; \
+	exit $$status
+
 # checks
 check-floorplan:
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/2_5_tapcell.odb $(BUILD)/3_2_scan_stitch.odb
@@ -155,6 +166,66 @@ check-floorplan-faults: gplace
 	  fi; \
 	  grep FAIL $(BUILD)/faults/$$fault.log; \
 	done
+
+# gate-level checks of the netlist: scan shift and reset X check
+.PHONY: scan-sim xsim scan-sim-faults xsim-faults
+GATE := $(BUILD)/gate
+GATE_DB ?= $(BUILD)/6_final.odb
+GATE_STEM = $(basename $(notdir $(GATE_DB)))
+GATE_NETLIST = $(GATE)/scan/$(GATE_STEM).v
+GATE_ORDER = $(GATE)/scan/$(GATE_STEM)_order.txt
+SCAN_FAULTS := break cross_swap order_swap se_tied lockup_bypass negedge
+
+scan-sim:
+	python3 scripts/scan_sim.py $(GATE_DB) --out $(GATE)/scan
+
+xsim:
+	python3 scripts/xsim.py $(GATE_DB) --out $(GATE)/x
+
+# each check must fail on a copy of the netlist with a planted fault
+scan-sim-faults: scan-sim
+	@mkdir -p $(GATE)/faults
+	@for fault in $(SCAN_FAULTS); do \
+	  python3 tests/faults/scan_faults.py $(GATE_NETLIST) $(GATE_ORDER) $(GATE)/faults/$$fault.v $$fault || exit 1; \
+	  if python3 scripts/scan_sim.py $(GATE)/faults/$$fault.v --out $(GATE)/faults/$$fault --golden $(GATE_ORDER) \
+	      > $(GATE)/faults/$$fault.log 2>&1; then \
+	    echo "scan check passed a netlist with fault $$fault"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $(GATE)/faults/$$fault.log | head -2; \
+	done
+
+xsim-faults: scan-sim
+	@mkdir -p $(GATE)/faults
+	@python3 tests/faults/scan_faults.py $(GATE_NETLIST) - $(GATE)/faults/x_control.v x_control || exit 1; \
+	if python3 scripts/xsim.py $(GATE)/faults/x_control.v --out $(GATE)/faults/x_control \
+	    > $(GATE)/faults/x_control.log 2>&1; then \
+	  echo "x check passed a netlist with fault x_control"; exit 1; \
+	fi; \
+	grep "^FAIL" $(GATE)/faults/x_control.log
+	@if python3 scripts/xsim.py $(GATE_NETLIST) --out $(GATE)/x_no_reset --no-reset > $(GATE)/x_no_reset.log 2>&1; then \
+	  echo "x check passed a run without reset"; exit 1; \
+	fi; \
+	grep "^FAIL  x simulation" $(GATE)/x_no_reset.log
+
+# standard-cell power at full, partial and idle load on the final netlist
+POWER_FINAL ?= 6_final
+POWER_BUILD ?= $(BUILD)/power
+POWER_CORNER ?= tt
+export POWER_FINAL POWER_CORNER
+.PHONY: power power-sim power-analyse power-faults
+
+power-sim:
+	POWER_STAGE=$(BUILD) POWER_BUILD=$(POWER_BUILD)/activity scripts/power_sim.sh
+
+power-analyse:
+	POWER_STAGE=$(BUILD) scripts/power_analyse.sh $(POWER_BUILD)/activity $(POWER_BUILD)/report
+
+power: power-sim
+	$(MAKE) power-analyse
+
+# the power check must fail with the full and idle activity swapped
+power-faults:
+	POWER_STAGE=$(BUILD) tests/gate/power/swapped_activity.sh $(POWER_BUILD)/activity $(POWER_BUILD)/faults/swapped
 
 # unit benches
 UNIT_BUILD := build/unit

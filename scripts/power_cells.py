@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+import re
+import sys
+
+
+def used_cells(netlist):
+    cells = set()
+    for line in open(netlist):
+        word = line.split(None, 1)[0] if line.strip() else ""
+        if "_ASAP7_" in word:
+            cells.add(word)
+    return cells
+
+
+def liberty_cells(paths, wanted):
+    """{cell: {pin: (direction, function or None)}} and the names of its ff/latch/icg groups."""
+    found = {}
+    for path in paths:
+        opener = open
+        if path.endswith(".gz"):
+            import gzip
+            opener = gzip.open
+        with opener(path, "rt") as source:
+            text = source.read()
+        for match in re.finditer(r'\n\s*cell\s*\(\s*"?(\w+)"?\s*\)\s*\{', text):
+            name = match.group(1)
+            if name not in wanted or name in found:
+                continue
+            # the cell's body up to its closing brace
+            depth, at = 1, match.end()
+            while depth:
+                brace = text.find("}", at)
+                opening = text.find("{", at)
+                if opening != -1 and opening < brace:
+                    depth += 1
+                    at = opening + 1
+                else:
+                    depth -= 1
+                    at = brace + 1
+            body = text[match.end():at]
+            pins = {}
+            for pin in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
+                chunk = body[pin.end():pin.end() + 4000]
+                direction = re.search(r"\bdirection\s*:\s*\"?(\w+)", chunk)
+                function = re.search(r'\bfunction\s*:\s*"([^"]*)"', chunk.split("timing", 1)[0].split("internal_power", 1)[0])
+                pins[pin.group(1)] = (direction.group(1) if direction else "input",
+                                      function.group(1) if function else None)
+            kinds = set(re.findall(r"\b(ff|latch|clock_gating_integrated_cell|statetable)\b", body))
+            found[name] = (pins, kinds)
+    return found
+
+
+def verilog_function(function):
+    expression = function.replace("!", "~").replace("*", " & ").replace("+", " | ")
+    # juxtaposition means AND in Liberty
+    expression = re.sub(r"(\w|\))\s+(?=(\w|\(|~))", r"\1 & ", expression)
+    return expression
+
+
+def model(name, pins, kinds):
+    inputs = sorted(pin for pin, (direction, _) in pins.items() if direction == "input")
+    outputs = sorted(pin for pin, (direction, _) in pins.items() if direction == "output")
+    ports = outputs + inputs
+    head = f"module {name} ({', '.join(ports)});\n" + "".join(f"  input {pin};\n" for pin in inputs) + \
+        "".join(f"  output {pin};\n" for pin in outputs)
+    family = re.match(r"([A-Z]+\d*[A-Z]*?)(x|X)\d", name)
+    family = name.split("x")[0] if not family else family.group(1)
+    if not ports:
+        return head + "endmodule\n"
+    if family in ("DFFHQN", "DFFHQ"):
+        assert "ff" in kinds and set(inputs) == {"CLK", "D"}, name
+        out = outputs[0]
+        invert = "~" if out == "QN" else ""
+        return head + f"  reg q = 1'b0;\n  always @(posedge CLK) q <= D;\n  assign {out} = {invert}q;\nendmodule\n"
+    if family == "SDFH":
+        assert "ff" in kinds and set(inputs) == {"CLK", "D", "SE", "SI"} and outputs == ["QN"], name
+        return head + "  reg q = 1'b0;\n  always @(posedge CLK) q <= SE ? SI : D;\n  assign QN = ~q;\nendmodule\n"
+    if family in ("DLL", "DHL"):
+        assert "latch" in kinds and set(inputs) == {"CLK", "D"} and outputs == ["Q"], name
+        level = "~CLK" if family == "DLL" else "CLK"
+        return head + f"  reg q = 1'b0;\n  always_latch if ({level}) q = D;\n  assign Q = q;\nendmodule\n"
+    if family == "ICG":
+        assert set(inputs) == {"CLK", "ENA", "SE"} and outputs == ["GCLK"], name
+        return head + ("  reg open = 1'b0;\n  always_latch if (!CLK) open = ENA | SE;\n"
+                       "  assign GCLK = CLK & open;\nendmodule\n")
+    if kinds & {"ff", "latch", "statetable", "clock_gating_integrated_cell"}:
+        raise SystemExit(f"FAIL no model for the sequential cell {name}")
+    body = ""
+    for out in outputs:
+        function = pins[out][1]
+        if function is None:
+            raise SystemExit(f"FAIL {name}/{out} has no Liberty function")
+        body += f"  assign {out} = {verilog_function(function)};\n"
+    return head + body + "endmodule\n"
+
+
+def main():
+    netlist, target = sys.argv[1:3]
+    wanted = used_cells(netlist)
+    found = liberty_cells(sys.argv[3:], wanted)
+    macros = {cell for cell in wanted if cell.startswith("fakeram")}
+    # taps, fillers and decaps have no signal pins and no Liberty view here
+    for cell in wanted - set(found):
+        if re.match(r"(TAPCELL|FILLER|DECAP)", cell):
+            found[cell] = ({}, set())
+    missing = sorted(wanted - set(found) - macros)
+    if missing:
+        raise SystemExit(f"FAIL cells in no Liberty file: {' '.join(missing)}")
+    with open(target, "w") as out:
+        out.write("// generated by scripts/power_cells.py from the Liberty functions\n`timescale 1ns/1ps\n")
+        for name in sorted(found):
+            out.write(model(name, *found[name]))
+    print(f"{target}: {len(found)} cell models")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,226 @@
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source flow/checks.tcl
+
+set load $::env(POWER_LOAD)
+set out $::env(POWER_OUT)
+set corner $::env(POWER_CORNER)
+
+# The sign-off tool computes power at the typical corner unless the
+# configuration names another ([power] corner), and this project names none.
+# The flow itself times at SS; POWER_CORNER=ss gives that view for comparison.
+if {$corner eq "tt"} {
+  foreach vt $::env(VT_LIST) {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      set files [glob -nocomplain $::env(LIB_DIR)/asap7sc7p5t_${group}_${vt}VT_TT_nldm_*.lib*]
+      if {[llength $files] != 1} {
+        error "TT Liberty of $group $vt: found [llength $files] files"
+      }
+      read_liberty [lindex $files 0]
+    }
+  }
+} elseif {$corner eq "ss"} {
+  foreach lib $::env(SS_LIBS) {
+    read_liberty $lib
+  }
+} else {
+  error "POWER_CORNER is tt or ss, not $corner"
+}
+# the macros have one (typical) view
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty $lib
+}
+
+read_db $::env(POWER_ODB)
+source flow/design_setup.tcl
+if {$::env(POWER_CLOCK_TREE)} {
+  set ::clock_tree_built 1
+}
+read_constraints $::env(SDC_FUNC)
+
+if {$::env(POWER_SPEF) ne ""} {
+  read_spef $::env(POWER_SPEF)
+  set parasitics "spef $::env(POWER_SPEF)"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+
+# activity of the window
+if {![file readable $::env(POWER_ACTIVITY)]} {
+  error "no activity file $::env(POWER_ACTIVITY)"
+}
+set start [clock milliseconds]
+source $::env(POWER_ACTIVITY)
+puts "activity read in [expr {([clock milliseconds] - $start) / 1000.0}] s"
+
+# annotation over the signal pins of every leaf cell on a net
+set pins 0
+set annotated 0
+set missing {}
+foreach pin [get_pins */*] {
+  if {[get_property $pin direction] eq "internal"} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [get_full_name $net] in {VDD VSS}} continue
+  incr pins
+  if {[lindex [get_property $pin activity] 2] eq "user"} {
+    incr annotated
+  } elseif {[llength $missing] < 20} {
+    lappend missing [get_full_name $pin]
+  }
+}
+if {[llength $missing]} {
+  puts "pins without activity, first [llength $missing]: [join $missing {, }]"
+}
+
+report_power > $out/${load}_power.txt
+report_power -format json -digits 6 > $out/${load}_power.json
+
+# toggles over the window, from the density the activity file gave
+set seconds [expr {$::env(POWER_WINDOW_NS) * 1e-9}]
+proc toggles {pin} {
+  global seconds
+  return [expr {round([lindex [get_property $pin activity] 0] * $seconds)}]
+}
+
+# combinational cells that a pin drives, through buffers and inverters, which
+# go to the list of the tree
+proc driven_cells {pin tree_name} {
+  upvar $tree_name tree
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return {}
+  }
+  set cells {}
+  foreach sink [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $sink]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      dict set tree [get_full_name $cell] $cell
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend cells {*}[driven_cells $output tree]
+      }
+    } elseif {![regexp {^(DFF|SDF|DLL|DHL|ICG)} $master]} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
+# output toggles, clock pin toggles and the first few moving pins of a list of cells
+proc count_cells {cells lane kind file} {
+  set outputs 0
+  set moving 0
+  set clocks 0
+  set inputs 0
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects $cell] {
+      set direction [get_property $pin direction]
+      set n [toggles $pin]
+      if {$direction eq "output"} {
+        incr outputs $n
+        if {$n > 0} {
+          incr moving
+          if {$moving <= 3} {
+            puts $file "toggle lane $lane $kind [get_full_name $pin] $n"
+          }
+        }
+      } elseif {[get_property $pin is_clock] || [lindex [split [get_full_name $pin] /] end] in {CLK}} {
+        incr clocks $n
+      } else {
+        incr inputs $n
+      }
+    }
+  }
+  puts $file "lane $lane $kind [llength $cells] output_toggles $outputs moving_outputs $moving clock_toggles $clocks input_toggles $inputs"
+}
+
+set lanes_file [open $out/${load}_lanes.txt w]
+if {[info exists ::env(POWER_IDLE_LANES)] && $::env(POWER_IDLE_LANES) ne ""} {
+  lassign $::env(POWER_IDLE_LANES) first_lane last_lane
+  set select_names {right_high_slice right_high_n_slice left_high_slice left_high_n_slice right_low_early
+    left_low_early right_low_slice right_low_n_slice left_low_slice left_low_n_slice}
+  for {set lane $first_lane} {$lane <= $last_lane} {incr lane} {
+    set prefix "u_ldpc_encoder.g_lane*.u_lane.g_slice\[$lane\]"
+    # rotator: the select registers of every level, the buffers and inverters
+    # of their trees, the and-or cells that they select, and the stage
+    # registers between the two halves
+    set selects {}
+    foreach name $select_names {
+      lappend selects {*}[get_cells -quiet ${prefix}.${name}*_reg]
+    }
+    set tree [dict create]
+    set muxes [dict create]
+    foreach cell $selects {
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        foreach mux [driven_cells $output tree] {
+          dict set muxes [get_full_name $mux] $mux
+        }
+      }
+    }
+    set stage [get_cells -quiet [list ${prefix}.mid_*_reg ${prefix}.keep_slice*_reg]]
+    count_cells $selects $lane select_registers $lanes_file
+    count_cells [dict values $tree] $lane select_buffers $lanes_file
+    count_cells [dict values $muxes] $lane multiplexers $lanes_file
+    count_cells $stage $lane stage_registers $lanes_file
+
+    # the rest of the lane: accumulators, clock gates and their reset copies,
+    # the circulant and parity registers
+    set named [get_cells -quiet [list ${prefix}.* "u_ldpc_encoder.g_circulant\[$lane\].*" \
+      "u_ldpc_encoder.g_parity*.g_slice\[$lane\].*"]]
+    # the clock gates (the ICG and the reset copy of each clock_gate wrapper)
+    # run on the unit's clock, so only their outputs, the lane's gated
+    # clocks, tell whether the lane is clocked
+    set others {}
+    set gates {}
+    foreach cell $named {
+      set name [get_full_name $cell]
+      if {[lsearch -exact $selects $cell] >= 0 || [lsearch -exact $stage $cell] >= 0} continue
+      if {[regexp {\.u_[a-z]+_gate\.} $name]} {
+        lappend gates $cell
+      } else {
+        lappend others $cell
+      }
+    }
+    count_cells $gates $lane clock_gates $lanes_file
+    count_cells $others $lane other_cells $lanes_file
+  }
+}
+close $lanes_file
+
+# threshold share and utilisation of the database
+set block [ord::get_db_block]
+set cells 0
+set slvt 0
+set area 0
+set macro_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {$name in $::env(FILL_CELLS)} continue
+  set cell_area [expr {[$master getWidth] * double([$master getHeight])}]
+  set area [expr {$area + $cell_area}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $cell_area}]
+    continue
+  }
+  if {$name eq $::env(TAP_CELL)} continue
+  incr cells
+  if {[string match *_SL $name]} {
+    incr slvt
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+
+set stats [open $out/${load}_stats.txt w]
+puts $stats "load $load"
+puts $stats "corner $corner"
+puts $stats "parasitics [string map {{ } _} $parasitics]"
+puts $stats "window_ns $::env(POWER_WINDOW_NS)"
+puts $stats "pins $pins"
+puts $stats "annotated $annotated"
+puts $stats "cells $cells"
+puts $stats "slvt $slvt"
+puts $stats "utilisation [expr {100.0 * $area / $core_area}]"
+puts $stats "macro_share [expr {100.0 * $macro_area / $core_area}]"
+close $stats

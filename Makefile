@@ -127,14 +127,16 @@ final: route
 	  $(OPENROAD_PYTHON) flow/layout_picture.py $(BUILD)/6_final.odb $(REPORTS)/6_final.png,$(BUILD)/6_final.gds)
 
 # sign-off of the built layout: the sign-off command in both modes with its
-# figures recorded, then the project's own checks. Every step runs, and the
-# target fails at the end if any step failed.
+# figures recorded, beside it the project's own checks. Every step runs, and
+# the target fails at the end if any step failed.
 signoff: final
-	@status=0; \
-	signoff run signoff/$(DESIGN).toml --record --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	@mkdir -p $(BUILD)/signoff; status=0; \
+	signoff run signoff/$(DESIGN).toml --record --out $(BUILD)/signoff/$(DESIGN) > $(BUILD)/signoff/run.log 2>&1 & command=$$!; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) xsim || status=1; \
 	$(MAKE) power || status=1; \
+	wait $$command || status=1; \
+	cat $(BUILD)/signoff/run.log; \
 	exit $$status
 
 # checks

@@ -30,6 +30,24 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
+# the net at the head of a buffer chain: a gate's output, or the clock port
+proc tree_root {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# A leaf must belong to the tree of the SRAM's own clock net, or the SRAM
+# would take another unit's gated clock.
 foreach ram $rams {
   lassign $ram pin root
   lassign [$pin getAvgXY] found x y
@@ -38,6 +56,7 @@ foreach ram $rams {
   foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]]} continue
     set net [[$inst findITerm Y] getNet]
+    if {[tree_root $net] ne $root} continue
     set sinks 0
     foreach iterm [$net getITerms] {
       set master [[[$iterm getInst] getMaster] getName]
@@ -54,6 +73,7 @@ foreach ram $rams {
     }
   }
   $pin connect [expr {$best ne "" ? $best : $root}]
+  puts "cts: [[$pin getInst] getName] clk on [[$pin getNet] getName], tree of [$root getName]"
 }
 
 # port budgets follow the tree's mean arrival

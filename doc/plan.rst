@@ -278,6 +278,13 @@ above the active Zc, each idle parity row and each unused rate-matcher
 reader. Every gate enable comes from a register beside its gate, and every
 select of the rotator levels is copied into each lane.
 
+A stopped encoder lane must hold zeros, because the right shifts of the
+rotator read across into it. A lane that a new TB stops is therefore
+cleared once as that TB is taken, its circulant register first and its
+stage-a registers a cycle later. A lane that was already stopped is not
+clocked at all. After a reset every lane counts as in use, so the first TB
+clears each lane above its Zc.
+
 Pin order
 ---------
 

@@ -165,7 +165,7 @@ less visits, while A of at least 24 bits gives a Z_min of at least 7.
 Among the 45 branches still missed are reset and timing corners that no
 case forces, such as an AHB request still armed across a bridge reset, a
 descriptor in the cycle of a slot close, a CR window of 0 and ``test_mode``.
-The encoder's freeze arms (rtl/ldpc_encoder.sv, lines 407 to 667) need
+The encoder's freeze arms (rtl/ldpc_encoder.sv, lines 420 to 680) need
 ``cw_ready`` low while an output waits. The rate matcher drives
 ``cw_ready`` high whenever it is awake, and it is awake from the cycle
 after the planner issues a TB's parameters to the end of that TB, so no
@@ -226,7 +226,7 @@ both stay survivors there.
   and so while a TB is under way, catches it: its cases edge and blocks
   fail.
 * Survivor 112: ``u_ldpc_encoder.stage_result_lanes[0]`` stuck at 1
-  (rtl/ldpc_encoder.sv line 479). With ``PARITY_ROWS`` = 1 the result
+  (rtl/ldpc_encoder.sv line 492). With ``PARITY_ROWS`` = 1 the result
   drain reads the lane flags only on the last entry of a row, and on every
   such entry that is issued the lane is on. The only issued entry with its
   lane off is the first entry of the row past ``enc_rows``, which ends the
@@ -237,3 +237,29 @@ both stay survivors there.
 The model's cross-check against an outside implementation
 (tests/model/test_crosscheck.py) runs only where the Python package py3gpp
 is installed, and reports itself skipped elsewhere. It is not part of CI.
+
+Encoder clock gates
+-------------------
+
+``make gating`` builds the top-level testbench with
+tests/gating/slice_gating.sv bound in, and runs the partial case with
+``+ready_one_in=4``, the coding case and the reset case with
+``+stall=1 +seed=4``. The count reads every fine gate of the encoder just
+after each clock edge. A run fails if a gate of a lane at or above the Zc of
+the TB under way pulses. The one exception is the clear of a lane that the
+previous TB used (every lane, after a reset), whose circulant and stage-a
+gates may each pulse once in that TB. A run also fails if the bench fails,
+if no TB reaches the encoder or if no gate below Zc pulses.
+
+``make gating-faults`` runs the partial case on a copy of the RTL that
+clears every lane above Zc for each TB, and passes only if the count fails
+on pulses above Zc.
+
+================= ===== ============ ================
+Run               TBs   Clear pulses Pulses above Zc
+================= ===== ============ ================
+partial           6     12           0
+coding            24    38           0
+reset             4     30           0
+partial, fault    6     12           60
+================= ===== ============ ================

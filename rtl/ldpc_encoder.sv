@@ -110,7 +110,12 @@ module ldpc_encoder #(
   // per-slice lifting-size controls
   logic [Slices-1:0][5:0] slice_count;
   logic [Slices-1:0]      slice_on;
+  logic [Slices-1:0]      enc_slice_on;
   logic [383:0]           slice_mask;
+
+  for (genvar slice = 0; slice < Slices; slice++) begin : g_enc_slice_on
+    assign enc_slice_on[slice] = enc_zc > 9'(SliceBits * slice);
+  end
 
   always_ff @(posedge unit_clk) begin
     if (enc_take) begin
@@ -121,9 +126,17 @@ module ldpc_encoder #(
           slice_count[slice] <= 6'(enc_zc - 9'(SliceBits * slice));
         else
           slice_count[slice] <= '0;
-        slice_on[slice] <= enc_zc > 9'(SliceBits * slice);
       end
     end
+  end
+
+  // the circulant and stage-a registers have no reset, so every slice counts
+  // as on after a reset and the first tb clears those above its zc
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n)
+      slice_on <= '1;
+    else if (enc_take)
+      slice_on <= enc_slice_on;
   end
 
   for (genvar slice = 0; slice < Slices; slice++) begin : g_mask
@@ -721,13 +734,20 @@ module ldpc_encoder #(
   logic [383:0]           circulant;
   logic [383:0]           circulant_next;
   logic [3:0][383:0]      parity;
-  logic                   flush_circulant;
-  logic                   flush_mid;
+  logic [Slices-1:0]      flush_circulant;
+  logic [Slices-1:0]      flush_mid;
 
-  // slices above zc stop, but the right shifts read across into them, so the
-  // circulant and stage-a registers are cleared once for each new zc.
-  assign flush_circulant = enc_take;
-  assign flush_mid       = (state == SETUP) & ~setup_step;
+  // slices above zc stop, but the right shifts read across into them, so a
+  // slice that goes off with a new tb is cleared. its circulant clears as the
+  // tb is taken, and its stage-a registers take those zeros a cycle later.
+  assign flush_circulant = {Slices{enc_take}} & slice_on & ~enc_slice_on;
+
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n)
+      flush_mid <= '0;
+    else
+      flush_mid <= flush_circulant;
+  end
 
   always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
@@ -740,7 +760,7 @@ module ldpc_encoder #(
         for (int k = 0; k < 4; k++)
           select_parity[slice][k] <= circulant_next_valid & stage_source_parity[Stages-2]
                                    & (stage_source_index[Stages-2][1:0] == 2'(k));
-        circulant_enable[slice] <= (slice_on[slice] & circulant_next_valid & ~frozen_next) | flush_circulant;
+        circulant_enable[slice] <= (slice_on[slice] & circulant_next_valid & ~frozen_next) | flush_circulant[slice];
       end
     end
   end

@@ -3,7 +3,7 @@ module ldpc_lane (
   input  logic         rst_n,
   input  logic         test_enable,
   input  logic [7:0]   slice_on,
-  input  logic         flush_next,
+  input  logic [7:0]   flush_next,
   input  logic         select_load_next,
   input  logic         mid_load_next,
   input  logic         sum_load_next,
@@ -29,7 +29,7 @@ module ldpc_lane (
       sum_enable    <= '0;
     end else begin
       select_enable <= slice_on & {Slices{select_load_next}};
-      mid_enable    <= (slice_on & {Slices{mid_load_next}}) | {Slices{flush_next}};
+      mid_enable    <= (slice_on & {Slices{mid_load_next}}) | flush_next;
       sum_enable    <= slice_on & {Slices{sum_load_next}};
     end
   end

@@ -157,6 +157,8 @@ ci:
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_2_scan_stitch.odb
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-faults
+	$(MAKE) gating
+	$(MAKE) gating-faults
 
 # the floorplan check must fail on a database with a planted fault
 check-floorplan-faults: gplace

@@ -292,6 +292,17 @@ West to east on the south edge: ``tb_``, ``lim_``, ``sci_``, ``clk`` and
 ``rst_n``, ``re_``, ``rssi_``, ``scan_`` and ``test_mode``, ``hclk`` and
 ``hresetn``, ``ahb_``.
 
+RTL freeze
+----------
+
+The RTL under rtl/ and the file list in design.json are frozen as of the
+commit that adds this section, and the pin order above is frozen with them.
+A later RTL change needs a reason from a sign-off report, a review row or a
+failing test, and the run record that gives it is cited in the commit. The
+outline at freeze is the one under Floorplan: core 270.864 x 169.29 um
+(45,855 um2) in a die of 275.184 x 171.99 um (47,329 um2), with 48%
+utilisation planned at the floorplan.
+
 Floorplan
 ---------
 

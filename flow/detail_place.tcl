@@ -17,6 +17,9 @@ foreach tie [list $::env(TIE_HI) $::env(TIE_LO)] {
   repair_tie_fanout -separation 2 [join $tie /]
 }
 
+# a buffer at every port, so that the block's pins see one known cell
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_$::env(VT)
+
 # electrical repair on placement parasitics
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10

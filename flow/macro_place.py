@@ -47,12 +47,17 @@ limit_table = find_macro("fakeram7_128x64", "u_limit_table")
 
 print("macros")
 
+# A pin on the edge of an abutted SRAM has no room for the spacing to its
+# neighbour's obstruction (run F1: three M4 spacing markers), so stacked
+# macros keep a gap of 20 M4 tracks, which keeps their pins on track.
+stack_gap = um(0.96)
+
 # information buffer at the north-west corner, mirrored so that its pins face east
 top = core.yMax()
 for inst in (info_lo, info_hi):
     height = inst.getMaster().getHeight()
     place(inst, core.xMin(), top - height, "MY")
-    top -= height
+    top -= height + stack_gap
 
 # history and limit table stacked at the north-east corner, pins facing west
 top = core.yMax()
@@ -60,7 +65,7 @@ stack_west = core.xMax()
 for inst in (cbr_hist, cr_hist, limit_table):
     master = inst.getMaster()
     place(inst, core.xMax() - master.getWidth(), top - master.getHeight(), "R0")
-    top -= master.getHeight()
+    top -= master.getHeight() + stack_gap
     stack_west = min(stack_west, core.xMax() - master.getWidth())
 
 # coded buffer west of the stack, pins facing west into channels

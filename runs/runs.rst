@@ -17,7 +17,10 @@ P5    placement  +2.3         0            -2.1      n/a      n/a       14,299  
 C1    clock tree -77.6        -5.67        -122.9    n/a      n/a       16,088     c2_scan_by_clock.rst
 C2    clock tree -105.7       -8.69        +7.2      n/a      n/a       15,940     c2_scan_by_clock.rst
 R1    global rt. -84.6        -6.11        -1.6      0        not run   15,979     c2_scan_by_clock.rst
+F1    final      -69.2        -2.61        -8.9      0        3 router  15,979     f1_first_full_pass.rst
 ===== ========== ============ ============ ========= ======== ========= ========== ==========================
 
-Run G1 (g1_gate_level.rst) is the sign-off tool's gate-level simulation of
+F1's timing is the sign-off command's, with extracted parasitics, and its
+DRC column counts the router's markers, since no GDS was written for the
+deck. Run G1 (g1_gate_level.rst) is the sign-off tool's gate-level simulation of
 the P5 netlists, 24 of 24 items passing.

@@ -57,17 +57,26 @@ puts "activity read in [expr {([clock milliseconds] - $start) / 1000.0}] s"
 set pins 0
 set annotated 0
 set missing {}
+# fill, tap and decap cells have no timing view, so their pins are skipped
+set skipped 0
 foreach pin [get_pins */*] {
-  if {[get_property $pin direction] eq "internal"} continue
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq "" || [get_full_name $net] in {VDD VSS}} continue
+  if {[catch {
+    set direction [get_property $pin direction]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set origin [lindex [get_property $pin activity] 2]
+  }]} {
+    incr skipped
+    continue
+  }
+  if {$direction eq "internal" || $net in {VDD VSS}} continue
   incr pins
-  if {[lindex [get_property $pin activity] 2] eq "user"} {
+  if {$origin eq "user"} {
     incr annotated
   } elseif {[llength $missing] < 20} {
     lappend missing [get_full_name $pin]
   }
 }
+puts "pins without a timing view: $skipped"
 if {[llength $missing]} {
   puts "pins without activity, first [llength $missing]: [join $missing {, }]"
 }
@@ -93,7 +102,9 @@ proc driven_cells {pin tree_name} {
   set cells {}
   foreach sink [get_pins -quiet -of_objects $net -filter "direction == input"] {
     set cell [get_cells -of_objects $sink]
-    set master [get_property [get_lib_cells -of_objects $cell] name]
+    set library_cell [get_lib_cells -quiet -of_objects $cell]
+    if {$library_cell eq ""} continue
+    set master [get_property $library_cell name]
     if {[regexp {^(BUF|INV|HB)} $master]} {
       dict set tree [get_full_name $cell] $cell
       foreach output [get_pins -of_objects $cell -filter "direction == output"] {
@@ -114,7 +125,7 @@ proc count_cells {cells lane kind file} {
   set inputs 0
   foreach cell $cells {
     foreach pin [get_pins -of_objects $cell] {
-      set direction [get_property $pin direction]
+      if {[catch {get_property $pin direction} direction]} continue
       set n [toggles $pin]
       if {$direction eq "output"} {
         incr outputs $n

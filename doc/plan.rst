@@ -314,7 +314,9 @@ so that macros hung from it keep their pins on track) inside margins of
 2.16 and 1.35 um.
 
 The macros stand along the north edge, away from the pin edge, each with a
-2 um halo:
+2 um halo. Stacked macros stand 0.96 um (20 M4 tracks) apart, because a pin
+on the edge of an abutted SRAM has no room for the spacing to its
+neighbour:
 
 ================================ ============================================
 Macros                           Place

@@ -74,6 +74,8 @@ core = block.getCoreArea()
 die = block.getDieArea()
 halo = float(settings["MACRO_HALO"]) * block.getDbUnitsPerMicron()
 tolerance = 0.1 * block.getDbUnitsPerMicron()
+# stacked SRAMs stand 20 M4 tracks apart (flow/macro_place.py)
+stack_gap = 0.96 * block.getDbUnitsPerMicron()
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 check(len(macros) == len(plan), f"{len(macros)} macros (plan {len(plan)})")
 blockages = [blockage.getBBox() for blockage in block.getBlockages()
@@ -88,7 +90,7 @@ for name, (master, orient, side) in plan.items():
     box = inst.getBBox()
     check(inst.getOrient() == orient, f"{name} orientation {inst.getOrient()} (plan {orient})")
     flush = abs(box.yMax() - core.yMax()) <= tolerance or any(
-        abs(box.yMax() - other.getBBox().yMin()) <= tolerance for other in macros if other is not inst)
+        abs(box.yMax() + stack_gap - other.getBBox().yMin()) <= tolerance for other in macros if other is not inst)
     edge = {"west": abs(box.xMin() - core.xMin()) <= tolerance,
             "east": abs(box.xMax() - core.xMax()) <= tolerance, None: True}[side]
     check(flush and edge, f"{name} stacked from the north edge" + (f" and flush with the {side} edge" if side else ""))

@@ -131,7 +131,7 @@ final: route
 # the target fails at the end if any step failed.
 signoff: final
 	@mkdir -p $(BUILD)/signoff; status=0; \
-	signoff run signoff/$(DESIGN).toml --record --out $(BUILD)/signoff/$(DESIGN) > $(BUILD)/signoff/run.log 2>&1 & command=$$!; \
+	signoff run signoff/$(DESIGN).toml -D stage=$(BUILD) --record --out $(BUILD)/signoff/$(DESIGN) > $(BUILD)/signoff/run.log 2>&1 & command=$$!; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) xsim || status=1; \
 	$(MAKE) power || status=1; \

@@ -102,15 +102,15 @@ from a second reading of the plan and the requirements.
      - medium
      - Each bump feeds the points of the M9 straps under its pad, M7 straps
        join M6 to the mesh, and the straps over the SRAMs are wider.
-     - sign-off ``ir`` of run F1: 2.49% (17.45 mV)
+     - sign-off ``ir`` of run F2: 2.61% (18.28 mV)
    * - R12
      - At Zc 96 the shared rotator selects still switch the multiplexers of
        lanes 2 to 7.
      - medium
      - Each lane has its own registered copy of every rotator select,
        gated with the lane.
-     - ``make power`` on run F1: no output toggle on the rotator cells of
-       lanes 2 to 7; ``make gating`` for their clock gates
+     - ``make power`` on run F2: no output toggle on the rotator cells of
+       lanes 2 to 7 and no pulse of their clock gates; ``make gating``
    * - S1
      - The MAC has sent all of TB 5 when ``rst_n`` pulses alone, and SCI 5
        arrives afterwards with its start flag. Paired in arrival order, TB 6

@@ -18,9 +18,12 @@ C1    clock tree -77.6        -5.67        -122.9    n/a      n/a       16,088  
 C2    clock tree -105.7       -8.69        +7.2      n/a      n/a       15,940     c2_scan_by_clock.rst
 R1    global rt. -84.6        -6.11        -1.6      0        not run   15,979     c2_scan_by_clock.rst
 F1    final      -69.2        -2.61        -8.9      0        3 router  15,979     f1_first_full_pass.rst
+F2    clock tree -159.7       -9.58        +6.9      n/a      n/a       15,899     f2_fixes.rst
+F2    global rt. -124.7       -4.24        +7.0      0        not run   15,942     f2_fixes.rst
+F2    final      -88.1        -1.98        -7.6      0        0, pass   15,942     f2_fixes.rst
 ===== ========== ============ ============ ========= ======== ========= ========== ==========================
 
-F1's timing is the sign-off command's, with extracted parasitics, and its
-DRC column counts the router's markers, since no GDS was written for the
-deck. Run G1 (g1_gate_level.rst) is the sign-off tool's gate-level simulation of
+The final rows' timing is the sign-off command's, with extracted
+parasitics. F1's DRC column counts the router's markers, since no GDS was
+written for the deck. F2's deck run passed. Run G1 (g1_gate_level.rst) is the sign-off tool's gate-level simulation of
 the P5 netlists, 24 of 24 items passing.

@@ -63,3 +63,9 @@ output_ns = [0.0, 1.25]
 [[goal]]
 figure = "bench_re_beats_per_kcycle"
 min = 1000
+
+# outline frozen with the RTL: 275.184 x 171.99 um at 1.6:1, from 48% starting utilisation
+[[goal]]
+figure = "die_area_um2"
+min = 47320
+max = 47330

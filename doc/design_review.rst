@@ -5,7 +5,9 @@ The plan was reviewed before design work against concrete cases worked
 through it step by step. Each row gives the failing case, its severity, the
 fix that the specification now carries, and the test or run that shows the
 fix. Rows R1 to R12 come from the first review of the plan, rows S1 to S6
-from a second reading of the plan and the requirements.
+from a second reading of the plan and the requirements. Rows R13 to R15
+came from the first full pass (run F2), not from a review, and changed the
+plan. Rows C1 onwards come from the review of the revised clock plan.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +166,36 @@ from a second reading of the plan and the requirements.
        limits word has been taken. The testbench matches every word to its
        own descriptor.
      - bench runs with ``stall=1`` (random ``lim_ready``)
+   * - R13
+     - Coarse gates near the root with fine gates below, up to three deep.
+       Run F2 measured 624 ps mean insertion on ``clk`` at SS. The rate
+       matcher's unit-gate enable, launched from a register balanced to the
+       leaves, reached its gate late by nearly the subtree below it (setup
+       -88.1 ps, 141 endpoints). Port registers on shallow branches sat
+       78.8 ps from the mean against 45.2 ps, and delay buffers drew 16.1 of
+       34.8 mW at full load.
+     - high
+     - One gate in a register's clock path, two at most. A unit's idle
+       condition is folded into its fine enables, each gate is placed among
+       its registers, and a kept coarse gate takes its enable from a register
+       on its own input branch. Mean insertion at most 300 ps at SS.
+     - the clock report of the CTS stage, sign-off ``slack`` and ``clocks``
+   * - R14
+     - Partial load (Zc 96, QPSK, one RE beat in four) drew 22.31 mW, 64.2%
+       of full load, against 40%. Unit gates stayed open while a slot was in
+       flight, and stage registers held by back-pressure were clocked every
+       cycle.
+     - high
+     - Each pipeline stage's gate follows its advance, so a held stage is
+       not clocked, under the flat tree of R13.
+     - ``make power`` per unit and per group at full and partial load
+   * - R15
+     - The model started both DMRS sequences at the allocation's first PRB
+       and read nothing of ``start_subch``. An allocation at subchannel 5
+       would then send a DMRS that a receiver following TS 38.211 does not
+       expect, if the clause counts from a common resource block.
+     - medium
+     - The reference point is settled from TS 38.211 and model, RTL and
+       registers follow it.
+     - bench case with the allocation at a non-zero subchannel and a
+       non-zero pool offset

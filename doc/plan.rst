@@ -272,11 +272,62 @@ synchronised reset is asserted, every clock gate of that domain is held open.
 Clock gates are ``clock_gate`` wrappers of the kit's ICG cell. Each
 wrapper keeps a one-flop copy of its domain's reset and ORs it into the
 enable, so that the gate opens one cycle after the reset reaches it and the
-shared reset net never races the gate's early clock. Coarse gates
-stop each unit when idle; fine gates stop each 48-bit lane of the encoder
-above the active Zc, each idle parity row and each unused rate-matcher
-reader. Every gate enable comes from a register beside its gate, and every
-select of the rotator levels is copied into each lane.
+shared reset net never races the gate's early clock. Synthesis must keep
+every copy (the flop carries ``keep``), because equal flops on one clock
+would otherwise merge into one that drives every gate of the domain.
+
+The first plan put a coarse gate at the root of each unit and fine gates
+below it, up to three deep. Run F2 measured 624 ps of mean insertion at SS,
+BUFx16f delay buffers that balanced the depths and drew 16.1 of 34.8 mW at
+full load, port registers 78.8 ps from the mean arrival, and setup misses
+at gate enables, because an enable register balanced to the leaves is
+clocked later than its gate by the whole subtree below the gate. The gating
+is therefore flat:
+
+* A register's clock passes through one gate. Two are allowed only where a
+  coarse gate above fine gates saves power that the fine gates cannot, and
+  then the coarse gate's enable register is clocked from the gate's own
+  input branch and that path is timed like any other.
+* A unit's idle condition is ANDed into each of its fine enables, so a gate
+  that used to hang below a unit gate now takes the root clock with the
+  product of both enables. The gated pulses are the same cycle for cycle.
+* Each pipeline stage's gate follows the stage's advance, so a stage held by
+  back-pressure is not clocked. With ``re_tready`` high one cycle in four,
+  the stages behind the output skid buffer are clocked about one cycle in
+  four.
+* Fine gates stop each 48-bit lane of the encoder above the active Zc, each
+  idle parity row, each unused rate-matcher reader and each storage word
+  that is not being written.
+* Every enable comes from a register, or a register and one small gate, so
+  that it reaches the ICG well inside the cycle. Every select of the
+  rotator levels is copied into each lane.
+
+The clock tree stage builds a trunk from each clock port, places every gate
+at the centroid of the registers that it clocks, and builds a short tree
+below each gate. An enable then loses only the one or two buffer levels
+below its own gate. SRAM clock pins hang on leaves of their own clock's
+tree, one leaf for each SRAM. The targets at SS are a mean insertion of at
+most 300 ps on ``clk``, port registers within 45.2 ps of the mean (the
+interface budgets count from the mean arrival), and no gate enable path
+short of its budget. Clock slew must stay within 60 ps at TT.
+
+Scan replaces every flip-flop except the reset synchronisers with SDFHx1
+in 12 chains. Each chain is ordered by clock branch (the gate, or the root,
+that clocks a flop) and then by location, so that neighbours in a chain
+share a leaf and shift-mode hold needs few buffers. The ``hclk`` registers
+form the head of chain 11, followed by a lockup latch to the ``clk`` part.
+No chain segment ends on a synchroniser's first stage, since that stage may
+feed only its second. ``scan_en`` reaches the SE pins through a buffer tree
+built by location, with small leaves and more branches rather than stronger
+leaves, so that every pin sees at most 320 ps of slew at SS.
+
+At partial load (Zc 96, QPSK, one RE beat in four) the encoder and ingress
+work for a short burst per TB and are gated for the rest, and the rate
+matcher and symbol builder stages are clocked on advance only, about one
+cycle in four. The remaining power is the ungated part of the tree, the
+limiter's slot path, the CSR and bridge, and leakage. Partial load must stay
+within 40% and idle within 15% of full load, measured per unit and per
+group (clock network, registers, logic, leakage) by ``make power``.
 
 A stopped encoder lane must hold zeros, because the right shifts of the
 rotator read across into it. A lane that a new TB stops is therefore

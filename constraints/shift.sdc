@@ -56,17 +56,17 @@ set_false_path -hold -from [get_ports hresetn]
 
 # crossings between clk and hclk
 set into_core [get_pins {
-  u_ahb_bridge.u_req_sync.meta_reg/D
-  u_ahb_bridge.reg_write_reg/D
-  u_ahb_bridge.reg_addr*_reg/D
-  u_ahb_bridge.reg_wdata*_reg/D
+  u_ahb_bridge.u_req_sync.meta$*/D
+  u_ahb_bridge.reg_write$*/D
+  u_ahb_bridge.reg_addr*/D
+  u_ahb_bridge.reg_wdata*/D
 }]
 set into_fabric [get_pins {
-  u_ahb_bridge.u_ack_sync.meta_reg/D
-  u_ahb_bridge.u_core_reset_sync.meta_reg/D
-  u_ahb_bridge.ahb_hrdata*_reg/D
-  u_ahb_bridge.host_state*_reg/D
-  u_ahb_bridge.host_req_reg/D
+  u_ahb_bridge.u_ack_sync.meta$*/D
+  u_ahb_bridge.u_core_reset_sync.meta$*/D
+  u_ahb_bridge.ahb_hrdata*/D
+  u_ahb_bridge.host_state*/D
+  u_ahb_bridge.host_req$*/D
 }]
 
 # The functional crossings of the bridge keep the bounds of functional mode,

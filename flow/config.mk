@@ -40,7 +40,7 @@ SCAN_FLOP := SDFHx1_ASAP7_75t_$(VT)
 # the reset synchronisers keep plain flops
 SCAN_SKIP := ^u_(core|fabric)_reset\.
 SCAN_CHAINS := 12
-SYNC_FIRST_STAGE := \.meta_reg$$
+SYNC_FIRST_STAGE := \.meta\$$_DFF
 LOCKUP_LATCH := DLLx1_ASAP7_75t_$(VT)
 SCAN_ENABLE_LEAF := BUFx6f_ASAP7_75t_$(VT)
 SCAN_ENABLE_LEAF_UM := 12

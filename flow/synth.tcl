@@ -39,7 +39,7 @@ select -assert-none {t:$_DLATCH*} {t:$_SR_*}
 
 # registers keep their RTL names
 splitnets
-yosys rename -wire -suffix _reg t:*DFF*
+yosys rename -wire t:*DFF*
 
 # flops map to DFFHQN, which has a scan twin
 dfflibmap -liberty $::env(SEQ_LIB) {*}$dont_use

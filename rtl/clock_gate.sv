@@ -10,7 +10,7 @@ module clock_gate (
   // because the shared reset net is far too slow to race the gate's early clock.
   logic reset_hold;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     reset_hold <= ~rst_n;
   end
 

@@ -234,6 +234,32 @@ both stay survivors there.
   never the last of its row. No bench catches it: the encoder's unit bench
   passes with the mutant at full rate and at five back-pressure settings.
 
+The mutants run of 2026-12-23 leaves the same three survivors. Counters
+were then added at each mutated condition in a copy of the RTL, and the
+twelve bench runs of design.json were repeated on that copy. The table gives,
+summed over the twelve runs, the cycles in which the mutant would differ
+from the design and the cycles in which that difference would be read.
+
+========= ============================================ ======= ======
+Survivor  Condition counted                            Differs Read
+========= ============================================ ======= ======
+96        ``RUN`` with neither restart nor advance,    0       0
+          low field at its last position
+97        accepting cycle other than a setup start,    0       0
+          with a port field that differs from the
+          value held
+112       entry issued with its lane off               216     0
+========= ============================================ ======= ======
+
+Every one of the 216 entries for survivor 112 is the entry that ends a
+block, and none reaches the result drain. For survivor 97 the planner takes
+its next descriptor, and so starts to change the rate matcher's port, no
+sooner than 2 cycles after the rate matcher has taken the previous setup.
+That is the planner's fixed path from the ``rm_ready`` handshake through
+its idle and pairing states. No top-level case was added for the three
+survivors, because no input sequence that interface.rst allows reaches
+these conditions.
+
 The model's cross-check against an outside implementation
 (tests/model/test_crosscheck.py) runs only where the Python package py3gpp
 is installed, and reports itself skipped elsewhere. It is not part of CI.

@@ -256,9 +256,13 @@ block, and none reaches the result drain. For survivor 97 the planner takes
 its next descriptor, and so starts to change the rate matcher's port, no
 sooner than 2 cycles after the rate matcher has taken the previous setup.
 That is the planner's fixed path from the ``rm_ready`` handshake through
-its idle and pairing states. No top-level case was added for the three
-survivors, because no input sequence that interface.rst allows reaches
-these conditions.
+its idle and pairing states. Survivor 96 would differ in a TB whose
+``enc_rows`` is 27 or 44 on base graph 1, or 18 or 35 on base graph 2,
+because the entry that ends the block then leaves the low field at its last
+position. It differs only while the issue waits to end, and the address
+restarts before the next read. No top-level case was added for the three
+survivors, because no input sequence that interface.rst allows lets any of
+them change an output.
 
 The model's cross-check against an outside implementation
 (tests/model/test_crosscheck.py) runs only where the Python package py3gpp

@@ -354,6 +354,22 @@ outline at freeze is the one under Floorplan: core 270.864 x 169.29 um
 (45,855 um2) in a die of 275.184 x 171.99 um (47,329 um2), with 48%
 utilisation planned at the floorplan.
 
+Changes after the freeze, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Evidence
+   * - ``clock_gate``: the reset copy carries ``keep``
+     - Synthesis merged the 183 reset copies into 12, one for each clock,
+       against the plan's copy beside each gate, and the ``rtl`` check
+       found no partner for 171 of them
+     - sign-off ``rtl`` of run F2 (points.txt), and of the floorplan
+       netlist after the change (runs/f3_closure.rst)
+
 Floorplan
 ---------
 

@@ -199,3 +199,120 @@ plan. Rows C1 onwards come from the review of the revised clock plan.
        registers follow it.
      - bench case with the allocation at a non-zero subchannel and a
        non-zero pool offset
+   * - C1
+     - A fine gate on the root clock clocks 300 registers through two
+       buffer levels, so its clock pin is about 130 ps ahead of the
+       leaves once the ICG's own delay is counted. An enable launched at
+       a leaf has about 590 ps for logic and wire at SS, not the 710 ps
+       of a register path, and synthesis with ideal clocks cannot see the
+       difference.
+     - high
+     - The plan states the enable budget of about 590 ps. Enables are a
+       register, or a register and one gate, and the clock tree stage
+       repairs setup with propagated clocks.
+     - clock report and setup at SS after the tree; sign-off ``slack``
+   * - C2
+     - A stage gate that follows its advance needs the downstream ready
+       in the same cycle. Rippled through six symbol-builder stages and
+       the rate matcher, the ready chain comes within about 120 ps of its
+       budget, and the output register must act on ``re_tready`` in the
+       cycle of the transfer.
+     - high
+     - The output skid buffer stays on the root clock with a multiplexed
+       enable, so ``re_tready`` (360 ps budget) feeds only the skid
+       buffer. Stages behind it gate on registered advance conditions.
+     - bench runs with ``stall=1`` and ``ready_one_in=4``; sign-off
+       ``slack`` from ``re_tready``
+   * - C3
+     - Idle accounting leaves out each gate's clock pin and its one-flop
+       reset copy on the root clock (about 3.5 uW each at TT), and the
+       registers beside the SRAMs. With 300 to 600 gates and full load
+       near 20 mW, idle comes to 14 to 27% of full load.
+     - high
+     - The reset copies are removed (see C4). Registers beside the SRAMs
+       are gated with their unit's request or stage enables. ``make
+       power`` reports the clock network, registers, logic and leakage of
+       each unit at every load.
+     - ``make power`` per unit and per group
+   * - C4
+     - Gates opened by a one-flop copy of the reset open one edge after
+       the free-running registers reset, so a one-cycle synchronised
+       reset leaves gated registers stale.
+     - high
+     - The synchronised reset is ORed into every enable directly. Gated
+       and free-running registers take the reset on the same edge. The
+       path is timed as a register path into the ICG enable.
+     - bench run ``case=reset``; gate-level simulation (``make xsim``,
+       sign-off ``gatesim``)
+   * - C5
+     - A port's ready register behind a closed gate keeps 1 for one edge
+       after the free-running logic resets, and a beat is lost.
+     - medium
+     - Port handshake registers are free-running, or gated by an enable
+       that the reset opens on the same edge (C4).
+     - bench run ``case=reset`` (a beat held across ``rst_n``)
+   * - C6
+     - A kept coarse gate's enable register on the gate's input branch is
+       clocked early, which shortens its input path by up to 250 ps and
+       risks shift-mode hold.
+     - medium
+     - No coarse gate is kept above fine gates. Every gate takes the root
+       clock.
+     - clock report: gate depth 1
+   * - C7
+     - The power ratios name no corner, workload or window.
+     - medium
+     - Power is standard-cell power at TT on the final netlist with
+       extracted parasitics, on the three workloads of the requirements,
+       each over its own window (see Clocks, resets and modes).
+     - ``make power`` records corner, parasitics and window
+   * - C8
+     - An idle parity row's first rotator level still toggles with the
+       shared circulant register, and a lane stopped by a new TB is
+       clocked once for its clear.
+     - medium
+     - With ``PARITY_ROWS`` = 1 there is no idle row. The one clear of a
+       stopped lane is accepted.
+     - ``make power``: no toggle on the rotator cells of lanes 2 to 7
+   * - C9
+     - An AHB handshake in flight when one domain alone is reset.
+     - medium
+     - Covered by R7: the ``hclk`` side waits for the acknowledge to
+       fall, and accesses while ``rst_n`` is low get ERROR.
+     - bench run ``test=ahb_reset``
+   * - C10
+     - Chains ordered by clock branch put early-clocked flops beside late
+       ones, and shift hold fails at FF across branches with more than
+       about 22 ps of skew.
+     - medium
+     - Chains are ordered by gate, then by location, and hold is repaired
+       in the shift mode as well as in the functional mode.
+     - shift-mode hold at FF; ``make scan-sim``
+   * - C11
+     - Shift and capture need both clocks declared for the shift mode, or
+       the lockup path is untimed.
+     - low
+     - Covered: the shift mode's constraints declare both clocks at 100
+       MHz and time every SI path.
+     - sign-off ``slack`` in mode ``shift``
+   * - C12
+     - The plan's list of remaining power names the CSR and the limiter's
+       slot path, yet both have gates.
+     - low
+     - The list now names only the trunk, the gates' clock pins, the
+       free-running port registers and leakage.
+     - ``make power`` per unit at idle
+   * - C13
+     - The 300 ps insertion target is not derived, the sinks of the mean
+       are not named, and ``hclk`` has no target.
+     - low
+     - The mean is taken over register clock pins. 300 ps leaves the
+       output budgets their margin after clock-to-output and the 45.2 ps
+       port skew. ``hclk`` is judged by its slack at 2.5 ns.
+     - clock report of the tree stage
+   * - C14
+     - The timing exceptions call the ``hclk``-to-SI path a false path
+       inside one clock, but it runs between clocks.
+     - low
+     - Wording corrected.
+     - review of constraints/ against the Timing exceptions section

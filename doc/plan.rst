@@ -270,11 +270,11 @@ takes it synchronously. A port changes only on its clock. While a domain's
 synchronised reset is asserted, every clock gate of that domain is held open.
 
 Clock gates are ``clock_gate`` wrappers of the kit's ICG cell. Each
-wrapper keeps a one-flop copy of its domain's reset and ORs it into the
-enable, so that the gate opens one cycle after the reset reaches it and the
-shared reset net never races the gate's early clock. Synthesis must keep
-every copy (the flop carries ``keep``), because equal flops on one clock
-would otherwise merge into one that drives every gate of the domain.
+wrapper ORs its domain's synchronised reset into the enable, so that a
+gated register takes the reset on the same edge as a free-running one. The
+reset net is timed into every ICG enable like a register path. An earlier
+wrapper opened the gate from a one-flop copy of the reset, which opened it
+one edge late and kept a flop on the root clock for every gate.
 
 The first plan put a coarse gate at the root of each unit and fine gates
 below it, up to three deep. Run F2 measured 624 ps of mean insertion at SS,
@@ -298,8 +298,10 @@ is therefore flat:
 * Fine gates stop each 48-bit lane of the encoder above the active Zc, each
   idle parity row, each unused rate-matcher reader and each storage word
   that is not being written.
-* Every enable comes from a register, or a register and one small gate, so
-  that it reaches the ICG well inside the cycle. Every select of the
+* Every enable comes from a register, or a register and one small gate.
+  A gate's clock pin is about 130 ps ahead of its registers once the ICG
+  and the buffers below it are counted, so an enable has about 590 ps for
+  logic and wire at SS against 710 ps for a register path. Every select of the
   rotator levels is copied into each lane.
 
 The clock tree stage builds a trunk from each clock port, places every gate
@@ -324,8 +326,9 @@ leaves, so that every pin sees at most 320 ps of slew at SS.
 At partial load (Zc 96, QPSK, one RE beat in four) the encoder and ingress
 work for a short burst per TB and are gated for the rest, and the rate
 matcher and symbol builder stages are clocked on advance only, about one
-cycle in four. The remaining power is the ungated part of the tree, the
-limiter's slot path, the CSR and bridge, and leakage. Partial load must stay
+cycle in four. The remaining power is the trunk of the tree, the
+clock pins of the gates, the free-running port and control registers, the
+bridge, and leakage. Partial load must stay
 within 40% and idle within 15% of full load, measured per unit and per
 group (clock network, registers, logic, leakage) by ``make power``.
 
@@ -363,12 +366,13 @@ Changes after the freeze, each with its reason:
    * - Change
      - Reason
      - Evidence
-   * - ``clock_gate``: the reset copy carries ``keep``
-     - Synthesis merged the 183 reset copies into 12, one for each clock,
-       against the plan's copy beside each gate, and the ``rtl`` check
-       found no partner for 171 of them
-     - sign-off ``rtl`` of run F2 (points.txt), and of the floorplan
-       netlist after the change (runs/f3_closure.rst)
+   * - ``clock_gate``: the enable takes the synchronised reset directly, in
+       place of a one-flop copy
+     - Review row C4 (gated registers reset one edge late), row C3 (a flop
+       on the root clock for every gate), and synthesis merged the 183
+       copies into 12, which the ``rtl`` check of run F2 found without a
+       partner
+     - bench ``case=reset``, gate-level simulation, runs/f3_closure.rst
 
 Floorplan
 ---------
@@ -433,7 +437,7 @@ Every exception in constraints/ has its reason above it. They are:
   that the flow builds, so no scan flop ever takes SI in this mode. The
   paths into SI from ``hclk`` (the ``hclk`` part of chain 11 and its lockup
   latch) therefore keep a bound of one ``clk`` period without a hold check.
-  This is the only false path inside one clock, and its proof is the
-  structure above: ``scripts/check_floorplan.py`` fails if a scan flop's SE
+  These paths run between the two clocks. The proof that they carry no
+  functional data is the structure above: ``scripts/check_floorplan.py`` fails if a scan flop's SE
   pin is driven from anything but the ``scan_en`` tree. The shift mode times
   every SI path, hold included.

@@ -6,17 +6,11 @@ module clock_gate (
   output logic gated_clk
 );
 
-  // Reset holds the gate open through a copy of the reset beside the gate,
-  // because the shared reset net is far too slow to race the gate's early clock.
-  logic reset_hold;
-
-  (* keep *) always_ff @(posedge clk) begin
-    reset_hold <= ~rst_n;
-  end
-
+  // The synchronised reset opens the gate on the same edge that resets the
+  // free-running registers, so gated registers take the reset with them.
   ICGx1_ASAP7_75t_R u_icg (
     .CLK  (clk),
-    .ENA  (enable | reset_hold),
+    .ENA  (enable | ~rst_n),
     .SE   (test_enable),
     .GCLK (gated_clk)
   );

@@ -56,18 +56,18 @@ module ldpc_encoder #(
   state_t state;
   state_t state_next;
 
-  // coarse gate
+  // unit gate
   logic unit_enable;
+  logic unit_next;
   logic unit_clk;
-  logic busy_next;
 
-  assign busy_next = (state_next != IDLE);
+  assign unit_next = (state_next != IDLE) | enc_valid | cb_ready_valid | info_wr_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       unit_enable <= 1'b0;
     else
-      unit_enable <= busy_next | enc_valid | cb_ready_valid | info_wr_valid;
+      unit_enable <= unit_next;
   end
 
   clock_gate u_unit_gate (
@@ -751,18 +751,26 @@ module ldpc_encoder #(
 
   always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
-      select_info      <= '0;
-      select_parity    <= '0;
-      circulant_enable <= '0;
+      select_info   <= '0;
+      select_parity <= '0;
     end else begin
       for (int slice = 0; slice < Slices; slice++) begin
         select_info[slice] <= circulant_next_valid & ~stage_source_parity[Stages-2];
         for (int k = 0; k < 4; k++)
           select_parity[slice][k] <= circulant_next_valid & stage_source_parity[Stages-2]
                                    & (stage_source_index[Stages-2][1:0] == 2'(k));
-        circulant_enable[slice] <= (slice_on[slice] & circulant_next_valid & ~frozen_next) | flush_circulant[slice];
       end
     end
+  end
+
+  // the fine gates take the root clock, with the unit's own condition in
+  // each enable, so that no gate clocks another
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      circulant_enable <= '0;
+    else
+      for (int slice = 0; slice < Slices; slice++)
+        circulant_enable[slice] <= ((slice_on[slice] & circulant_next_valid & ~frozen_next) | flush_circulant[slice]) & unit_next;
   end
 
   for (genvar slice = 0; slice < Slices; slice++) begin : g_circulant
@@ -778,7 +786,7 @@ module ldpc_encoder #(
     assign circulant_next[slice*SliceBits +: SliceBits] = chosen & slice_mask[slice*SliceBits +: SliceBits];
 
     clock_gate u_circulant_gate (
-      .clk         (unit_clk),
+      .clk         (clk),
       .rst_n       (rst_n),
       .enable      (circulant_enable[slice]),
       .test_enable (test_enable),
@@ -804,14 +812,14 @@ module ldpc_encoder #(
     assign left_amount  = stage_negate[Stages-1] ? stage_remainder[lane] : stage_complement[lane];
 
     ldpc_lane u_lane (
-      .clk              (unit_clk),
+      .clk              (clk),
       .rst_n            (rst_n),
       .test_enable      (test_enable),
       .slice_on         (slice_on),
-      .flush_next       (flush_mid),
-      .select_load_next (circulant_next_valid & stage_present[Stages-2][lane] & ~frozen_next),
-      .mid_load_next    (rotate_valid_next & rotate_present_next[lane] & ~frozen_next),
-      .sum_load_next    (sum_valid_next & sum_present_next[lane] & ~frozen_next),
+      .flush_next       (flush_mid & {Slices{unit_next}}),
+      .select_load_next (circulant_next_valid & stage_present[Stages-2][lane] & ~frozen_next & unit_next),
+      .mid_load_next    (rotate_valid_next & rotate_present_next[lane] & ~frozen_next & unit_next),
+      .sum_load_next    (sum_valid_next & sum_present_next[lane] & ~frozen_next & unit_next),
       .shift_right      (right_amount),
       .shift_left       (left_amount),
       .first            (rotate_lane_first[lane]),
@@ -841,14 +849,14 @@ module ldpc_encoder #(
 
   assign parity_target_next = result_parity_slot_next + result_lane_next;
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       parity_enable <= '0;
     end else begin
       for (int k = 0; k < 4; k++)
         for (int slice = 0; slice < Slices; slice++)
           parity_enable[k][slice] <= slice_on[slice] & result_present_next & result_dest_parity_next
-                                   & (parity_target_next == 2'(k)) & ~frozen_next;
+                                   & (parity_target_next == 2'(k)) & ~frozen_next & unit_next;
     end
   end
 
@@ -857,7 +865,7 @@ module ldpc_encoder #(
       logic [SliceBits-1:0] parity_slice;
 
       clock_gate u_parity_gate (
-        .clk         (unit_clk),
+        .clk         (clk),
         .rst_n       (rst_n),
         .enable      (parity_enable[k][slice]),
         .test_enable (test_enable),
@@ -876,15 +884,15 @@ module ldpc_encoder #(
   logic coded_enable;
   logic coded_clk;
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n)
       coded_enable <= 1'b0;
     else
-      coded_enable <= presented_next & ~frozen_next;
+      coded_enable <= presented_next & ~frozen_next & unit_next;
   end
 
   clock_gate u_coded_gate (
-    .clk         (unit_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
     .enable      (coded_enable),
     .test_enable (test_enable),

@@ -95,7 +95,27 @@ module ldpc_encoder #(
   assign enc_ready = (state == IDLE) & unit_enable;
   assign enc_take  = enc_valid & enc_ready;
 
-  always_ff @(posedge unit_clk) begin
+  // the parameters hold for a whole tb, so their gate opens only while a new
+  // tb can be taken
+  logic parameter_enable;
+  logic parameter_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      parameter_enable <= 1'b0;
+    else
+      parameter_enable <= (state_next == IDLE) & unit_next;
+  end
+
+  clock_gate u_parameter_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (parameter_enable),
+    .test_enable (test_enable),
+    .gated_clk   (parameter_clk)
+  );
+
+  always_ff @(posedge parameter_clk) begin
     if (enc_take) begin
       bg2         <= enc_bg2;
       ils         <= enc_ils;
@@ -117,7 +137,7 @@ module ldpc_encoder #(
     assign enc_slice_on[slice] = enc_zc > 9'(SliceBits * slice);
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge parameter_clk) begin
     if (enc_take) begin
       for (int slice = 0; slice < Slices; slice++) begin
         if (enc_zc >= 9'(SliceBits * (slice + 1)))
@@ -132,7 +152,7 @@ module ldpc_encoder #(
 
   // the circulant and stage-a registers have no reset, so every slice counts
   // as on after a reset and the first tb clears those above its zc
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge parameter_clk) begin
     if (!rst_n)
       slice_on <= '1;
     else if (enc_take)
@@ -237,11 +257,12 @@ module ldpc_encoder #(
   logic [6:0]        rom_coded_column;
   logic [5:0]        rom_base_row;
   logic [Parts-1:0][Rows-1:0][8:0] rom_shift;
+  logic              fetch_clk;
 
   ldpc_schedule_rom #(
     .PARITY_ROWS (Rows)
   ) u_rom (
-    .clk           (unit_clk),
+    .clk           (fetch_clk),
     .restart       (fetch_restart),
     .bg2           (bg2),
     .set_index     (ils),
@@ -290,22 +311,27 @@ module ldpc_encoder #(
   // issue pipeline. stage 0 holds the partial sums of the shift of the set
   // of the tb, stage 1 the shift, stage 2 requests the circulant and stage 5
   // has it, with the shift reduced by then.
+  typedef struct packed {
+    logic [8:0]      index;
+    logic            source_parity;
+    logic [4:0]      source_index;
+    logic            copy;
+    logic            group_last;
+    logic            negate;
+    logic [Rows-1:0] present;
+    logic [Rows-1:0] lane_first;
+    logic [Rows-1:0] result_lanes;
+    logic            dest_parity;
+    logic            dest_coded;
+    logic [1:0]      parity_slot;
+    logic [6:0]      coded_column;
+  } stage_entry_t;
+
   logic [Stages-1:0]                stage_valid;
-  logic [Stages-1:0][8:0]           stage_index;
-  logic [Stages-1:0]                stage_source_parity;
-  logic [Stages-1:0][4:0]           stage_source_index;
-  logic [Stages-1:0]                stage_copy;
-  logic [Stages-1:0]                stage_group_last;
-  logic [Stages-1:0]                stage_negate;
-  logic [Stages-1:0][Rows-1:0]      stage_present;
-  logic [Stages-1:0][Rows-1:0]      stage_lane_first;
-  logic [Stages-1:0][Rows-1:0]      stage_result_lanes;
-  logic [Stages-1:0]                stage_dest_parity;
-  logic [Stages-1:0]                stage_dest_coded;
-  logic [Stages-1:0][1:0]           stage_parity_slot;
-  logic [Stages-1:0][6:0]           stage_coded_column;
+  logic [Stages-1:0]                stage_valid_next;
+  stage_entry_t [Stages-1:0]        stage_entry;
   logic [Parts-1:0][Rows-1:0][8:0]  stage_shift_parts;
-  logic [Stages-2:1][Rows-1:0][8:0] stage_shift;
+  logic [Stages-1:1][Rows-1:0][8:0] stage_shift;
   logic [Rows-1:0][8:0]             stage_remainder;
   logic [Rows-1:0][8:0]             stage_complement;
 
@@ -345,6 +371,7 @@ module ldpc_encoder #(
 
   // freeze while an output waits for the coded write register
   logic freeze;
+  logic freeze_before;
   logic frozen_next;
 
   // issue rules
@@ -373,14 +400,14 @@ module ldpc_encoder #(
   assign issue  = (state == RUN) & fetch_valid & ~issue_done & ~freeze
                 & ~(entry_source_parity & parity_hazard)
                 & ~(entry_group_first & (gap != 0))
-                & ~(entry_copy & stage_valid[0] & stage_copy[0]);
+                & ~(entry_copy & stage_valid[0] & stage_entry[0].copy);
   assign rewind = freeze & (|stage_valid);
 
   always_comb begin
-    rewind_index = stage_index[0];
+    rewind_index = stage_entry[0].index;
     for (int stage = 1; stage < Stages; stage++)
       if (stage_valid[stage])
-        rewind_index = stage_index[stage];
+        rewind_index = stage_entry[stage].index;
   end
 
   // a group of n lanes drains in 2 n - 1 cycles, so the next group waits
@@ -399,14 +426,34 @@ module ldpc_encoder #(
   assign fetch_advance       = (~fetch_valid & ~issue_done) | issue;
   assign fetch_load          = fetch_advance & ~fetch_restart;
 
-  always_ff @(posedge unit_clk) begin
+  // outside RUN the fetch registers only restart, so they are clocked in RUN
+  // and once after each change of state. a freeze rewinds and refetches one
+  // entry in its first two cycles, after which they hold until it ends.
+  logic fetch_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fetch_enable <= 1'b0;
+    else
+      fetch_enable <= ((state_next == RUN) & ~(frozen_next & freeze & freeze_before)) | (state_next != state);
+  end
+
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (fetch_enable),
+    .test_enable (test_enable),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
     if (fetch_restart)
       fetch_index <= fetch_restart_index;
     else if (fetch_advance)
       fetch_index <= fetch_index + 1'b1;
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge fetch_clk) begin
     if (!rst_n) begin
       fetch_valid <= 1'b0;
       issue_done  <= 1'b0;
@@ -438,7 +485,7 @@ module ldpc_encoder #(
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge fetch_clk) begin
     if (fetch_load) begin
       entry_index         <= fetch_index;
       entry_source_parity <= rom_source_parity;
@@ -482,50 +529,87 @@ module ldpc_encoder #(
     return result;
   endfunction
 
+  assign stage_valid_next = {stage_valid[Stages-2:0] & {(Stages-1){~freeze}}, issue};
+
   always_ff @(posedge unit_clk) begin
     if (!rst_n)
       stage_valid <= '0;
     else
-      stage_valid <= {stage_valid[Stages-2:0] & {(Stages-1){~freeze}}, issue};
+      stage_valid <= stage_valid_next;
   end
 
-  always_ff @(posedge unit_clk) begin
-    stage_index[0]         <= entry_index;
-    stage_source_parity[0] <= entry_source_parity;
-    stage_source_index[0]  <= entry_source_index;
-    stage_copy[0]          <= entry_copy;
-    stage_group_last[0]    <= entry_group_last;
-    stage_negate[0]        <= entry_negate;
-    stage_present[0]       <= entry_present & lane_on;
-    stage_lane_first[0]    <= entry_lane_first;
-    stage_result_lanes[0]  <= entry_result_lanes & lane_on;
-    stage_dest_parity[0]   <= entry_dest_parity;
-    stage_dest_coded[0]    <= entry_dest_coded;
-    stage_parity_slot[0]   <= entry_parity_slot;
-    stage_coded_column[0]  <= entry_coded_column;
-    stage_shift_parts      <= rom_shift;
-    for (int stage = 1; stage < Stages; stage++) begin
-      stage_index[stage]         <= stage_index[stage-1];
-      stage_source_parity[stage] <= stage_source_parity[stage-1];
-      stage_source_index[stage]  <= stage_source_index[stage-1];
-      stage_copy[stage]          <= stage_copy[stage-1];
-      stage_group_last[stage]    <= stage_group_last[stage-1];
-      stage_negate[stage]        <= stage_negate[stage-1];
-      stage_present[stage]       <= stage_present[stage-1];
-      stage_lane_first[stage]    <= stage_lane_first[stage-1];
-      stage_result_lanes[stage]  <= stage_result_lanes[stage-1];
-      stage_dest_parity[stage]   <= stage_dest_parity[stage-1];
-      stage_dest_coded[stage]    <= stage_dest_coded[stage-1];
-      stage_parity_slot[stage]   <= stage_parity_slot[stage-1];
-      stage_coded_column[stage]  <= stage_coded_column[stage-1];
-    end
-    for (int lane = 0; lane < Rows; lane++) begin
-      stage_shift[1][lane] <= combine(stage_shift_parts, lane);
-      for (int stage = 2; stage < Stages - 1; stage++)
-        stage_shift[stage][lane] <= reduce(stage_shift[stage-1][lane], multiple[stage-2]);
-      stage_remainder[lane] <= reduce(stage_shift[Stages-2][lane], multiple[3]);
-    end
+  // stage gates. stage 0 follows the fetched entry, which it copies a cycle
+  // after each fetch, so it holds that entry by the time it is issued. every
+  // later stage is clocked only when it takes a valid entry.
+  logic [Stages-1:0] stage_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stage_enable <= '0;
+    else
+      stage_enable <= {stage_valid_next[Stages-2:0] & {(Stages-1){~frozen_next}}, fetch_load};
   end
+
+  for (genvar stage = 0; stage < Stages; stage++) begin : g_stage
+    logic         stage_clk;
+    stage_entry_t entry_next;
+    stage_entry_t entry_held;
+
+    clock_gate u_stage_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (stage_enable[stage]),
+      .test_enable (test_enable),
+      .gated_clk   (stage_clk)
+    );
+
+    if (stage == 0) begin : g_first
+      always_comb begin
+        entry_next.index         = entry_index;
+        entry_next.source_parity = entry_source_parity;
+        entry_next.source_index  = entry_source_index;
+        entry_next.copy          = entry_copy;
+        entry_next.group_last    = entry_group_last;
+        entry_next.negate        = entry_negate;
+        entry_next.present       = entry_present & lane_on;
+        entry_next.lane_first    = entry_lane_first;
+        entry_next.result_lanes  = entry_result_lanes & lane_on;
+        entry_next.dest_parity   = entry_dest_parity;
+        entry_next.dest_coded    = entry_dest_coded;
+        entry_next.parity_slot   = entry_parity_slot;
+        entry_next.coded_column  = entry_coded_column;
+      end
+
+      always_ff @(posedge stage_clk) begin
+        entry_held        <= entry_next;
+        stage_shift_parts <= rom_shift;
+      end
+    end else begin : g_next
+      logic [Rows-1:0][8:0] shift_next;
+      logic [Rows-1:0][8:0] shift_held;
+
+      assign entry_next = stage_entry[stage-1];
+
+      for (genvar lane = 0; lane < Rows; lane++) begin : g_shift
+        if (stage == 1) begin : g_combine
+          assign shift_next[lane] = combine(stage_shift_parts, lane);
+        end else begin : g_reduce
+          assign shift_next[lane] = reduce(stage_shift[stage-1][lane], multiple[stage-2]);
+        end
+      end
+
+      always_ff @(posedge stage_clk) begin
+        entry_held <= entry_next;
+        shift_held <= shift_next;
+      end
+
+      assign stage_shift[stage] = shift_held;
+    end
+
+    assign stage_entry[stage] = entry_held;
+  end
+
+  assign stage_remainder = stage_shift[Stages-1];
 
   for (genvar lane = 0; lane < Rows; lane++) begin : g_complement
     assign stage_complement[lane] = zc - stage_remainder[lane];
@@ -544,17 +628,17 @@ module ldpc_encoder #(
 
   assign info_rdata      = {info_rdata_hi[127:0], info_rdata_lo};
   assign unused_rdata_hi = info_rdata_hi[255:128];
-  assign read_now        = stage_valid[Request] & ~stage_source_parity[Request];
+  assign read_now        = stage_valid[Request] & ~stage_entry[Request].source_parity;
   assign info_wr_ready   = write_slot & unit_enable;
   assign info_request    = read_now | (info_wr_valid & info_wr_ready);
   assign info_write      = ~read_now;
-  assign info_address    = read_now ? {block, stage_source_index[Request]} : {info_wr_block, info_wr_column};
+  assign info_address    = read_now ? {block, stage_entry[Request].source_index} : {info_wr_block, info_wr_column};
 
   always_ff @(posedge unit_clk) begin
     if (!rst_n)
       write_slot <= 1'b0;
     else
-      write_slot <= ~(stage_valid[Request-1] & ~freeze & ~stage_source_parity[Request-1]);
+      write_slot <= ~(stage_valid[Request-1] & ~freeze & ~stage_entry[Request-1].source_parity);
   end
 
   sram_64x256 u_info_lo (
@@ -664,8 +748,8 @@ module ldpc_encoder #(
 
   assign circulant_next_valid = stage_valid[Stages-2] & ~freeze;
   assign rotate_valid_next    = freeze ? rotate_valid : stage_valid[Stages-1];
-  assign rotate_copy_next     = freeze ? rotate_copy : stage_copy[Stages-1];
-  assign rotate_present_next  = freeze ? rotate_present : stage_present[Stages-1];
+  assign rotate_copy_next     = freeze ? rotate_copy : stage_entry[Stages-1].copy;
+  assign rotate_present_next  = freeze ? rotate_present : stage_entry[Stages-1].present;
   assign sum_valid_next       = freeze ? sum_valid : rotate_valid;
   assign sum_present_next     = freeze ? sum_present : rotate_present;
 
@@ -677,17 +761,39 @@ module ldpc_encoder #(
       rotate_valid <= rotate_valid_next;
       sum_valid    <= sum_valid_next;
     end
+  end
+
+  // rotate and accumulate stage gate, open as either stage takes a valid entry
+  logic rotate_enable;
+  logic rotate_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      rotate_enable <= 1'b0;
+    else
+      rotate_enable <= (stage_valid_next[Stages-1] | rotate_valid_next) & ~frozen_next;
+  end
+
+  clock_gate u_rotate_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (rotate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (rotate_clk)
+  );
+
+  always_ff @(posedge rotate_clk) begin
     if (!freeze) begin
-      rotate_copy         <= stage_copy[Stages-1];
-      rotate_column       <= stage_source_index[Stages-1];
-      rotate_present      <= stage_present[Stages-1];
-      rotate_lane_first   <= stage_lane_first[Stages-1];
-      rotate_group_last   <= stage_group_last[Stages-1];
-      rotate_result_lanes <= stage_result_lanes[Stages-1];
-      rotate_dest_parity  <= stage_dest_parity[Stages-1];
-      rotate_dest_coded   <= stage_dest_coded[Stages-1];
-      rotate_parity_slot  <= stage_parity_slot[Stages-1];
-      rotate_coded_column <= stage_coded_column[Stages-1];
+      rotate_copy         <= stage_entry[Stages-1].copy;
+      rotate_column       <= stage_entry[Stages-1].source_index;
+      rotate_present      <= stage_entry[Stages-1].present;
+      rotate_lane_first   <= stage_entry[Stages-1].lane_first;
+      rotate_group_last   <= stage_entry[Stages-1].group_last;
+      rotate_result_lanes <= stage_entry[Stages-1].result_lanes;
+      rotate_dest_parity  <= stage_entry[Stages-1].dest_parity;
+      rotate_dest_coded   <= stage_entry[Stages-1].dest_coded;
+      rotate_parity_slot  <= stage_entry[Stages-1].parity_slot;
+      rotate_coded_column <= stage_entry[Stages-1].coded_column;
       sum_present         <= rotate_present;
       sum_group_last      <= rotate_group_last;
       sum_result_lanes    <= rotate_result_lanes;
@@ -716,11 +822,13 @@ module ldpc_encoder #(
 
   always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
-      freeze   <= 1'b0;
-      cw_valid <= 1'b0;
+      freeze        <= 1'b0;
+      freeze_before <= 1'b0;
+      cw_valid      <= 1'b0;
     end else begin
-      freeze   <= frozen_next;
-      cw_valid <= cw_valid_next;
+      freeze        <= frozen_next;
+      freeze_before <= freeze;
+      cw_valid      <= cw_valid_next;
     end
     if (coded_load)
       cw_column <= coded_from_result ? 7'(result_coded_column + 7'(result_lane)) : {2'd0, rotate_column};
@@ -755,10 +863,10 @@ module ldpc_encoder #(
       select_parity <= '0;
     end else begin
       for (int slice = 0; slice < Slices; slice++) begin
-        select_info[slice] <= circulant_next_valid & ~stage_source_parity[Stages-2];
+        select_info[slice] <= circulant_next_valid & ~stage_entry[Stages-2].source_parity;
         for (int k = 0; k < 4; k++)
-          select_parity[slice][k] <= circulant_next_valid & stage_source_parity[Stages-2]
-                                   & (stage_source_index[Stages-2][1:0] == 2'(k));
+          select_parity[slice][k] <= circulant_next_valid & stage_entry[Stages-2].source_parity
+                                   & (stage_entry[Stages-2].source_index[1:0] == 2'(k));
       end
     end
   end
@@ -808,8 +916,8 @@ module ldpc_encoder #(
     logic [8:0] left_amount;
 
     // a negated shift rotates the other way, so the two shifters swap amounts
-    assign right_amount = stage_negate[Stages-1] ? stage_complement[lane] : stage_remainder[lane];
-    assign left_amount  = stage_negate[Stages-1] ? stage_remainder[lane] : stage_complement[lane];
+    assign right_amount = stage_entry[Stages-1].negate ? stage_complement[lane] : stage_remainder[lane];
+    assign left_amount  = stage_entry[Stages-1].negate ? stage_remainder[lane] : stage_complement[lane];
 
     ldpc_lane u_lane (
       .clk              (clk),
@@ -817,7 +925,7 @@ module ldpc_encoder #(
       .test_enable      (test_enable),
       .slice_on         (slice_on),
       .flush_next       (flush_mid & {Slices{unit_next}}),
-      .select_load_next (circulant_next_valid & stage_present[Stages-2][lane] & ~frozen_next & unit_next),
+      .select_load_next (circulant_next_valid & stage_entry[Stages-2].present[lane] & ~frozen_next & unit_next),
       .mid_load_next    (rotate_valid_next & rotate_present_next[lane] & ~frozen_next & unit_next),
       .sum_load_next    (sum_valid_next & sum_present_next[lane] & ~frozen_next & unit_next),
       .shift_right      (right_amount),

@@ -227,9 +227,11 @@ power-analyse:
 power: power-sim
 	$(MAKE) power-analyse
 
-# the power check must fail with the full and idle activity swapped
+# the power check must fail with the full and idle activity swapped, and on a
+# damaged unit table
 power-faults:
 	POWER_STAGE=$(BUILD) tests/gate/power/swapped_activity.sh $(POWER_BUILD)/activity $(POWER_BUILD)/faults/swapped
+	tests/gate/power/unit_faults.sh $(POWER_BUILD)/activity $(POWER_BUILD)/report $(POWER_BUILD)/faults/units
 
 # unit benches
 UNIT_BUILD := build/unit

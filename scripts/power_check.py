@@ -14,6 +14,13 @@ PERIOD_NS = 0.9042
 MIN_ANNOTATED = 0.95
 # the windows must be about as long as scripts/power_sim.sh asks
 MIN_CYCLES = {"full": 4000, "partial": 6720, "idle_report": 1000, "idle_quiet": 1000}
+UNITS = ("u_ldpc_encoder", "u_rate_matcher", "u_symbol_builder", "u_tb_ingress", "u_tb_planner",
+         "u_congestion_limiter", "u_csr", "u_ahb_bridge", "clock tree", "top")
+UNIT_COLUMNS = ("instances", "clock", "registers", "logic", "leakage", "cells", "macros")
+GROUPS = {"clock": "clock network", "registers": "registers", "logic": "logic", "leakage": "leakage",
+          "cells": "cells", "macros": "macros"}
+# the unit tables carry four decimals in mW
+ROUNDING_MW = 0.002
 
 
 def read_stats(path):
@@ -24,12 +31,70 @@ def read_stats(path):
     return stats
 
 
+def read_units(path):
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split() != ["unit", *UNIT_COLUMNS]:
+        raise ValueError("no header line")
+    rows = {}
+    for line in lines[1:]:
+        fields = line.rsplit(maxsplit=len(UNIT_COLUMNS))
+        try:
+            values = [int(fields[1])] + [float(field) for field in fields[2:]]
+        except (IndexError, ValueError):
+            raise ValueError(f"unparsed line '{line}'") from None
+        if len(values) != len(UNIT_COLUMNS) or fields[0] in rows:
+            raise ValueError(f"unparsed line '{line}'")
+        rows[fields[0]] = dict(zip(UNIT_COLUMNS, values))
+    for row in UNITS + ("total",):
+        if row not in rows:
+            raise ValueError(f"no row {row}")
+    extra = set(rows) - set(UNITS) - {"total"}
+    if extra:
+        raise ValueError(f"unknown rows {', '.join(sorted(extra))}")
+    return rows
+
+
+def check_units(rows, cells):
+    problems = []
+    for row, values in rows.items():
+        parts = sum(values[column] for column in ("clock", "registers", "logic", "leakage"))
+        if abs(parts - values["cells"]) > ROUNDING_MW:
+            problems.append(f"{row} groups add up to {parts:.4f} mW, not {values['cells']:.4f}")
+    for column in UNIT_COLUMNS:
+        added = sum(rows[row][column] for row in UNITS)
+        if abs(added - rows["total"][column]) > (0 if column == "instances" else len(UNITS) * ROUNDING_MW):
+            problems.append(f"units add up to {added:.4f} in column {column}, not {rows['total'][column]:.4f}")
+    # against OpenSTA's own group table
+    for column in ("cells", "macros"):
+        expected = cells["total"] if column == "cells" else cells["macro"]
+        if abs(rows["total"][column] - expected) > max(ROUNDING_MW, 1e-3 * expected):
+            problems.append(f"total {column} {rows['total'][column]:.4f} mW against {expected:.4f} mW "
+                            f"in the group table")
+    return problems
+
+
+def print_loads(title, names, values, labels=None):
+    print()
+    print(title)
+    print(f"{'':22s} " + " ".join(f"{window:>11s}" for window in WINDOWS + ("idle",))
+          + f" {'partial/full':>12s} {'idle/full':>9s}")
+    for name in names:
+        row = values[name]
+        line = f"{(labels or {}).get(name, name):22s} "
+        line += " ".join(f"{row[window]:11.4f}" if window in row else f"{'missing':>11s}"
+                         for window in WINDOWS + ("idle",))
+        ratios = [f"{100 * row[load] / row['full']:.1f}%" if load in row and row.get("full", 0) > 0 else "-"
+                  for load in RATIO_LIMITS]
+        print(line + f" {ratios[0]:>12s} {ratios[1]:>9s}")
+
+
 def main():
     activity = pathlib.Path(sys.argv[1])
     out = pathlib.Path(sys.argv[2])
     failures = []
     power = {}
     stats = {}
+    units = {}
 
     for window in WINDOWS:
         activity_file = activity / f"{window}_activity.tcl"
@@ -49,6 +114,15 @@ def main():
         cells["macro"] = 1e3 * groups["Macro"]["total"]
         power[window] = cells
         stats[window] = read_stats(stats_file)
+        units_file = out / f"{window}_units.txt"
+        if not units_file.is_file():
+            failures.append(f"{window}: no unit table {units_file}")
+        else:
+            try:
+                units[window] = read_units(units_file)
+                failures += [f"{window}: {problem}" for problem in check_units(units[window], cells)]
+            except ValueError as error:
+                failures.append(f"{window}: unit table {units_file}: {error}")
         pins = int(stats[window]["pins"])
         annotated = int(stats[window]["annotated"])
         share = annotated / pins if pins else 0.0
@@ -68,6 +142,10 @@ def main():
         power["idle"] = {kind: weight * power["idle_report"][kind] + (1 - weight) * power["idle_quiet"][kind]
                          for kind in power["idle_report"]}
         stats["idle"] = {"share": min(stats["idle_report"]["share"], stats["idle_quiet"]["share"])}
+        if "idle_report" in units and "idle_quiet" in units:
+            units["idle"] = {row: {column: weight * units["idle_report"][row][column]
+                                   + (1 - weight) * units["idle_quiet"][row][column] for column in UNIT_COLUMNS}
+                             for row in UNITS + ("total",)}
 
     first = next(iter(stats.values()), {})
     print(f"Standard-cell power, mW (macros apart), corner {first.get('corner', '?')}, "
@@ -82,6 +160,21 @@ def main():
         cycles = f"{stats[window]['cycles']:7.0f}" if "cycles" in stats[window] else f"{SLOT_CYCLES:7d}"
         print(f"{window:12s} {cycles} {row['internal']:9.4f} {row['switching']:9.4f} {row['leakage']:9.4f} "
               f"{row['total']:9.4f} {row['clock']:9.4f} {row['macro']:9.4f} {100 * stats[window]['share']:8.1f}%")
+
+    # units and groups by load
+    by_unit = {row: {window: units[window][row]["cells"] for window in units} for row in UNITS + ("total",)}
+    by_unit["macros"] = {window: units[window]["total"]["macros"] for window in units}
+    print_loads("Standard-cell power by unit, mW (macros apart)", UNITS + ("total", "macros"), by_unit,
+                {"total": "cells"})
+    by_group = {group: {window: units[window]["total"][group] for window in units} for group in GROUPS}
+    print_loads("Power by group, mW (dynamic power, with the leakage of every cell apart)", GROUPS, by_group, GROUPS)
+    if "partial" in units and "full" in units:
+        over = [row for row in UNITS if by_unit[row]["full"] > 0
+                and by_unit[row]["partial"] > RATIO_LIMITS["partial"] * by_unit[row]["full"]]
+        over_groups = [GROUPS[group] for group in GROUPS if group != "cells" and by_group[group]["full"] > 0
+                       and by_group[group]["partial"] > RATIO_LIMITS["partial"] * by_group[group]["full"]]
+        print(f"INFO above {100 * RATIO_LIMITS['partial']:.0f}% of full load at partial load: "
+              f"units {', '.join(over) or 'none'}, groups {', '.join(over_groups) or 'none'}")
 
     print()
     for load, limit in RATIO_LIMITS.items():

@@ -84,6 +84,257 @@ if {[llength $missing]} {
 report_power > $out/${load}_power.txt
 report_power -format json -digits 6 > $out/${load}_power.json
 
+# power by unit and group
+set units {u_ldpc_encoder u_rate_matcher u_symbol_builder u_tb_ingress u_tb_planner u_congestion_limiter
+  u_csr u_ahb_bridge}
+set top_instances {u_core_reset u_fabric_reset}
+set groups {clock registers logic leakage macros}
+set skip_masters [concat $::env(FILL_CELLS) $::env(TAP_CELL)]
+array set scene_keys {}
+set scene [sta::parse_scene scene_keys]
+
+proc name_unit {name pattern} {
+  global units top_instances
+  if {![regexp $pattern $name -> prefix]} {
+    return ""
+  }
+  if {$prefix in $units} {
+    return $prefix
+  }
+  if {$prefix in $top_instances} {
+    return top
+  }
+  error "$name belongs to $prefix, which is neither a unit nor a top-level instance"
+}
+
+proc leading {tally} {
+  set best ""
+  set most 0
+  foreach {unit count} $tally {
+    if {$count > $most} {
+      set best $unit
+      set most $count
+    }
+  }
+  return $best
+}
+
+# cells, their group, power and fan-in nets
+set start [clock milliseconds]
+foreach cell [get_cells *] {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {$master_name in $skip_masters} continue
+  set name [$inst getName]
+  set cell_master($name) $master_name
+  set cell_power($name) [sta::instance_power $cell $scene]
+  set nets {}
+  set clock_nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal]} {
+      set driver($net) $name
+    } elseif {[$iterm isInputSignal]} {
+      if {[$net getSigType] eq "CLOCK"} {
+        lappend clock_nets [$net getName]
+      } else {
+        lappend nets $net
+      }
+    }
+  }
+  set input_nets($name) $nets
+  if {[$master isBlock]} {
+    set cell_group($name) macros
+  } elseif {[string match ICG* $master_name]} {
+    set cell_group($name) clock
+  } elseif {[regexp {^(DFF|SDF|DHL|DLL|ASYNC_DFF)} $master_name]} {
+    set cell_group($name) registers
+  } elseif {[llength $clock_nets] && ![llength $nets]} {
+    set cell_group($name) clock
+  } else {
+    set cell_group($name) logic
+  }
+
+  # clock cells go by their own name or their clock net, other cells by name
+  if {$cell_group($name) eq "clock"} {
+    set cell_unit($name) [name_unit $name {(?:^|_)(u_[a-z0-9_]+)\.}]
+    if {$cell_unit($name) eq "" && [llength $clock_nets]} {
+      set cell_unit($name) [name_unit [lindex $clock_nets 0] {(?:^|_)(u_[a-z0-9_]+)\.}]
+    }
+    if {$cell_unit($name) eq ""} {
+      set cell_unit($name) "clock tree"
+    }
+    incr attributed(clock)
+  } else {
+    set cell_unit($name) [name_unit $name {^(u_[a-z0-9_]+)\.}]
+    if {$cell_unit($name) eq "" && [regexp {^(input[0-9]+|output[0-9]+|scan_)} $name]} {
+      set cell_unit($name) top
+    }
+    if {$cell_unit($name) eq ""} {
+      unset cell_unit($name)
+    } else {
+      incr attributed(name)
+    }
+  }
+}
+foreach name [array names input_nets] {
+  set fanin($name) {}
+  foreach net $input_nets($name) {
+    if {[info exists driver($net)]} {
+      lappend fanin($name) $driver($net)
+      lappend fanout($driver($net)) $name
+    }
+  }
+}
+array unset input_nets
+array unset driver
+
+# Buffers and inverters behind the port buffers, the reset synchronisers and
+# the scan enable tree are counted with the top level, and so are those ahead
+# of them that drive nothing else (hold buffers between an input and its port
+# buffer). They would otherwise go to whichever unit holds most of their loads.
+proc unclaimed_buffer {name} {
+  global cell_unit cell_master
+  return [expr {![info exists cell_unit($name)] && [regexp {^(BUF|INV|HB)} $cell_master($name)]}]
+}
+set frontier {}
+foreach name [lsort [array names cell_unit]] {
+  if {$cell_unit($name) eq "top"} {
+    lappend frontier $name
+  }
+}
+while {[llength $frontier]} {
+  set next {}
+  foreach name $frontier {
+    if {[info exists fanout($name)]} {
+      foreach sink $fanout($name) {
+        if {[unclaimed_buffer $sink]} {
+          set cell_unit($sink) top
+          lappend next $sink
+        }
+      }
+    }
+    foreach source $fanin($name) {
+      if {![unclaimed_buffer $source]} continue
+      set others 0
+      foreach sink $fanout($source) {
+        if {![info exists cell_unit($sink)] || $cell_unit($sink) ne "top"} {
+          incr others
+        }
+      }
+      if {!$others} {
+        set cell_unit($source) top
+        lappend next $source
+      }
+    }
+  }
+  incr attributed(top) [llength $next]
+  set frontier $next
+}
+
+# Unnamed logic and buffers go to the unit of the cells that they drive,
+# level by level back from the named cells, and by majority where the loads
+# belong to several units.
+set frontier {}
+foreach name [lsort [array names cell_unit]] {
+  if {$cell_unit($name) in $units} {
+    lappend frontier $name
+  }
+}
+while {[llength $frontier]} {
+  array unset tally
+  foreach name $frontier {
+    foreach source $fanin($name) {
+      if {![info exists cell_unit($source)]} {
+        dict incr tally($source) $cell_unit($name)
+      }
+    }
+  }
+  set frontier [lsort [array names tally]]
+  foreach name $frontier {
+    set cell_unit($name) [leading $tally($name)]
+    incr attributed(loads)
+  }
+}
+
+# what drives only ports goes with its sources
+set left {}
+foreach name [lsort [array names cell_power]] {
+  if {![info exists cell_unit($name)]} {
+    lappend left $name
+  }
+}
+set changed 1
+while {$changed} {
+  set changed 0
+  set remaining {}
+  foreach name $left {
+    set votes {}
+    foreach source $fanin($name) {
+      if {[info exists cell_unit($source)] && $cell_unit($source) in $units} {
+        dict incr votes $cell_unit($source)
+      }
+    }
+    if {[dict size $votes]} {
+      set cell_unit($name) [leading $votes]
+      incr attributed(sources)
+      set changed 1
+    } else {
+      lappend remaining $name
+    }
+  }
+  set left $remaining
+}
+foreach name $left {
+  set cell_unit($name) top
+  incr attributed(rest)
+}
+if {[llength $left]} {
+  set kinds {}
+  foreach name $left {
+    dict incr kinds [regsub -all {[0-9]+} $name N]
+  }
+  puts "cells left to the top level: [join [lmap {kind number} $kinds {list $number $kind}] {, }]"
+}
+
+# sums, mW
+foreach row [concat $units {{clock tree} top total}] {
+  set count($row) 0
+  foreach column $groups {
+    set sum($row,$column) 0.0
+  }
+}
+foreach name [array names cell_power] {
+  lassign $cell_power($name) internal switching leakage total
+  foreach row [list $cell_unit($name) total] {
+    incr count($row)
+    if {$cell_group($name) eq "macros"} {
+      set sum($row,macros) [expr {$sum($row,macros) + 1e3 * $total}]
+    } else {
+      set sum($row,$cell_group($name)) [expr {$sum($row,$cell_group($name)) + 1e3 * ($internal + $switching)}]
+      set sum($row,leakage) [expr {$sum($row,leakage) + 1e3 * $leakage}]
+    }
+  }
+}
+set file [open $out/${load}_units.txt w]
+puts $file [format "%-22s %9s %10s %10s %10s %10s %10s %10s" unit instances clock registers logic leakage cells macros]
+foreach row [concat $units {{clock tree} top total}] {
+  set cells [expr {$sum($row,clock) + $sum($row,registers) + $sum($row,logic) + $sum($row,leakage)}]
+  puts $file [format "%-22s %9d %10.4f %10.4f %10.4f %10.4f %10.4f %10.4f" $row $count($row) \
+    $sum($row,clock) $sum($row,registers) $sum($row,logic) $sum($row,leakage) $cells $sum($row,macros)]
+}
+close $file
+foreach way {clock name top loads sources rest} {
+  if {![info exists attributed($way)]} {
+    set attributed($way) 0
+  }
+}
+puts "units: [array size cell_power] cells in [expr {([clock milliseconds] - $start) / 1000.0}] s,\
+  clock cells $attributed(clock), by name $attributed(name), behind top-level cells $attributed(top),\
+  by loads $attributed(loads), by sources $attributed(sources), rest to top $attributed(rest)"
+
 # toggles over the window, from the density the activity file gave
 set seconds [expr {$::env(POWER_WINDOW_NS) * 1e-9}]
 proc toggles {pin} {
@@ -234,4 +485,7 @@ puts $stats "cells $cells"
 puts $stats "slvt $slvt"
 puts $stats "utilisation [expr {100.0 * $area / $core_area}]"
 puts $stats "macro_share [expr {100.0 * $macro_area / $core_area}]"
+foreach way {clock name top loads sources rest} {
+  puts $stats "attributed_$way $attributed($way)"
+}
 close $stats

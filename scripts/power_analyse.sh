@@ -21,7 +21,7 @@ esac
 
 start=$(date +%s)
 for window in full partial idle_report idle_quiet; do
-  rm -f "$out/${window}_power.json" "$out/${window}_stats.txt" "$out/${window}_lanes.txt"
+  rm -f "$out/${window}_power.json" "$out/${window}_stats.txt" "$out/${window}_lanes.txt" "$out/${window}_units.txt"
   lanes=""
   # at Zc 96 encoder lanes 0 and 1 run and 2 to 7 must stay still
   if [ "$window" = partial ]; then

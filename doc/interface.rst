@@ -181,6 +181,8 @@ Address Name             Type Fields                                         Res
 0x030   CR_STATUS        RO   [10:0] CR in 1/1024                            -
 0x034   TB_COUNT         RO   TBs accepted since core reset                  0
 0x038   DROP_COUNT       RO   TB and SCI packets dropped by tag mismatch     0
+0x03C   POOL_PRB         RW   [11:0] lowest PRB of the resource pool,        0
+                              counted from common resource block 0
 ======= ================ ==== ============================================== ===========
 
 Configuration registers are sampled when a descriptor is accepted; a write
@@ -247,8 +249,8 @@ Slot close and a descriptor      For about 16 cycles after a close that
 Limit-table write and a cache    The write waits until the reload ends. A
 reload                           write to the loaded range is also copied
                                  into the cache.
-Configuration write and a TB in  SL_CONFIG and DMRS_ID are sampled when the
-flight                           descriptor is taken. POWER_CONFIG,
+Configuration write and a TB in  SL_CONFIG, DMRS_ID and POOL_PRB are sampled
+flight                           when the descriptor is taken. POWER_CONFIG,
                                  PATHLOSS and SUBCH_SIZE for the limiter are
                                  sampled in the descriptor's cycle. A write
                                  takes effect from the next TB.

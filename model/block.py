@@ -24,6 +24,7 @@ REGISTERS = {
     0x030: ("CR_STATUS", None, 0),
     0x034: ("TB_COUNT", None, 0),
     0x038: ("DROP_COUNT", None, 0),
+    0x03C: ("POOL_PRB", 0x00000FFF, 0),
 }
 ADDRESS = {name: address for address, (name, _, _) in REGISTERS.items()}
 
@@ -94,7 +95,8 @@ class Registers:
     def slot_config(self):
         return slot.Config(subch_size=self.subch_size, pool_subch=self.pool_subch,
                            pscch_len=self.pscch_len, pscch_prb=self.pscch_prb,
-                           dmrs_count=self.dmrs_count, dmrs_id=self.field("DMRS_ID", 0, 16))
+                           dmrs_count=self.dmrs_count, dmrs_id=self.field("DMRS_ID", 0, 16),
+                           pool_prb=self.field("POOL_PRB", 0, 12))
 
 
 @dataclass

@@ -42,6 +42,7 @@ class Config:
     pscch_prb: int = 10
     dmrs_count: int = 2
     dmrs_id: int = 0
+    pool_prb: int = 0
 
     @property
     def sci1_bits(self):

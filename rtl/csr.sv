@@ -38,7 +38,8 @@ module csr (
   output logic [11:0] cfg_p0,
   output logic [2:0]  cfg_alpha,
   output logic [11:0] cfg_p_max,
-  output logic [10:0] cfg_pathloss
+  output logic [10:0] cfg_pathloss,
+  output logic [11:0] cfg_pool_prb
 );
 
   localparam logic [3:0] ID           = 4'h0;
@@ -56,6 +57,7 @@ module csr (
   localparam logic [3:0] CR_STATUS    = 4'hc;
   localparam logic [3:0] TB_COUNT     = 4'hd;
   localparam logic [3:0] DROP_COUNT   = 4'he;
+  localparam logic [3:0] POOL_PRB     = 4'hf;
 
   logic [6:0]  limit_index;
   logic [31:0] limit_lo;
@@ -104,7 +106,7 @@ module csr (
 
   always_ff @(posedge access_clk) begin
     access_write  <= reg_write;
-    access_mapped <= (reg_addr[15:6] == 10'd0) & (reg_addr[5:2] != 4'hf);
+    access_mapped <= reg_addr[15:6] == 10'd0;
     access_index  <= reg_addr[5:2];
     access_wdata  <= reg_wdata;
   end
@@ -128,6 +130,7 @@ module csr (
       cfg_alpha          <= 3'd7;
       cfg_p_max          <= 12'd184;
       cfg_pathloss       <= '0;
+      cfg_pool_prb       <= '0;
       limit_index        <= '0;
       limit_lo           <= '0;
     end else if (access_store) begin
@@ -151,6 +154,7 @@ module csr (
           cfg_p_max <= access_wdata[27:16];
         end
         PATHLOSS:    cfg_pathloss <= access_wdata[10:0];
+        POOL_PRB:    cfg_pool_prb <= access_wdata[11:0];
         LIMIT_INDEX: limit_index <= access_wdata[6:0];
         LIMIT_LO:    limit_lo <= access_wdata;
         default: ;
@@ -236,6 +240,7 @@ module csr (
         CR_STATUS:    reg_rdata <= {21'd0, status_cr};
         TB_COUNT:     reg_rdata <= tb_count;
         DROP_COUNT:   reg_rdata <= drop_count;
+        POOL_PRB:     reg_rdata <= {20'd0, cfg_pool_prb};
         default:      reg_rdata <= '0;
       endcase
     end

@@ -97,6 +97,7 @@ module havant_sltx #(
   logic [2:0]  cfg_alpha;
   logic [11:0] cfg_p_max;
   logic [10:0] cfg_pathloss;
+  logic [11:0] cfg_pool_prb;
 
   // register bus
   logic        reg_req;
@@ -180,7 +181,8 @@ module havant_sltx #(
     .cfg_p0             (cfg_p0),
     .cfg_alpha          (cfg_alpha),
     .cfg_p_max          (cfg_p_max),
-    .cfg_pathloss       (cfg_pathloss)
+    .cfg_pathloss       (cfg_pathloss),
+    .cfg_pool_prb       (cfg_pool_prb)
   );
 
   // tb ingress
@@ -196,6 +198,7 @@ module havant_sltx #(
   logic [4:0]   desc_pscch_prb;
   logic [2:0]   desc_dmrs_count;
   logic [15:0]  desc_dmrs_id;
+  logic [11:0]  desc_pool_prb;
   logic         seg_valid;
   logic         seg_ready;
   logic         seg_crc24;
@@ -235,11 +238,13 @@ module havant_sltx #(
     .cfg_pscch_prb   (cfg_pscch_prb),
     .cfg_dmrs_count  (cfg_dmrs_count),
     .cfg_dmrs_id     (cfg_dmrs_id),
+    .cfg_pool_prb    (cfg_pool_prb),
     .desc_subch_size (desc_subch_size),
     .desc_pscch_len3 (desc_pscch_len3),
     .desc_pscch_prb  (desc_pscch_prb),
     .desc_dmrs_count (desc_dmrs_count),
     .desc_dmrs_id    (desc_dmrs_id),
+    .desc_pool_prb   (desc_pool_prb),
     .seg_valid       (seg_valid),
     .seg_ready       (seg_ready),
     .seg_crc24       (seg_crc24),
@@ -302,6 +307,7 @@ module havant_sltx #(
   logic [2:0]  slot_dmrs_count;
   logic [6:0]  slot_subch_size;
   logic [15:0] slot_dmrs_id;
+  logic [11:0] slot_dmrs_prb;
 
   tb_planner u_tb_planner (
     .clk              (clk),
@@ -320,6 +326,7 @@ module havant_sltx #(
     .cfg_pscch_prb    (desc_pscch_prb),
     .cfg_dmrs_count   (desc_dmrs_count),
     .cfg_dmrs_id      (desc_dmrs_id),
+    .cfg_pool_prb     (desc_pool_prb),
     .seg_valid        (seg_valid),
     .seg_ready        (seg_ready),
     .seg_crc24        (seg_crc24),
@@ -362,7 +369,8 @@ module havant_sltx #(
     .slot_pscch_prb   (slot_pscch_prb),
     .slot_dmrs_count  (slot_dmrs_count),
     .slot_subch_size  (slot_subch_size),
-    .slot_dmrs_id     (slot_dmrs_id)
+    .slot_dmrs_id     (slot_dmrs_id),
+    .slot_dmrs_prb    (slot_dmrs_prb)
   );
 
   // ldpc encoder

@@ -27,11 +27,13 @@ module tb_ingress (
   input  logic [4:0]   cfg_pscch_prb,
   input  logic [2:0]   cfg_dmrs_count,
   input  logic [15:0]  cfg_dmrs_id,
+  input  logic [11:0]  cfg_pool_prb,
   output logic [6:0]   desc_subch_size,
   output logic         desc_pscch_len3,
   output logic [4:0]   desc_pscch_prb,
   output logic [2:0]   desc_dmrs_count,
   output logic [15:0]  desc_dmrs_id,
+  output logic [11:0]  desc_pool_prb,
 
   // segmentation from tb_planner
   input  logic         seg_valid,
@@ -163,6 +165,7 @@ module tb_ingress (
       desc_pscch_prb  <= cfg_pscch_prb;
       desc_dmrs_count <= cfg_dmrs_count;
       desc_dmrs_id    <= cfg_dmrs_id;
+      desc_pool_prb   <= cfg_pool_prb;
     end
     if (head_pop && spare_valid) begin
       head_data  <= spare_data;

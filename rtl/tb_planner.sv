@@ -21,6 +21,7 @@ module tb_planner (
   input  logic [4:0]  cfg_pscch_prb,
   input  logic [2:0]  cfg_dmrs_count,
   input  logic [15:0] cfg_dmrs_id,
+  input  logic [11:0] cfg_pool_prb,
 
   // segmentation to tb_ingress
   output logic        seg_valid,
@@ -71,7 +72,8 @@ module tb_planner (
   output logic [4:0]  slot_pscch_prb,
   output logic [2:0]  slot_dmrs_count,
   output logic [6:0]  slot_subch_size,
-  output logic [15:0] slot_dmrs_id
+  output logic [15:0] slot_dmrs_id,
+  output logic [11:0] slot_dmrs_prb
 );
 
   typedef enum logic [2:0] {
@@ -115,6 +117,8 @@ module tb_planner (
   logic [4:0]  pscch_prb;
   logic [2:0]  dmrs_count;
   logic [15:0] dmrs_id;
+  logic [11:0] pool_prb;
+  logic [11:0] dmrs_prb;
   logic [3:0]  qm;
   logic        crc24;
   logic        bg2;
@@ -610,6 +614,10 @@ module tb_planner (
     end
   end
 
+  // first prb of the allocation from crb 0, which both dmrs sequences count from
+  always_ff @(posedge gated_clk)
+    dmrs_prb <= pool_prb + 12'(start_subch * subch_size);
+
   // results
   logic write_back;
   assign write_back = finished || (state == ISSUE && op == OP_SKIP);
@@ -629,6 +637,7 @@ module tb_planner (
       pscch_prb   <= cfg_pscch_prb;
       dmrs_count  <= cfg_dmrs_count;
       dmrs_id     <= cfg_dmrs_id;
+      pool_prb    <= cfg_pool_prb;
       qm          <= table_qm;
       crc24       <= (desc[42:25] > 18'd3824);
       bg2         <= (desc[42:25] <= 18'd292)
@@ -797,5 +806,6 @@ module tb_planner (
   assign slot_dmrs_count  = dmrs_count;
   assign slot_subch_size  = subch_size;
   assign slot_dmrs_id     = dmrs_id;
+  assign slot_dmrs_prb    = dmrs_prb;
 
 endmodule

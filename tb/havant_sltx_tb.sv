@@ -779,6 +779,7 @@ module havant_sltx_tb;
     ahb_read_check(TB_COUNT_ADDR, 32'h0, 32'hFFFFFFFF);
     ahb_read_check(DROP_COUNT_ADDR, 32'h0, 32'hFFFFFFFF);
     ahb_read_check(16'h03C, 32'h0, 32'hFFFFFFFF);
+    ahb_read_check(16'h040, 32'h0, 32'hFFFFFFFF);
     ahb_read_check(16'h400, 32'h0, 32'hFFFFFFFF);
     ahb_expect_error(1'b0, DMRS_ID_ADDR, 3'b000, "byte read");
     ahb_expect_error(1'b1, DMRS_ID_ADDR, 3'b001, "halfword write");

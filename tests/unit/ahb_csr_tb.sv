@@ -400,7 +400,8 @@ module ahb_csr_tb;
     expect_read(16'h030, 32'h00000309, "CR_STATUS");
     expect_read(16'h034, 32'h00000000, "TB_COUNT reset");
     expect_read(16'h038, 32'h00000000, "DROP_COUNT reset");
-    expect_read(16'h03c, 32'h00000000, "unmapped");
+    expect_read(16'h03c, 32'h00000000, "POOL_PRB reset");
+    expect_read(16'h040, 32'h00000000, "unmapped");
     expect_read(16'h404, 32'h00000000, "unmapped alias");
 
     // writes land only in defined fields
@@ -416,6 +417,8 @@ module ahb_csr_tb;
     expect_read(16'h014, 32'h0fff7fff, "POWER_CONFIG fields");
     expect_write(16'h018, 32'hffffffff, "PATHLOSS");
     expect_read(16'h018, 32'h000007ff, "PATHLOSS fields");
+    expect_write(16'h03c, 32'hffffffff, "POOL_PRB");
+    expect_read(16'h03c, 32'h00000fff, "POOL_PRB fields");
     expect_write(16'h000, 32'h0, "ID write ignored");
     expect_read(16'h000, ID_VALUE, "ID after write");
     check(cfg_subch_size == 7'h7f && cfg_pool_subch == 5'h1f && cfg_pscch_len3 && cfg_pscch_prb == 5'h1f && cfg_dmrs_count == 3'd7,

@@ -32,11 +32,13 @@ module tb_ingress_tb;
   logic [4:0]   cfg_pscch_prb;
   logic [2:0]   cfg_dmrs_count;
   logic [15:0]  cfg_dmrs_id;
+  logic [11:0]  cfg_pool_prb;
   logic [6:0]   desc_subch_size;
   logic         desc_pscch_len3;
   logic [4:0]   desc_pscch_prb;
   logic [2:0]   desc_dmrs_count;
   logic [15:0]  desc_dmrs_id;
+  logic [11:0]  desc_pool_prb;
   logic         seg_valid;
   logic         seg_ready;
   logic         seg_crc24;
@@ -59,11 +61,11 @@ module tb_ingress_tb;
 
   // slot configuration: a value of its descriptor on the start beat, noise
   // in every other cycle, so that it is checked to be sampled with the start
-  logic [31:0] cfg_word = '0;
-  assign {cfg_dmrs_id, cfg_dmrs_count, cfg_pscch_prb, cfg_pscch_len3, cfg_subch_size} = cfg_word;
+  logic [43:0] cfg_word = '0;
+  assign {cfg_pool_prb, cfg_dmrs_id, cfg_dmrs_count, cfg_pscch_prb, cfg_pscch_len3, cfg_subch_size} = cfg_word;
 
-  function automatic logic [31:0] cfg_of(input logic [63:0] d);
-    return d[63:32] ^ d[31:0] ^ 32'h5A5AC3C3;
+  function automatic logic [43:0] cfg_of(input logic [63:0] d);
+    return {d[59:48] ^ d[11:0], d[63:32] ^ d[31:0] ^ 32'h5A5AC3C3};
   endfunction
 
   string dir;
@@ -105,11 +107,11 @@ module tb_ingress_tb;
           errors++;
           $display("desc %0d: %h expected %h", desc_taken, desc, descs[desc_taken][63:0]);
         end
-        if ({desc_dmrs_id, desc_dmrs_count, desc_pscch_prb, desc_pscch_len3, desc_subch_size}
+        if ({desc_pool_prb, desc_dmrs_id, desc_dmrs_count, desc_pscch_prb, desc_pscch_len3, desc_subch_size}
             !== cfg_of(descs[desc_taken][63:0])) begin
           errors++;
           $display("desc %0d: slot configuration %h expected %h", desc_taken,
-                   {desc_dmrs_id, desc_dmrs_count, desc_pscch_prb, desc_pscch_len3, desc_subch_size},
+                   {desc_pool_prb, desc_dmrs_id, desc_dmrs_count, desc_pscch_prb, desc_pscch_len3, desc_subch_size},
                    cfg_of(descs[desc_taken][63:0]));
         end
         desc_taken++;
@@ -310,11 +312,11 @@ module tb_ingress_tb;
         pulse_reset(tb_index);
       // drive on the falling edge, where tready is stable for the next rise
       @(negedge clk);
-      cfg_word = $urandom;
+      cfg_word = {$urandom, $urandom};
       while (fast == 0 && $urandom % 4 == 0) begin
         tb_tvalid = 1'b0;
         @(negedge clk);
-        cfg_word = $urandom;
+        cfg_word = {$urandom, $urandom};
       end
       tb_tdata  = beats[i][127:0];
       tb_tuser  = beats[i][191:128];

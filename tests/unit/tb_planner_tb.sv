@@ -30,6 +30,7 @@ module tb_planner_tb;
   logic [4:0]  cfg_pscch_prb = '0;
   logic [2:0]  cfg_dmrs_count = '0;
   logic [15:0] cfg_dmrs_id = '0;
+  logic [11:0] cfg_pool_prb = '0;
 
   logic        seg_valid;
   logic        seg_ready = 1'b0;
@@ -74,6 +75,7 @@ module tb_planner_tb;
   logic [2:0]  slot_dmrs_count;
   logic [6:0]  slot_subch_size;
   logic [15:0] slot_dmrs_id;
+  logic [11:0] slot_dmrs_prb;
 
   tb_planner dut (.*, .test_enable(1'b0));
 
@@ -131,6 +133,12 @@ module tb_planner_tb;
                     slot_g, slot_tag, slot_pscch_len, slot_pscch_prb, slot_dmrs_count,
                     slot_subch_size, slot_dmrs_id}, slot_expected[slot_seen]);
         end
+        // the pool offset follows the dmrs id, so each slot carries its own
+        if (slot_dmrs_prb !== slot_dmrs_id[11:0] + 12'(slot_start_subch * slot_subch_size)) begin
+          errors++;
+          $display("slot %0d: dmrs prb %0d expected %0d", slot_seen, slot_dmrs_prb,
+                   slot_dmrs_id[11:0] + 12'(slot_start_subch * slot_subch_size));
+        end
         slot_seen++;
       end
       if (sci_drop) begin
@@ -173,6 +181,7 @@ module tb_planner_tb;
         cfg_pscch_prb  <= desc_lines[desc_sent][76:72];
         cfg_dmrs_count <= desc_lines[desc_sent][79:77];
         cfg_dmrs_id    <= desc_lines[desc_sent][95:80];
+        cfg_pool_prb   <= desc_lines[desc_sent][91:80];
       end
     end
   end

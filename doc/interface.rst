@@ -190,6 +190,15 @@ takes effect from the next TB. A read of an unmapped address returns 0 with
 OKAY. A non-word access, or any access while the core is in reset, returns
 ERROR.
 
+Both DMRS sequences of a TB are counted from common resource block 0
+(TS 38.211 clauses 8.4.1.1.2 and 8.4.1.3.2), so the block places the
+allocation's first PRB at CRB P = POOL_PRB + ``start_subch`` x SUBCH_SIZE,
+taken modulo 4,096. Its PSCCH DMRS starts at r(3P) and its PSSCH DMRS at
+r(6P). POOL_PRB is the SL BWP's first CRB plus sl-StartRB-Subchannel. Twelve
+bits cover every CRB, because a carrier starts at most 2,199 PRBs above
+point A (offsetToCarrier) and holds at most 275 PRBs, so no CRB is above
+2,473.
+
 Resets
 ------
 

@@ -50,6 +50,13 @@ PSSCH DMRS
   ``slot`` of the descriptor. Inside the PSCCH PRBs and symbols the PSCCH and
   its DMRS take precedence.
 
+DMRS origin
+  Both DMRS sequences count from subcarrier 0 of common resource block 0, not
+  from the allocation (TS 38.211 clause 8.4.1.1.2 for the PSSCH, through the
+  mapping of clause 6.4.1.1.3, and clause 8.4.1.3.2 for the PSCCH). The
+  allocation's first PRB is CRB P = POOL_PRB + ``start_subch`` x SUBCH_SIZE,
+  so its PSCCH DMRS starts at r(3P) and its PSSCH DMRS at r(6P).
+
 SCI-2 and SL-SCH
   The PSSCH REs are every RE of symbols 1 to 12 that is neither PSCCH nor PSSCH
   DMRS. The SCI-2 bits (QPSK) take the first M_SCI2 / 2 of them in

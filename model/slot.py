@@ -24,14 +24,14 @@ DMRS_SYMBOLS = {
 PSCCH_SCRAMBLING_INIT = 1010
 
 
-def dmrs_origin_prb(start_subch, subch_size):
-    """PRB at which both DMRS sequences start with index 0.
+def dmrs_origin_prb(cfg, start_subch):
+    """Common resource block of the allocation's first PRB.
 
-    The clause counts the sequence from common resource block 0, which the
-    block does not know, so the count starts at the first PRB of the
-    allocation.
+    TS 38.211 clauses 8.4.1.1.2 and 8.4.1.3.2 count k, and with it the index m
+    of both DMRS sequences, from subcarrier 0 of common resource block 0. The
+    block holds the sum in 12 bits.
     """
-    return 0
+    return (cfg.pool_prb + start_subch * cfg.subch_size) % 4096
 
 
 @dataclass(frozen=True)
@@ -155,7 +155,7 @@ def build(cfg, desc, sci1, sci2, tb_bits):
     q_val = np.zeros((SYMBOLS, n_sc), dtype=np.int64)
     flat_i = i_val.reshape(-1)
     flat_q = q_val.reshape(-1)
-    origin = dmrs_origin_prb(desc.start_subch, cfg.subch_size)
+    origin = dmrs_origin_prb(cfg, desc.start_subch)
 
     # pscch
     pscch = np.flatnonzero(kind.reshape(-1) == PSCCH)

@@ -4,6 +4,7 @@ module gold_sequence #(
 ) (
   input  logic                 clk,
   input  logic                 load,
+  input  logic [30:0]          load_x1,
   input  logic [30:0]          load_x2,
   input  logic                 advance,
   input  logic [STEP_BITS-1:0] step,
@@ -11,18 +12,6 @@ module gold_sequence #(
 );
 
   // step counts bit pairs, so stage t skips 2^(t+1) bits
-  localparam int OFFSET = 1600;
-
-  function automatic logic [30:0] x1_start();
-    logic [30:0] state;
-    state = 31'd1;
-    for (int n = 0; n < OFFSET; n++)
-      state = {state[0] ^ state[3], state[30:1]};
-    return state;
-  endfunction
-
-  localparam logic [30:0] X1_START = x1_start();
-
   function automatic logic [61:0] skip(logic [61:0] state, logic [5:0] count);
     logic [46:0] x1;
     logic [46:0] x2;
@@ -39,7 +28,7 @@ module gold_sequence #(
   logic [61:0] current;
   logic [61:0] next_state;
 
-  assign current = load ? {load_x2, X1_START} : state;
+  assign current = load ? {load_x2, load_x1} : state;
   assign bits    = current[OUT_BITS-1:0] ^ current[31 +: OUT_BITS];
 
   always_comb begin

@@ -496,6 +496,7 @@ module havant_sltx #(
     .slot_dmrs_count (slot_dmrs_count),
     .slot_subch_size (slot_subch_size),
     .slot_dmrs_id    (slot_dmrs_id),
+    .slot_dmrs_prb   (slot_dmrs_prb),
     .sl_valid        (sl_valid),
     .sl_ready        (sl_ready),
     .sl_bits         (sl_bits),

@@ -38,6 +38,7 @@ module re_fetch (
   input  logic        init_ready,
   input  logic [30:0] init_pscch,
   input  logic [30:0] init_dmrs,
+  input  logic [11:0] dmrs_prb,
   output logic        init_used,
   // sequence set-up
   input  logic        setup_load,
@@ -75,6 +76,40 @@ module re_fetch (
 
   localparam logic [30:0] SCI1_START = sci1_start();
 
+  function automatic logic [30:0] x1_start();
+    logic [30:0] state;
+    state = 31'd1;
+    for (int n = 0; n < 1600; n++)
+      state = {state[0] ^ state[3], state[30:1]};
+    return state;
+  endfunction
+
+  localparam logic [30:0] X1_START = x1_start();
+
+  // low terms of z^31 in GF(2)[z] modulo the x1 and x2 polynomials
+  localparam logic [30:0] X1_TAPS = 31'b1001;
+  localparam logic [30:0] X2_TAPS = 31'b1111;
+
+  function automatic logic [30:0] times_z(logic [30:0] value, logic [30:0] taps);
+    return {value[29:0], 1'b0} ^ (value[30] ? taps : 31'd0);
+  endfunction
+
+  function automatic logic [30:0] times_z6(logic [30:0] value, logic [30:0] taps);
+    logic [30:0] result;
+    result = value;
+    for (int n = 0; n < 6; n++)
+      result = times_z(result, taps);
+    return result;
+  endfunction
+
+  function automatic logic [30:0] square(logic [30:0] value, logic [30:0] taps);
+    logic [30:0] result;
+    result = '0;
+    for (int i = 30; i >= 0; i--)
+      result = times_z(times_z(result, taps), taps) ^ {30'd0, value[i]};
+    return result;
+  endfunction
+
   logic        ok;
   logic [3:0]  sci1_c;
   logic [3:0]  sci2_c;
@@ -83,11 +118,13 @@ module re_fetch (
   logic [1:0]  dmrs_c;
   logic [7:0]  data_c_second;
 
+  logic start_ready;
+
   assign ok = (sl_level >= {2'b0, m_sl_symbols})
             & (sci1_avail >= m_sci1_pairs)
             & (sci2_avail >= m_sci2_pairs)
             & (~m_replay_read | replay_avail)
-            & (~m_symbol_start | init_ready);
+            & (~m_symbol_start | start_ready);
 
   assign take         = advance & m_valid & ok;
   assign sl_pop       = take ? m_sl_symbols : 2'd0;
@@ -96,10 +133,115 @@ module re_fetch (
   assign replay_take  = take & m_replay_read;
   assign init_used    = take & m_symbol_start;
 
+  // dmrs sequence starts: both count from crb 0, so a symbol starts 6 (pscch)
+  // or 12 (pssch) bits a prb of dmrs_prb into c(n). A register k steps on is
+  // q(M) s with q = z^k mod its polynomial. q is raised once a slot, a bit of
+  // dmrs_prb a cycle, and q(M) s is summed by Horner's rule in 31 cycles, for
+  // x1 once a slot and for x2 after each symbol's c_init. That is well inside
+  // the 60 beats of the narrowest symbol, so the stream keeps its rate.
+  typedef enum logic [2:0] {
+    JUMP_IDLE,
+    JUMP_POWER,
+    JUMP_LOAD,
+    JUMP_X1,
+    JUMP_WAIT,
+    JUMP_X2,
+    JUMP_READY
+  } jump_state_t;
+
+  jump_state_t jump_state;
+
+  logic [4:0]  jump_count;
+  logic [11:0] prb_bits;
+  logic [30:0] power_x1;
+  logic [30:0] power_x2;
+  logic [30:0] square_x1;
+  logic [30:0] square_x2;
+  logic [30:0] coeff_pscch;
+  logic [30:0] coeff_pssch;
+  logic [30:0] x1_pscch;
+  logic [30:0] x1_pssch;
+  logic [30:0] x2_pscch;
+  logic [30:0] x2_pssch;
+
+  assign square_x1   = square(power_x1, X1_TAPS);
+  assign square_x2   = square(power_x2, X2_TAPS);
+  assign start_ready = jump_state == JUMP_READY;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      jump_state <= JUMP_IDLE;
+    end else if (setup_load) begin
+      jump_state <= JUMP_POWER;
+    end else begin
+      case (jump_state)
+        JUMP_POWER: if (jump_count == 5'd0) jump_state <= JUMP_LOAD;
+        JUMP_LOAD:  jump_state <= JUMP_X1;
+        JUMP_X1:    if (jump_count == 5'd0) jump_state <= JUMP_WAIT;
+        JUMP_WAIT:  if (init_ready) jump_state <= JUMP_X2;
+        JUMP_X2:    if (jump_count == 5'd0) jump_state <= JUMP_READY;
+        JUMP_READY: if (init_used) jump_state <= JUMP_WAIT;
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (setup_load) begin
+      jump_count <= 5'd11;
+      prb_bits   <= dmrs_prb;
+      power_x1   <= 31'd1;
+      power_x2   <= 31'd1;
+    end else begin
+      case (jump_state)
+        JUMP_POWER: begin
+          jump_count <= jump_count - 5'd1;
+          prb_bits   <= prb_bits << 1;
+          power_x1   <= prb_bits[11] ? times_z6(square_x1, X1_TAPS) : square_x1;
+          power_x2   <= prb_bits[11] ? times_z6(square_x2, X2_TAPS) : square_x2;
+        end
+        JUMP_LOAD: begin
+          jump_count  <= 5'd30;
+          coeff_pscch <= power_x1;
+          coeff_pssch <= square_x1;
+          x1_pscch    <= '0;
+          x1_pssch    <= '0;
+        end
+        JUMP_X1: begin
+          jump_count  <= jump_count - 5'd1;
+          coeff_pscch <= coeff_pscch << 1;
+          coeff_pssch <= coeff_pssch << 1;
+          x1_pscch    <= {x1_pscch[0] ^ x1_pscch[3], x1_pscch[30:1]}
+                       ^ (coeff_pscch[30] ? X1_START : 31'd0);
+          x1_pssch    <= {x1_pssch[0] ^ x1_pssch[3], x1_pssch[30:1]}
+                       ^ (coeff_pssch[30] ? X1_START : 31'd0);
+        end
+        JUMP_WAIT: begin
+          jump_count  <= 5'd30;
+          coeff_pscch <= power_x2;
+          coeff_pssch <= square_x2;
+          x2_pscch    <= '0;
+          x2_pssch    <= '0;
+        end
+        JUMP_X2: begin
+          jump_count  <= jump_count - 5'd1;
+          coeff_pscch <= coeff_pscch << 1;
+          coeff_pssch <= coeff_pssch << 1;
+          x2_pscch    <= {^x2_pscch[3:0], x2_pscch[30:1]}
+                       ^ (coeff_pscch[30] ? init_pscch : 31'd0);
+          x2_pssch    <= {^x2_pssch[3:0], x2_pssch[30:1]}
+                       ^ (coeff_pssch[30] ? init_dmrs : 31'd0);
+        end
+        default: ;
+      endcase
+    end
+  end
+
   // scrambling and dmrs sequences
   gold_sequence #(.STEP_BITS(2), .OUT_BITS(4)) u_sci1_sequence (
     .clk     (clk),
     .load    (setup_load),
+    .load_x1 (X1_START),
     .load_x2 (SCI1_START),
     .advance (take),
     .step    (m_sci1_pairs),
@@ -109,6 +251,7 @@ module re_fetch (
   gold_sequence #(.STEP_BITS(2), .OUT_BITS(4)) u_sci2_sequence (
     .clk     (clk),
     .load    (setup_load),
+    .load_x1 (X1_START),
     .load_x2 (setup_x2),
     .advance (take),
     .step    (m_sci2_pairs),
@@ -118,6 +261,7 @@ module re_fetch (
   gold_sequence #(.STEP_BITS(4), .OUT_BITS(16)) u_data_sequence (
     .clk     (clk),
     .load    (setup_load),
+    .load_x1 (X1_START),
     .load_x2 (setup_x2),
     .advance (take | setup_step),
     .step    (setup_step ? setup_pairs : m_sl_pairs),
@@ -127,7 +271,8 @@ module re_fetch (
   gold_sequence #(.STEP_BITS(1), .OUT_BITS(2)) u_pscch_dmrs_sequence (
     .clk     (clk),
     .load    (m_valid & m_symbol_start),
-    .load_x2 (init_pscch),
+    .load_x1 (x1_pscch),
+    .load_x2 (x2_pscch),
     .advance (take),
     .step    (m_pscch_step),
     .bits    (pscch_c)
@@ -136,7 +281,8 @@ module re_fetch (
   gold_sequence #(.STEP_BITS(1), .OUT_BITS(2)) u_pssch_dmrs_sequence (
     .clk     (clk),
     .load    (m_valid & m_symbol_start),
-    .load_x2 (init_dmrs),
+    .load_x1 (x1_pssch),
+    .load_x2 (x2_pssch),
     .advance (take),
     .step    (m_dmrs_step),
     .bits    (dmrs_c)

@@ -30,6 +30,7 @@ module symbol_builder (
   input  logic [2:0]   slot_dmrs_count,
   input  logic [6:0]   slot_subch_size,
   input  logic [15:0]  slot_dmrs_id,
+  input  logic [11:0]  slot_dmrs_prb,
 
   // sl-sch symbols from the rate matcher
   input  logic         sl_valid,
@@ -96,6 +97,7 @@ module symbol_builder (
   logic [2:0]  dmrs_count;
   logic [6:0]  subch_size;
   logic [15:0] dmrs_id;
+  logic [11:0] dmrs_prb;
 
   logic [10:0] beats;
   logic [7:0]  pscch_beats;
@@ -121,6 +123,7 @@ module symbol_builder (
       dmrs_count  <= slot_dmrs_count;
       subch_size  <= slot_subch_size;
       dmrs_id     <= slot_dmrs_id;
+      dmrs_prb    <= slot_dmrs_prb;
     end
   end
 
@@ -693,6 +696,7 @@ module symbol_builder (
     .init_ready     (init_ready),
     .init_pscch     (init_pscch),
     .init_dmrs      (init_dmrs),
+    .dmrs_prb       (dmrs_prb),
     .init_used      (init_used),
     .setup_load     (setup_load),
     .setup_x2       (init_pscch),

@@ -26,7 +26,7 @@ SLOT_FIELDS = (("start_subch", 0, 5), ("num_subch", 5, 5), ("qm", 10, 4),
                ("n_id", 14, 16), ("slot", 30, 5), ("m_sci2", 35, 16),
                ("g", 51, 20), ("tag", 71, 4), ("pscch_len", 75, 2),
                ("pscch_prb", 77, 5), ("dmrs_count", 82, 3),
-               ("subch_size", 85, 7), ("dmrs_id", 92, 16))
+               ("subch_size", 85, 7), ("dmrs_id", 92, 16), ("dmrs_prb", 108, 12))
 
 
 def gold(c_init, length):
@@ -112,16 +112,18 @@ def build_slot(p, sci1, sci2, symbols):
     sci2_pos = 0
     data_pos = 0
     values = {}
+    # both dmrs sequences count from crb 0, TS 38.211 clauses 8.4.1.1.2 and 8.4.1.3.2
+    origin = p["dmrs_prb"]
     for l in range(1, GUARD):
-        c_pscch = gold(dmrs_init(p["dmrs_id"], p["slot"], l), 2 * n_sc)
-        c_pssch = gold(dmrs_init(p["n_id"], p["slot"], l), 2 * n_sc)
+        c_pscch = gold(dmrs_init(p["dmrs_id"], p["slot"], l), 2 * (n_sc + 12 * origin))
+        c_pssch = gold(dmrs_init(p["n_id"], p["slot"], l), 2 * (n_sc + 12 * origin))
         row = []
         for k, kind in enumerate(kinds[l]):
             if kind == PSCCH_DMRS:
-                m = 3 * (k // 12) + (k % 12) // 4
+                m = 3 * (k // 12 + origin) + (k % 12) // 4
                 row.append(modulate(c_pscch[2 * m:2 * m + 2], 2))
             elif kind == PSSCH_DMRS:
-                m = k // 2
+                m = k // 2 + 6 * origin
                 row.append(modulate(c_pssch[2 * m:2 * m + 2], 2))
             elif kind == SCI1:
                 bits = [sci1[sci1_pos + i] ^ sci1_c[sci1_pos + i] for i in range(2)]
@@ -181,7 +183,7 @@ def slot_word(p):
 def make_slot(rng, **fields):
     p = dict(start_subch=0, num_subch=1, qm=2, n_id=rng.randrange(1 << 16),
              slot=rng.randrange(20), m_sci2=108, tag=0, pscch_len=2, pscch_prb=10,
-             dmrs_count=2, subch_size=10, dmrs_id=rng.randrange(1 << 16))
+             dmrs_count=2, subch_size=10, dmrs_id=rng.randrange(1 << 16), dmrs_prb=0)
     p.update(fields)
     sci1 = [rng.randrange(2) for _ in range(18 * p["pscch_len"] * p["pscch_prb"])]
     sci2 = [rng.randrange(2) for _ in range(p["m_sci2"])]
@@ -220,6 +222,14 @@ CASES = {
              m_sci2=2, tag=8),
         dict(pscch_len=2, pscch_prb=25, dmrs_count=2, qm=6, num_subch=5, subch_size=25,
              m_sci2=3600, tag=9),
+    ],
+    "dmrs_origin": [
+        dict(pscch_len=3, pscch_prb=10, dmrs_count=4, qm=4, num_subch=2, subch_size=10,
+             start_subch=5, dmrs_prb=187, m_sci2=240, tag=1),
+        dict(pscch_len=2, pscch_prb=15, dmrs_count=3, qm=2, num_subch=1, subch_size=15,
+             start_subch=26, dmrs_prb=2459, m_sci2=120, tag=2),
+        dict(pscch_len=3, pscch_prb=12, dmrs_count=2, qm=6, num_subch=1, subch_size=12,
+             dmrs_prb=4095, m_sci2=96, tag=3),
     ],
     "sequence_drop": [
         dict(pscch_len=2, pscch_prb=10, dmrs_count=4, qm=4, m_sci2=200, tag=3,
@@ -270,7 +280,7 @@ def write_case(folder, slots, rng):
         sl_lines += symbols
         re_lines += build_slot(p, sci1, sci2, symbols)
 
-    (folder / "slot.hex").write_text("".join(f"{w:027x}\n" for w in slot_lines))
+    (folder / "slot.hex").write_text("".join(f"{w:030x}\n" for w in slot_lines))
     (folder / "sci.hex").write_text(
         "".join(f"{(tlast << 34) | (tuser << 32) | tdata:09x}\n"
                 for tdata, tuser, tlast in sci_lines))

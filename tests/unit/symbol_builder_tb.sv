@@ -21,7 +21,7 @@ module symbol_builder_tb;
   logic         sci_drop;
   logic         slot_valid;
   logic         slot_ready;
-  logic [107:0] slot_word;
+  logic [119:0] slot_word;
   logic         sl_valid;
   logic         sl_ready;
   logic [15:0]  sl_bits;
@@ -67,6 +67,7 @@ module symbol_builder_tb;
     .slot_dmrs_count  (slot_word[84:82]),
     .slot_subch_size  (slot_word[91:85]),
     .slot_dmrs_id     (slot_word[107:92]),
+    .slot_dmrs_prb    (slot_word[119:108]),
     .sl_valid         (sl_valid),
     .sl_ready         (sl_ready),
     .sl_bits          (sl_bits),
@@ -87,7 +88,7 @@ module symbol_builder_tb;
 
   // case files
   logic [31:0]  counts [4];
-  logic [107:0] slot_lines [64];
+  logic [119:0] slot_lines [64];
   logic [34:0]  sci_lines [MAX_LINES];
   logic [7:0]   sl_lines [MAX_LINES * 4];
   logic [72:0]  re_lines [MAX_LINES];

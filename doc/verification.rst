@@ -92,6 +92,9 @@ workload  27 subchannels at MCS 27, RV 1 to 3, back to back (full load)
 partial   six slots of one subchannel, QPSK, Zc 96 (partial load, run
           with ``re_tready`` high one cycle in four)
 idle      no TB, two S-RSSI slots one slot period (552,960 cycles) apart
+origin    POOL_PRB of 137, 2,200 and 4,095 with allocations from
+          subchannels 5, 17 and 26, and a POOL_PRB write between two
+          descriptors that only the second sees
 ========= ===============================================================
 
 The power sweep at the end of the limits case sends 246 one-beat TBs without

@@ -527,6 +527,28 @@ def partial():
     return case
 
 
+def origin():
+    case = Case("origin", 10)
+    case.open_table()
+
+    # a pool 137 PRBs above CRB 0, allocations away from its first subchannel
+    case.write(("POOL_PRB", 137))
+    case.slot(mcs=6, num_subch=2, start_subch=5, m_sci2=160)
+
+    # two PSCCH symbols and four DMRS symbols in the highest CRBs of a wide carrier
+    case.write(("SL_CONFIG", sl_config(subch_size=15, pool_subch=18, pscch_len=2, pscch_prb=15,
+                                       dmrs_count=4)), ("POOL_PRB", 2200))
+    case.slot(mcs=11, num_subch=1, start_subch=17, m_sci2=120)
+
+    # a pool write between two descriptors applies from the second
+    case.write(("SL_CONFIG", sl_config()), ("POOL_PRB", 4095))
+    tb_beats, sci_beats, _ = case.make(mcs=2, num_subch=1, start_subch=0, m_sci2=100)
+    case.send(tb_beats, sci_beats)
+    case.write(("POOL_PRB", 1))
+    case.slot(mcs=2, num_subch=1, start_subch=26, m_sci2=100)
+    return case
+
+
 def idle():
     case = Case("idle", 9)
     case.open_table()
@@ -540,7 +562,8 @@ def idle():
 
 
 CASES = {"basic": basic, "coding": coding, "wide": wide, "limits": limits, "tags": tags,
-         "reset": reset, "workload": workload, "partial": partial, "idle": idle}
+         "reset": reset, "workload": workload, "partial": partial, "idle": idle,
+         "origin": origin}
 
 
 def main():

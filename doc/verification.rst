@@ -73,7 +73,8 @@ coding    11 slots: A = 3,824 and 3,840 on both base graphs, several code
           slots on base graph 2 (Zc 8 to 128, K_b 6, 8, 9 and 10) whose
           lifting sizes take every path of the planner's search, with
           the MCS rows 2, 3, 5, 7, 8, 12, 14, 21 and 23, which the
-          slots before do not use
+          slots before do not use. POOL_PRB is 1,733 from the first slot
+          with two PSCCH symbols on.
 wide      27 subchannels of 10 PRBs at MCS 27 (31 code blocks, symbol 1
           spans three), then two subchannels of 25 PRBs with DMRS at
           symbol 1 beside a 3-symbol, 25-PRB PSCCH and the largest SCI-2

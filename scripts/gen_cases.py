@@ -272,9 +272,9 @@ def coding():
         case.slot(mcs=27, num_subch=1, start_subch=4, rv=3, tbs=296),
     ]
 
-    # two PSCCH symbols, then three and four DMRS symbols
+    # two PSCCH symbols, then three and four DMRS symbols, in a pool above CRB 0
     case.write(("SL_CONFIG", sl_config(subch_size=12, pool_subch=20, pscch_len=2, pscch_prb=12)),
-               ("DMRS_ID", 40321))
+               ("DMRS_ID", 40321), ("POOL_PRB", 1733))
     plans.append(case.slot(mcs=13, num_subch=2, start_subch=3, rv=0))
     case.write(("SL_CONFIG", sl_config(subch_size=10, pscch_len=2, pscch_prb=10, dmrs_count=3)))
     plans.append(case.slot(mcs=6, num_subch=2, start_subch=8, rv=1))

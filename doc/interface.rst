@@ -181,12 +181,23 @@ Address Name             Type Fields                                         Res
 0x030   CR_STATUS        RO   [10:0] CR in 1/1024                            -
 0x034   TB_COUNT         RO   TBs accepted since core reset                  0
 0x038   DROP_COUNT       RO   TB and SCI packets dropped by tag mismatch     0
+0x03C   POOL_PRB         RW   [11:0] lowest PRB of the resource pool,        0
+                              counted from common resource block 0
 ======= ================ ==== ============================================== ===========
 
 Configuration registers are sampled when a descriptor is accepted; a write
 takes effect from the next TB. A read of an unmapped address returns 0 with
 OKAY. A non-word access, or any access while the core is in reset, returns
 ERROR.
+
+Both DMRS sequences of a TB are counted from common resource block 0
+(TS 38.211 clauses 8.4.1.1.2 and 8.4.1.3.2), so the block places the
+allocation's first PRB at CRB P = POOL_PRB + ``start_subch`` x SUBCH_SIZE,
+taken modulo 4,096. Its PSCCH DMRS starts at r(3P) and its PSSCH DMRS at
+r(6P). POOL_PRB is the SL BWP's first CRB plus sl-StartRB-Subchannel. Twelve
+bits cover every CRB, because a carrier starts at most 2,199 PRBs above
+point A (offsetToCarrier) and holds at most 275 PRBs, so no CRB is above
+2,473.
 
 Resets
 ------
@@ -247,8 +258,8 @@ Slot close and a descriptor      For about 16 cycles after a close that
 Limit-table write and a cache    The write waits until the reload ends. A
 reload                           write to the loaded range is also copied
                                  into the cache.
-Configuration write and a TB in  SL_CONFIG and DMRS_ID are sampled when the
-flight                           descriptor is taken. POWER_CONFIG,
+Configuration write and a TB in  SL_CONFIG, DMRS_ID and POOL_PRB are sampled
+flight                           when the descriptor is taken. POWER_CONFIG,
                                  PATHLOSS and SUBCH_SIZE for the limiter are
                                  sampled in the descriptor's cycle. A write
                                  takes effect from the next TB.

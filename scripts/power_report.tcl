@@ -408,7 +408,7 @@ if {[info exists ::env(POWER_IDLE_LANES)] && $::env(POWER_IDLE_LANES) ne ""} {
     # registers between the two halves
     set selects {}
     foreach name $select_names {
-      lappend selects {*}[get_cells -quiet ${prefix}.${name}*_reg]
+      lappend selects {*}[get_cells -quiet ${prefix}.${name}*_DFF*]
     }
     set tree [dict create]
     set muxes [dict create]
@@ -419,19 +419,18 @@ if {[info exists ::env(POWER_IDLE_LANES)] && $::env(POWER_IDLE_LANES) ne ""} {
         }
       }
     }
-    set stage [get_cells -quiet [list ${prefix}.mid_*_reg ${prefix}.keep_slice*_reg]]
+    set stage [get_cells -quiet [list ${prefix}.mid_*_DFF* ${prefix}.keep_slice*_DFF*]]
     count_cells $selects $lane select_registers $lanes_file
     count_cells [dict values $tree] $lane select_buffers $lanes_file
     count_cells [dict values $muxes] $lane multiplexers $lanes_file
     count_cells $stage $lane stage_registers $lanes_file
 
-    # the rest of the lane: accumulators, clock gates and their reset copies,
-    # the circulant and parity registers
+    # the rest of the lane: accumulators, clock gates, the circulant and
+    # parity registers
     set named [get_cells -quiet [list ${prefix}.* "u_ldpc_encoder.g_circulant\[$lane\].*" \
       "u_ldpc_encoder.g_parity*.g_slice\[$lane\].*"]]
-    # the clock gates (the ICG and the reset copy of each clock_gate wrapper)
-    # run on the unit's clock, so only their outputs, the lane's gated
-    # clocks, tell whether the lane is clocked
+    # the clock gates run on the root clock, so only their outputs, the
+    # lane's gated clocks, tell whether the lane is clocked
     set others {}
     set gates {}
     foreach cell $named {

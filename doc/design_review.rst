@@ -195,8 +195,10 @@ plan. Rows C1 onwards come from the review of the revised clock plan.
        would then send a DMRS that a receiver following TS 38.211 does not
        expect, if the clause counts from a common resource block.
      - medium
-     - The reference point is settled from TS 38.211 and model, RTL and
-       registers follow it.
+     - TS 38.211 clauses 8.4.1.1.2 and 8.4.1.3.2 count k from subcarrier 0
+       of common resource block 0. Register POOL_PRB gives the pool's first
+       PRB, and the sequences start at r(3P) and r(6P), with P = POOL_PRB +
+       start_subch x the subchannel size.
      - bench case with the allocation at a non-zero subchannel and a
        non-zero pool offset
    * - C1

@@ -380,6 +380,19 @@ Changes after the freeze, each with its reason:
        copies into 12, which the ``rtl`` check of run F2 found without a
        partner
      - bench ``case=reset``, gate-level simulation, runs/f3_closure.rst
+   * - ``ldpc_encoder``: every gate takes ``clk``; the circulant, parity,
+       coded and lane enables include the unit's condition; the registers
+       of the unit gate are divided among a parameter gate, a fetch gate,
+       one gate for each issue stage and a rotate gate
+     - Review rows R13 (nested gates) and R14 (held stages clocked)
+     - encoder unit bench, side-by-side pulse comparison with the F2
+       encoder, ``make gating``, bench runs
+   * - ``csr``, ``tb_ingress``, ``tb_planner``, ``re_fetch``,
+       ``gold_sequence``: register POOL_PRB, and both DMRS sequences count
+       from common resource block 0 (TS 38.211 clauses 8.4.1.1.2 and
+       8.4.1.3.2)
+     - Review row R15
+     - bench case ``origin`` and case ``coding`` with POOL_PRB = 1,733
 
 Floorplan
 ---------

@@ -530,6 +530,12 @@ module havant_sltx_tb;
   longint measured_beats  = 0;
   longint measured_cycles = 0;
   int     measured_slots  = 0;
+  int     slot_count      = 0;
+  longint slot_rate       = 0;
+  longint lowest_rate     = 0;
+  int     lowest_slot     = 0;
+  int     lowest_beats    = 0;
+  longint lowest_cycles   = 0;
 
   always @(posedge clk) begin
     if (slot_open && re_tready !== 1'b1)
@@ -553,9 +559,17 @@ module havant_sltx_tb;
         if (slot_clean) begin
           measured_beats  += slot_beats;
           measured_cycles += cycle - slot_first + 1;
+          slot_rate = (longint'(slot_beats) * 1000) / (cycle - slot_first + 1);
+          if (measured_slots == 0 || slot_rate < lowest_rate) begin
+            lowest_rate   = slot_rate;
+            lowest_slot   = slot_count;
+            lowest_beats  = slot_beats;
+            lowest_cycles = cycle - slot_first + 1;
+          end
           measured_slots++;
         end
         slot_open = 1'b0;
+        slot_count++;
       end
       re_index++;
       last_progress = cycle;
@@ -1162,8 +1176,11 @@ module havant_sltx_tb;
       sweep_core_reset();
     $display("%0.3f ns: %0d RE beats and %0d limits words matched, %0d descriptors, %0d AHB transfers, %0d cycles",
              $realtime, re_index, lim_index, desc_count, ahb.transfers, cycle);
-    if (measured_slots > 0)
+    if (measured_slots > 0) begin
       $display("FIGURE re_beats_per_kcycle %0d", (measured_beats * 1000) / measured_cycles);
+      $display("FIGURE re_beats_per_kcycle_min %0d", lowest_rate);
+      $display("lowest slot %0d of %0d: %0d beats in %0d cycles", lowest_slot, slot_count, lowest_beats, lowest_cycles);
+    end
     $display("BENCH PASS");
     $finish;
   end

@@ -2,6 +2,7 @@ module rate_match_fetch #(
   parameter int CHUNK = 64
 ) (
   input  logic         clk,
+  input  logic         clk_unit,
   input  logic         rst_n,
   input  logic         test_enable,
 
@@ -134,7 +135,7 @@ module rate_match_fetch #(
       grant[pick] = 1'b1;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
       need_seen <= '0;
       last_id <= '0;
@@ -153,12 +154,12 @@ module rate_match_fetch #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     id1 <= pick;
   end
 
   // stage 1: state of the granted reader
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     id2      <= id1;
     col2     <= fetch_col[id1 * 7 +: 7];
     off2     <= fetch_off[id1 * 9 +: 9];
@@ -170,7 +171,7 @@ module rate_match_fetch #(
   end
 
   // stage 2: end of the run in this column, word address
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     id3    <= id2;
     col3   <= col2;
     off3   <= off2;
@@ -204,7 +205,7 @@ module rate_match_fetch #(
   assign len3 = block_end3 ? rem3[6:0] : limit3;
 
   // the upper remainder bits for both borrows, so stage 4 subtracts seven bits only
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     id4             <= id3;
     col4            <= col3;
     off4            <= off3;
@@ -273,7 +274,7 @@ module rate_match_fetch #(
   assign push = valid3;
   assign pop = refill_valid && refill_take;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
       head_ptr <= '0;
       tail_ptr <= '0;
@@ -296,7 +297,7 @@ module rate_match_fetch #(
 
   assign tail_after = push ? tail_ptr + 2'd1 : tail_ptr;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n)
       entry_load <= '0;
     else

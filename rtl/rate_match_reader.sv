@@ -2,6 +2,7 @@ module rate_match_reader #(
   parameter int CHUNK = 64
 ) (
   input  logic             clk,
+  input  logic             clk_reader,
   input  logic             clk_state,
   input  logic             rst_n,
   input  logic             test_enable,
@@ -66,7 +67,7 @@ module rate_match_reader #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_reader) begin
     if (!rst_n || init) begin
       finished  <= 1'b0;
       wb_busy   <= 1'b0;
@@ -169,7 +170,7 @@ module rate_match_reader #(
   assign moved = next_state(1'b1);
   assign next = advance ? moved : hold;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_reader) begin
     if (!rst_n || init) begin
       head      <= '0;
       count     <= '0;
@@ -187,7 +188,7 @@ module rate_match_reader #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_reader) begin
     ptr <= next.ptr;
   end
 
@@ -197,7 +198,7 @@ module rate_match_reader #(
 
   assign tail_after = !fill_valid ? tail : tail == 2'(DEPTH - 1) ? 2'd0 : tail + 2'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_reader) begin
     if (!rst_n || init)
       ring_load <= '0;
     else

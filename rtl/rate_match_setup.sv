@@ -1,5 +1,6 @@
 module rate_match_setup (
   input  logic         clk,
+  input  logic         clk_unit,
   input  logic         rst_n,
   input  logic         test_enable,
 
@@ -99,7 +100,7 @@ module rate_match_setup (
   logic [14:0] fill_start;
   logic [13:0] fill_len;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     ncb        <= rm_ncb;
     k0         <= rm_k0;
     fill_start <= rm_filler_start;
@@ -177,7 +178,7 @@ module rate_match_setup (
                                 phase == SHARE1 || phase == STEP1 || phase == ENTRY);
 
   // short divisions have a quotient below 128, so they start seven bits from the end
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (launch) begin
       div_dvs <= launch_divisor;
       if (launch_long) begin
@@ -193,7 +194,7 @@ module rate_match_setup (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n)
       div_count <= '0;
     else if (launch)
@@ -202,7 +203,7 @@ module rate_match_setup (
       div_count <= div_count - 5'd1;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n)
       div_run <= 1'b0;
     else if (launch)
@@ -219,7 +220,7 @@ module rate_match_setup (
   assign rm_ready = last_entry;
 
   // sequence
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
       phase    <= IDLE;
       launched <= 1'b0;
@@ -273,7 +274,7 @@ module rate_match_setup (
 
 
   // per transport block values
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (phase == IDLE && rm_valid && accept) begin
       qm         <= rm_qm;
       zc         <= rm_zc;
@@ -324,7 +325,7 @@ module rate_match_setup (
   // start table, one gate an entry, opened in the last cycle of its division
   logic [15:0] entry_load;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n)
       entry_load <= '0;
     else
@@ -352,7 +353,7 @@ module rate_match_setup (
   end
 
   // reader starts one rank step apart, each next rank ready well before its division ends
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (phase == PLACE) begin
       if (less({1'b0, rank}, {1'b0, fill_start}))
         position <= rank;

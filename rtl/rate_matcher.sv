@@ -221,7 +221,8 @@ module rate_matcher #(
   logic [255:0] start_table;
 
   rate_match_setup u_setup (
-    .clk             (clk_unit),
+    .clk             (clk),
+    .clk_unit        (clk_unit),
     .rst_n           (rst_n),
     .test_enable     (test_enable),
     .rm_valid        (rm_valid),
@@ -372,12 +373,14 @@ module rate_matcher #(
       state_load <= (start ? qm_mask : 8'd0) | wb_soon;
   end
 
+  // Every gate takes the root clock, so no gate output clocks another gate. A fine
+  // enable is high only in cycles where unit_enable is high too, so it leaves that term out.
   for (genvar i = 0; i < 8; i++) begin : g_reader
     logic clk_reader;
     logic clk_state;
 
     clock_gate u_gate_state (
-      .clk         (clk_unit),
+      .clk         (clk),
       .rst_n       (rst_n),
       .enable      (state_load[i]),
       .test_enable (test_enable),
@@ -385,7 +388,7 @@ module rate_matcher #(
     );
 
     clock_gate u_gate_reader (
-      .clk         (clk_unit),
+      .clk         (clk),
       .rst_n       (rst_n),
       .enable      (active[i]),
       .test_enable (test_enable),
@@ -395,7 +398,8 @@ module rate_matcher #(
     rate_match_reader #(
       .CHUNK (CHUNK)
     ) u_reader (
-      .clk         (clk_reader),
+      .clk         (clk),
+      .clk_reader  (clk_reader),
       .clk_state   (clk_state),
       .rst_n       (rst_n),
       .test_enable (test_enable),
@@ -439,7 +443,8 @@ module rate_matcher #(
   rate_match_fetch #(
     .CHUNK (CHUNK)
   ) u_fetch (
-    .clk          (clk_unit),
+    .clk          (clk),
+    .clk_unit     (clk_unit),
     .rst_n        (rst_n),
     .test_enable  (test_enable),
     .need         (need),

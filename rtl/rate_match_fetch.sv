@@ -50,8 +50,8 @@ module rate_match_fetch #(
   output logic         busy
 );
 
-  // four entries, so the pointers wrap by themselves
-  localparam int QUEUE = 4;
+  // eight entries, so the pointers wrap by themselves
+  localparam int QUEUE = 8;
 
   // round robin grant over the requests of the previous cycle
   logic [7:0]  need_seen;
@@ -63,8 +63,8 @@ module rate_match_fetch #(
   logic [2:0]  pick;
   logic        any_high;
   logic        room;
-  logic [2:0]  queued;
-  logic [2:0]  pending;
+  logic [3:0]  queued;
+  logic [3:0]  pending;
 
   // pipeline stages
   logic        valid1;
@@ -126,8 +126,9 @@ module rate_match_fetch #(
   assign pick = any_high ? pick_high : pick_any;
 
   // every granted chunk must find a queue entry
-  assign pending = {2'd0, valid1} + {2'd0, valid2} + {2'd0, valid3};
-  assign room = pending + queued < 3'(QUEUE);
+  // the queue holds what the pipeline carries while the port serves the encoder
+  assign pending = {3'd0, valid1} + {3'd0, valid2} + {3'd0, valid3};
+  assign room = pending + queued < 4'(QUEUE);
 
   always_comb begin
     grant = '0;
@@ -262,8 +263,8 @@ module rate_match_fetch #(
   end
 
   // refill queue
-  logic [1:0]  head_ptr;
-  logic [1:0]  tail_ptr;
+  logic [2:0]  head_ptr;
+  logic [2:0]  tail_ptr;
   logic [7:0]  queue_addr [QUEUE];
   logic [8:0]  queue_off [QUEUE];
   logic [6:0]  queue_len [QUEUE];
@@ -281,28 +282,28 @@ module rate_match_fetch #(
       queued   <= '0;
     end else begin
       if (push)
-        tail_ptr <= tail_ptr + 2'd1;
+        tail_ptr <= tail_ptr + 3'd1;
       if (pop)
-        head_ptr <= head_ptr + 2'd1;
+        head_ptr <= head_ptr + 3'd1;
       if (push && !pop)
-        queued <= queued + 3'd1;
+        queued <= queued + 4'd1;
       else if (pop && !push)
-        queued <= queued - 3'd1;
+        queued <= queued - 4'd1;
     end
   end
 
   // one gate an entry, opened in the cycle of its push
   logic [QUEUE-1:0] entry_load;
-  logic [1:0]       tail_after;
+  logic [2:0]       tail_after;
 
-  assign tail_after = push ? tail_ptr + 2'd1 : tail_ptr;
+  assign tail_after = push ? tail_ptr + 3'd1 : tail_ptr;
 
   always_ff @(posedge clk_unit) begin
     if (!rst_n)
       entry_load <= '0;
     else
       for (int k = 0; k < QUEUE; k++)
-        entry_load[k] <= valid2 && tail_after == 2'(k);
+        entry_load[k] <= valid2 && tail_after == 3'(k);
   end
 
   for (genvar k = 0; k < QUEUE; k++) begin : g_entry
@@ -333,12 +334,12 @@ module rate_match_fetch #(
     assign queue_id[k] = id;
   end
 
-  assign refill_valid = queued != 3'd0;
+  assign refill_valid = queued != 4'd0;
   assign refill_addr = queue_addr[head_ptr];
   assign refill_off = queue_off[head_ptr];
   assign refill_len = queue_len[head_ptr];
   assign refill_id = queue_id[head_ptr];
 
-  assign busy = valid1 || valid2 || valid3 || valid4 || queued != 3'd0;
+  assign busy = valid1 || valid2 || valid3 || valid4 || queued != 4'd0;
 
 endmodule

@@ -2,7 +2,9 @@ module rate_match_extract #(
   parameter int CHUNK = 64
 ) (
   input  logic             clk,
+  input  logic             clk_unit,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             in_valid,
   input  logic [383:0]     in_word,
   input  logic [8:0]       in_off,
@@ -36,14 +38,34 @@ module rate_match_extract #(
   assign shift64 = in_off[6] ? shift128[CHUNK+126:64] : shift128[CHUNK+62:0];
   assign shift32 = in_off[5] ? shift64[CHUNK+62:32] : shift64[CHUNK+30:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n)
       coarse_valid <= 1'b0;
     else
       coarse_valid <= in_valid;
   end
 
-  always_ff @(posedge clk) begin
+  // each stage is clocked only when a word arrives for it
+  logic clk_coarse;
+  logic clk_fine;
+
+  clock_gate u_gate_coarse (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (in_valid),
+    .test_enable (test_enable),
+    .gated_clk   (clk_coarse)
+  );
+
+  clock_gate u_gate_fine (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (coarse_valid),
+    .test_enable (test_enable),
+    .gated_clk   (clk_fine)
+  );
+
+  always_ff @(posedge clk_coarse) begin
     coarse     <= shift32;
     fine_off   <= in_off[4:0];
     coarse_len <= in_len;
@@ -63,14 +85,14 @@ module rate_match_extract #(
   assign shift2 = fine_off[1] ? shift4[CHUNK+2:2] : shift4[CHUNK:0];
   assign shift1 = fine_off[0] ? shift2[CHUNK:1] : shift2[CHUNK-1:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n)
       out_valid <= 1'b0;
     else
       out_valid <= coarse_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_fine) begin
     out_data <= shift1;
     out_len  <= coarse_len;
     out_id   <= coarse_id;

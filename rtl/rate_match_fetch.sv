@@ -159,8 +159,37 @@ module rate_match_fetch #(
     id1 <= pick;
   end
 
+  // each stage is clocked only when the stage before it holds a request
+  logic clk_stage2;
+  logic clk_stage3;
+  logic clk_stage4;
+
+  clock_gate u_gate_stage2 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (valid1),
+    .test_enable (test_enable),
+    .gated_clk   (clk_stage2)
+  );
+
+  clock_gate u_gate_stage3 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (valid2),
+    .test_enable (test_enable),
+    .gated_clk   (clk_stage3)
+  );
+
+  clock_gate u_gate_stage4 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (valid3),
+    .test_enable (test_enable),
+    .gated_clk   (clk_stage4)
+  );
+
   // stage 1: state of the granted reader
-  always_ff @(posedge clk_unit) begin
+  always_ff @(posedge clk_stage2) begin
     id2      <= id1;
     col2     <= fetch_col[id1 * 7 +: 7];
     off2     <= fetch_off[id1 * 9 +: 9];
@@ -172,7 +201,7 @@ module rate_match_fetch #(
   end
 
   // stage 2: end of the run in this column, word address
-  always_ff @(posedge clk_unit) begin
+  always_ff @(posedge clk_stage3) begin
     id3    <= id2;
     col3   <= col2;
     off3   <= off2;
@@ -206,7 +235,7 @@ module rate_match_fetch #(
   assign len3 = block_end3 ? rem3[6:0] : limit3;
 
   // the upper remainder bits for both borrows, so stage 4 subtracts seven bits only
-  always_ff @(posedge clk_unit) begin
+  always_ff @(posedge clk_stage4) begin
     id4             <= id3;
     col4            <= col3;
     off4            <= off3;

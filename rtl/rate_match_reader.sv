@@ -46,7 +46,8 @@ module rate_match_reader #(
   output logic             ready_one,
   output logic             ready_two,
   output logic             bit_first,
-  output logic             bit_second
+  output logic             bit_second,
+  output logic             drop_next
 );
 
   logic       wb_busy;
@@ -169,6 +170,9 @@ module rate_match_reader #(
   assign hold = next_state(1'b0);
   assign moved = next_state(1'b1);
   assign next = advance ? moved : hold;
+
+  // a drained head with a chunk behind it steps on without a move
+  assign drop_next = next.avail == 7'd0 && next.count != 2'd0;
 
   always_ff @(posedge clk_reader) begin
     if (!rst_n || init) begin

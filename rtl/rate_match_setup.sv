@@ -107,6 +107,27 @@ module rate_match_setup (
     fill_len   <= rm_filler_len;
   end
 
+  // arithmetic gate, open from the cycle after the parameters are taken until the hand-over
+  logic setup_open;
+  logic clk_setup;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      setup_open <= 1'b0;
+    else if (phase == IDLE)
+      setup_open <= rm_valid && accept;
+    else
+      setup_open <= !(phase == DONE && take);
+  end
+
+  clock_gate u_gate_setup (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (setup_open),
+    .test_enable (test_enable),
+    .gated_clk   (clk_setup)
+  );
+
   logic [14:0] span;
   logic [14:0] fill_stop;
   logic [14:0] rank_start;
@@ -178,7 +199,7 @@ module rate_match_setup (
                                 phase == SHARE1 || phase == STEP1 || phase == ENTRY);
 
   // short divisions have a quotient below 128, so they start seven bits from the end
-  always_ff @(posedge clk_unit) begin
+  always_ff @(posedge clk_setup) begin
     if (launch) begin
       div_dvs <= launch_divisor;
       if (launch_long) begin
@@ -194,7 +215,7 @@ module rate_match_setup (
     end
   end
 
-  always_ff @(posedge clk_unit) begin
+  always_ff @(posedge clk_setup) begin
     if (!rst_n)
       div_count <= '0;
     else if (launch)
@@ -203,7 +224,7 @@ module rate_match_setup (
       div_count <= div_count - 5'd1;
   end
 
-  always_ff @(posedge clk_unit) begin
+  always_ff @(posedge clk_setup) begin
     if (!rst_n)
       div_run <= 1'b0;
     else if (launch)
@@ -220,16 +241,19 @@ module rate_match_setup (
   assign rm_ready = last_entry;
 
   // sequence
+  always_ff @(posedge clk_setup) begin
+    if (!rst_n)
+      launched <= 1'b0;
+    else if (launch)
+      launched <= 1'b1;
+    else if (result)
+      launched <= 1'b0;
+  end
+
   always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
-      phase    <= IDLE;
-      launched <= 1'b0;
+      phase <= IDLE;
     end else begin
-      if (launch)
-        launched <= 1'b1;
-      else if (result)
-        launched <= 1'b0;
-
       case (phase)
         IDLE:
           if (rm_valid && accept)
@@ -283,7 +307,9 @@ module rate_match_setup (
       e0_blocks  <= rm_c0;
       resume_col <= rm_bg2 ? 7'd8 : 7'd20;
     end
+  end
 
+  always_ff @(posedge clk_setup) begin
     if (phase == SPAN) begin
       span      <= minus(ncb, {1'b0, fill_len});
       fill_stop <= plus(fill_start, {1'b0, fill_len});
@@ -325,7 +351,7 @@ module rate_match_setup (
   // start table, one gate an entry, opened in the last cycle of its division
   logic [15:0] entry_load;
 
-  always_ff @(posedge clk_unit) begin
+  always_ff @(posedge clk_setup) begin
     if (!rst_n)
       entry_load <= '0;
     else
@@ -353,7 +379,7 @@ module rate_match_setup (
   end
 
   // reader starts one rank step apart, each next rank ready well before its division ends
-  always_ff @(posedge clk_unit) begin
+  always_ff @(posedge clk_setup) begin
     if (phase == PLACE) begin
       if (less({1'b0, rank}, {1'b0, fill_start}))
         position <= rank;

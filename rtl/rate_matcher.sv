@@ -110,30 +110,39 @@ module rate_matcher #(
   end
 
   sram_256x128 u_coded_0 (
-    .clk   (clk_unit),
-    .req   (mem_req),
-    .write (mem_write),
-    .addr  (mem_addr),
-    .wdata (mem_wdata[127:0]),
-    .rdata (mem_rdata[127:0])
+    .clk         (clk),
+    .clk_unit    (clk_unit),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .req         (mem_req),
+    .write       (mem_write),
+    .addr        (mem_addr),
+    .wdata       (mem_wdata[127:0]),
+    .rdata       (mem_rdata[127:0])
   );
 
   sram_256x128 u_coded_1 (
-    .clk   (clk_unit),
-    .req   (mem_req),
-    .write (mem_write),
-    .addr  (mem_addr),
-    .wdata (mem_wdata[255:128]),
-    .rdata (mem_rdata[255:128])
+    .clk         (clk),
+    .clk_unit    (clk_unit),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .req         (mem_req),
+    .write       (mem_write),
+    .addr        (mem_addr),
+    .wdata       (mem_wdata[255:128]),
+    .rdata       (mem_rdata[255:128])
   );
 
   sram_256x128 u_coded_2 (
-    .clk   (clk_unit),
-    .req   (mem_req),
-    .write (mem_write),
-    .addr  (mem_addr),
-    .wdata (mem_wdata[383:256]),
-    .rdata (mem_rdata[383:256])
+    .clk         (clk),
+    .clk_unit    (clk_unit),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .req         (mem_req),
+    .write       (mem_write),
+    .addr        (mem_addr),
+    .wdata       (mem_wdata[383:256]),
+    .rdata       (mem_rdata[383:256])
   );
 
   // read tags, aligned with the wrapper output
@@ -179,20 +188,22 @@ module rate_matcher #(
   rate_match_extract #(
     .CHUNK (CHUNK)
   ) u_extract (
-    .clk        (clk_unit),
-    .rst_n      (rst_n),
-    .in_valid   (fill_read[2]),
-    .in_word    (mem_rdata),
-    .in_off     (fill_off[2]),
-    .in_len     (fill_len[2]),
-    .in_id      (fill_id[2]),
-    .out_valid  (chunk_valid),
-    .out_data   (chunk_data),
-    .out_len    (chunk_len),
-    .out_id     (chunk_id),
-    .soon_valid (soon_valid),
-    .soon_id    (soon_id),
-    .busy       (extract_busy)
+    .clk         (clk),
+    .clk_unit    (clk_unit),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .in_valid    (fill_read[2]),
+    .in_word     (mem_rdata),
+    .in_off      (fill_off[2]),
+    .in_len      (fill_len[2]),
+    .in_id       (fill_id[2]),
+    .out_valid   (chunk_valid),
+    .out_data    (chunk_data),
+    .out_len     (chunk_len),
+    .out_id      (chunk_id),
+    .soon_valid  (soon_valid),
+    .soon_id     (soon_id),
+    .busy        (extract_busy)
   );
 
   // parameter setup
@@ -361,7 +372,9 @@ module rate_matcher #(
   logic [7:0]   bit_first;
   logic [7:0]   bit_second;
   logic [7:0]   reader_need;
+  logic [7:0]   drop_next;
   logic         advance;
+  logic         advance_soon;
   logic         take_two;
   logic         fetch_busy;
 
@@ -378,6 +391,7 @@ module rate_matcher #(
   for (genvar i = 0; i < 8; i++) begin : g_reader
     logic clk_reader;
     logic clk_state;
+    logic reader_open;
 
     clock_gate u_gate_state (
       .clk         (clk),
@@ -387,10 +401,21 @@ module rate_matcher #(
       .gated_clk   (clk_state)
     );
 
+    // an active reader is clocked only in the cycles that can change its window or requests
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        reader_open <= 1'b0;
+      else
+        reader_open <= (start && qm_mask[i]) ||
+                       (active[i] && !tb_end &&
+                        (advance_soon || reader_need[i] || wb_soon[i] || drop_next[i] ||
+                         (soon_valid && soon_id == 3'(i)) || (fill_read[2] && fill_id[2] == 3'(i))));
+    end
+
     clock_gate u_gate_reader (
       .clk         (clk),
       .rst_n       (rst_n),
-      .enable      (active[i]),
+      .enable      (reader_open),
       .test_enable (test_enable),
       .gated_clk   (clk_reader)
     );
@@ -433,7 +458,8 @@ module rate_matcher #(
       .ready_one   (ready_one[i]),
       .ready_two   (ready_two[i]),
       .bit_first   (bit_first[i]),
-      .bit_second  (bit_second[i])
+      .bit_second  (bit_second[i]),
+      .drop_next   (drop_next[i])
     );
   end
 
@@ -500,7 +526,7 @@ module rate_matcher #(
   logic [1:0]  share_two;
   logic [5:0]  out_e0_blocks;
   logic [5:0]  out_last_block;
-  logic        skid_valid;
+  logic [1:0]  out_level;
   logic        all_ready;
   logic        block_end;
   logic        carry;
@@ -513,7 +539,7 @@ module rate_matcher #(
 
   assign take_two = !single;
   assign all_ready = ((take_two ? ready_two : ready_one) | ~active) == 8'hff;
-  assign advance = run_state == RUN_ACTIVE && !skid_valid && all_ready;
+  assign advance = run_state == RUN_ACTIVE && out_level != 2'd2 && all_ready;
   assign block_end = advance && (single || rem_short);
   assign tb_end = block_end && out_last;
   assign slot_pop = block_end;
@@ -545,7 +571,26 @@ module rate_matcher #(
     end
   end
 
-  always_ff @(posedge clk_unit) begin
+  // symbol sequence, clocked at the start of a transport block and where a move may follow
+  logic sequence_open;
+  logic clk_sequence;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      sequence_open <= 1'b0;
+    else
+      sequence_open <= start || advance_soon;
+  end
+
+  clock_gate u_gate_sequence (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (sequence_open),
+    .test_enable (test_enable),
+    .gated_clk   (clk_sequence)
+  );
+
+  always_ff @(posedge clk_sequence) begin
     if (!rst_n) begin
       single     <= 1'b0;
       out_rem    <= '0;
@@ -573,7 +618,7 @@ module rate_matcher #(
     end
   end
 
-  always_ff @(posedge clk_unit) begin
+  always_ff @(posedge clk_sequence) begin
     if (run_state == RUN_INIT) begin
       out_e0_blocks  <= e0_blocks;
       out_last_block <= last_block;
@@ -588,43 +633,66 @@ module rate_matcher #(
     end
   end
 
-  // output register with skid entry
+  // two-entry output queue
   logic [15:0] symbols;
-  logic [15:0] skid_bits;
-  logic [1:0]  skid_count;
-  logic        out_free;
+  logic        out_push;
+  logic        out_pop;
+  logic [1:0]  level_next;
+  logic        write_entry;
+  logic        read_entry;
+  logic [15:0] entry_bits [2];
+  logic [1:0]  entry_count [2];
 
   assign symbols = {bit_second & active & {8{take_two}}, bit_first & active};
-  assign out_free = !sl_valid || sl_ready;
+  assign out_push = advance;
+  assign out_pop = sl_valid && sl_ready;
+  assign level_next = out_level + {1'b0, out_push} - {1'b0, out_pop};
 
   always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
-      sl_valid   <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (out_free) begin
-      sl_valid   <= skid_valid || advance;
-      skid_valid <= 1'b0;
-    end else if (advance) begin
-      skid_valid <= 1'b1;
+      out_level   <= '0;
+      write_entry <= 1'b0;
+      read_entry  <= 1'b0;
+    end else begin
+      out_level   <= level_next;
+      write_entry <= write_entry ^ out_push;
+      read_entry  <= read_entry ^ out_pop;
     end
   end
 
-  always_ff @(posedge clk_unit) begin
-    if (out_free) begin
-      if (skid_valid) begin
-        sl_bits  <= skid_bits;
-        sl_count <= skid_count;
-      end else if (advance) begin
-        sl_bits  <= symbols;
-        sl_count <= take_two ? 2'd2 : 2'd1;
-      end
-    end else if (advance) begin
-      skid_bits  <= symbols;
-      skid_count <= take_two ? 2'd2 : 2'd1;
+  // a move can follow only in an active transport block with room in the queue
+  assign advance_soon = (run_state == RUN_INIT || (run_state == RUN_ACTIVE && !tb_end)) && level_next != 2'd2;
+
+  logic output_open;
+  logic clk_output;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      output_open <= 1'b0;
+    else
+      output_open <= advance_soon;
+  end
+
+  clock_gate u_gate_output (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (output_open),
+    .test_enable (test_enable),
+    .gated_clk   (clk_output)
+  );
+
+  always_ff @(posedge clk_output) begin
+    if (out_push) begin
+      entry_bits[write_entry]  <= symbols;
+      entry_count[write_entry] <= take_two ? 2'd2 : 2'd1;
     end
   end
+
+  assign sl_valid = out_level != 2'd0;
+  assign sl_bits = entry_bits[read_entry];
+  assign sl_count = entry_count[read_entry];
 
   assign unit_busy = setup_busy || run_state != RUN_IDLE || fetch_busy || extract_busy ||
-                     cb_read != 3'd0 || fill_read != 3'd0 || sl_valid || skid_valid;
+                     cb_read != 3'd0 || fill_read != 3'd0 || out_level != 2'd0;
 
 endmodule

@@ -1,5 +1,8 @@
 module sram_256x128 (
   input  logic             clk,
+  input  logic             clk_unit,
+  input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             req,
   input  logic             write,
   input  logic [7:0]       addr,
@@ -15,7 +18,7 @@ module sram_256x128 (
   logic [127:0]     ram_rdata;
   logic             read_done;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     ram_ce <= req;
     ram_we <= req & write;
     if (req) begin
@@ -25,7 +28,7 @@ module sram_256x128 (
   end
 
   fakeram_256x128 u_ram (
-    .clk     (clk),
+    .clk     (clk_unit),
     .ce_in   (ram_ce),
     .we_in   (ram_we),
     .addr_in (ram_addr),
@@ -33,11 +36,23 @@ module sram_256x128 (
     .rd_out  (ram_rdata)
  );
 
-  // output capture register beside the macro
-  always_ff @(posedge clk) begin
+  // output capture register beside the macro, clocked only in the cycle after a read
+  logic clk_capture;
+
+  always_ff @(posedge clk_unit) begin
     read_done <= ram_ce & ~ram_we;
-    if (read_done)
-      rdata <= ram_rdata;
+  end
+
+  clock_gate u_gate_capture (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (read_done),
+    .test_enable (test_enable),
+    .gated_clk   (clk_capture)
+  );
+
+  always_ff @(posedge clk_capture) begin
+    rdata <= ram_rdata;
   end
 
 endmodule

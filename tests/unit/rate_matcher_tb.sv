@@ -381,9 +381,9 @@ module rate_matcher_tb;
     end
   end
 
-  // clock gates: no edge on a reader whose gate is closed, none on the unit when idle
+  // clock gates: no edge on a reader whose gate is closed, none on any gated clock when idle
   int  reader_edges [8];
-  int  unit_edges = 0;
+  int  gated_edges = 0;
   int  gate_errors = 0;
   int  seen_edges [8];
   bit  seen_closed [8];
@@ -391,18 +391,86 @@ module rate_matcher_tb;
   // the gate level netlist has no hierarchy to probe
 `ifndef GATE_LEVEL
   for (genvar i = 0; i < 8; i++) begin : g_edges
-    always @(posedge dut.g_reader[i].clk_reader)
+    always @(posedge dut.g_reader[i].clk_reader) begin
       reader_edges[i]++;
+      gated_edges++;
+    end
+
+    always @(posedge dut.g_reader[i].clk_state)
+      gated_edges++;
+
+    for (genvar k = 0; k < 3; k++) begin : g_word
+      always @(posedge dut.g_reader[i].u_reader.g_ring[k].clk_word)
+        gated_edges++;
+    end
+  end
+
+  for (genvar e = 0; e < 16; e++) begin : g_setup_edges
+    always @(posedge dut.u_setup.g_entry[e].clk_entry)
+      gated_edges++;
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_queue_edges
+    always @(posedge dut.u_fetch.g_entry[k].clk_entry)
+      gated_edges++;
   end
 
   always @(posedge dut.clk_unit)
-    unit_edges++;
+    gated_edges++;
+
+  always @(posedge dut.clk_sequence)
+    gated_edges++;
+
+  always @(posedge dut.clk_output)
+    gated_edges++;
+
+  always @(posedge dut.u_setup.clk_setup)
+    gated_edges++;
+
+  always @(posedge dut.u_fetch.clk_stage2)
+    gated_edges++;
+
+  always @(posedge dut.u_fetch.clk_stage3)
+    gated_edges++;
+
+  always @(posedge dut.u_fetch.clk_stage4)
+    gated_edges++;
+
+  always @(posedge dut.u_extract.clk_coarse)
+    gated_edges++;
+
+  always @(posedge dut.u_extract.clk_fine)
+    gated_edges++;
+
+  always @(posedge dut.u_coded_0.clk_capture)
+    gated_edges++;
+
+  always @(posedge dut.u_coded_1.clk_capture)
+    gated_edges++;
+
+  always @(posedge dut.u_coded_2.clk_capture)
+    gated_edges++;
+
+  // a full output queue holds, so its entries see no edge
+  int output_edges = 0;
+  int seen_output = 0;
+  bit output_held = 1'b0;
+
+  always @(posedge dut.clk_output)
+    output_edges++;
 
   // a gate stays open for one cycle after reset, from its own copy of the reset
   bit rst_n_before = 1'b0;
 
   always @(negedge clk) begin
     #0.3;
+    if (output_held && output_edges != seen_output) begin
+      if (gate_errors < 10)
+        $display("ERROR cycle %0d: output queue clocked while full", cycle);
+      gate_errors++;
+    end
+    seen_output = output_edges;
+    output_held = rst_n && rst_n_before && dut.out_level == 2'd2;
     for (int i = 0; i < 8; i++) begin
       if (seen_closed[i] && reader_edges[i] != seen_edges[i]) begin
         if (gate_errors < 10)
@@ -448,10 +516,10 @@ module rate_matcher_tb;
       @(posedge clk);
     traffic_stop = 1'b1;
     repeat (200) @(posedge clk);
-    idle_edges = unit_edges;
+    idle_edges = gated_edges;
     repeat (100) @(posedge clk);
-    if (unit_edges != idle_edges) begin
-      $display("ERROR: unit clock ran %0d times while idle", unit_edges - idle_edges);
+    if (gated_edges != idle_edges) begin
+      $display("ERROR: gated clocks ran %0d times while idle", gated_edges - idle_edges);
       gate_errors++;
     end
     if (beat != beat_total) begin

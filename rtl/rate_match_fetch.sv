@@ -14,6 +14,7 @@ module rate_match_fetch #(
   input  logic [135:0] fetch_rem,
   input  logic [47:0]  fetch_block,
   output logic [7:0]   wb_soon,
+  output logic [7:0]   wb_early,
   output logic [7:0]   wb_valid,
   output logic [6:0]   wb_col,
   output logic [8:0]   wb_off,
@@ -265,6 +266,14 @@ module rate_match_fetch #(
     wb_soon = '0;
     if (valid3)
       wb_soon[id3] = 1'b1;
+  end
+
+  // A reader may ask again one cycle ahead of its write-back while it stays in its block,
+  // because a grant reads the reader's position only after the write-back has landed.
+  always_comb begin
+    wb_early = '0;
+    if (valid3 && !block_end3)
+      wb_early[id3] = 1'b1;
   end
 
   always_comb begin

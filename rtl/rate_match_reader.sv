@@ -27,6 +27,7 @@ module rate_match_reader #(
   output logic [16:0]      fetch_rem,
   output logic [5:0]       fetch_block,
   output logic             finished,
+  input  logic             wb_early,
   input  logic             wb_valid,
   input  logic [6:0]       wb_col,
   input  logic [8:0]       wb_off,
@@ -51,7 +52,7 @@ module rate_match_reader #(
 );
 
   logic       wb_busy;
-  logic [1:0] in_flight;
+  logic [2:0] in_flight;
 
   // fetch position, clk_state runs only in the cycles of init and wb_valid
   always_ff @(posedge clk_state) begin
@@ -83,19 +84,19 @@ module rate_match_reader #(
         wb_busy <= 1'b0;
 
       if (grant && !fill_valid)
-        in_flight <= in_flight + 2'd1;
+        in_flight <= in_flight + 3'd1;
       else if (!grant && fill_valid)
-        in_flight <= in_flight - 2'd1;
+        in_flight <= in_flight - 3'd1;
     end
   end
 
   // ring of chunks, head is being read from ptr on and has avail bits left
-  localparam int DEPTH = 3;
+  localparam int DEPTH = 4;
 
   logic [CHUNK-1:0] ring_word [DEPTH];
   logic [6:0]       ring_len [DEPTH];
   logic [1:0]       head;
-  logic [1:0]       count;
+  logic [2:0]       count;
   logic [5:0]       ptr;
   logic [6:0]       avail;
   logic             more;
@@ -107,17 +108,17 @@ module rate_match_reader #(
   logic             block_ok;
 
   assign head_next = head == 2'(DEPTH - 1) ? 2'd0 : head + 2'd1;
-  assign tail_sum = {1'b0, head} + {1'b0, count};
+  assign tail_sum = {1'b0, head} + count;
   assign tail = tail_sum >= 3'(DEPTH) ? 2'(tail_sum - 3'(DEPTH)) : tail_sum[1:0];
 
-  // request while a buffer is left for it
-  assign committed = {1'b0, count} + {1'b0, in_flight};
+  // request while a buffer is left for it, and again as the last request writes back
+  assign committed = count + in_flight;
   assign block_ok = (fetch_block == head_block && head_ready) || (fetch_block == next_block && next_ready);
-  assign need = !finished && !wb_busy && committed < 3'(DEPTH) && block_ok;
+  assign need = !finished && (!wb_busy || wb_early) && committed < 3'(DEPTH) && block_ok;
 
   typedef struct packed {
     logic [1:0] head;
-    logic [1:0] count;
+    logic [2:0] count;
     logic [5:0] ptr;
     logic [6:0] avail;
     logic       more;
@@ -135,14 +136,14 @@ module rate_match_reader #(
     straddle = move && take_two && avail == 7'd1;
 
     // a chunk is dropped when read to its end, or when a straddle leaves it empty
-    exhaust = move ? avail <= step : avail == 7'd0 && count != 2'd0;
+    exhaust = move ? avail <= step : avail == 7'd0 && count != 3'd0;
     after.head = exhaust ? head_next : head;
-    after.count = count - {1'b0, exhaust};
+    after.count = count - {2'b0, exhaust};
     after.ptr = ptr;
     after.avail = avail;
     if (exhaust) begin
       after.ptr = {5'd0, straddle};
-      after.avail = count >= 2'd2 ? ring_len[head_next] - {6'd0, straddle} : 7'd0;
+      after.avail = count >= 3'd2 ? ring_len[head_next] - {6'd0, straddle} : 7'd0;
     end else if (move) begin
       after.ptr = ptr + step[5:0];
       after.avail = avail - step;
@@ -150,8 +151,8 @@ module rate_match_reader #(
 
     // an arriving chunk lands at the tail, which is the head when the ring runs empty
     if (fill_valid) begin
-      after.count = after.count + 2'd1;
-      if (count == {1'b0, exhaust}) begin
+      after.count = after.count + 3'd1;
+      if (count == {2'b0, exhaust}) begin
         after.ptr = '0;
         after.avail = fill_len;
       end
@@ -159,7 +160,7 @@ module rate_match_reader #(
 
     after.more = after.avail > 7'd1;
     after.ready_one = after.avail != 7'd0;
-    after.ready_two = after.avail > 7'd1 || (after.avail == 7'd1 && after.count >= 2'd2);
+    after.ready_two = after.avail > 7'd1 || (after.avail == 7'd1 && after.count >= 3'd2);
     return after;
   endfunction
 
@@ -172,7 +173,7 @@ module rate_match_reader #(
   assign next = advance ? moved : hold;
 
   // a drained head with a chunk behind it steps on without a move
-  assign drop_next = next.avail == 7'd0 && next.count != 2'd0;
+  assign drop_next = next.avail == 7'd0 && next.count != 3'd0;
 
   always_ff @(posedge clk_reader) begin
     if (!rst_n || init) begin

@@ -360,6 +360,7 @@ module rate_matcher #(
   logic [47:0]  fetch_block;
   logic [7:0]   finished;
   logic [7:0]   wb_soon;
+  logic [7:0]   wb_early;
   logic [7:0]   wb_valid;
   logic [7:0]   state_load;
   logic [6:0]   wb_col;
@@ -443,6 +444,7 @@ module rate_matcher #(
       .fetch_rem   (fetch_rem[i * 17 +: 17]),
       .fetch_block (fetch_block[i * 6 +: 6]),
       .finished    (finished[i]),
+      .wb_early    (wb_early[i]),
       .wb_valid    (wb_valid[i]),
       .wb_col      (wb_col),
       .wb_off      (wb_off),
@@ -480,6 +482,7 @@ module rate_matcher #(
     .fetch_rem    (fetch_rem),
     .fetch_block  (fetch_block),
     .wb_soon      (wb_soon),
+    .wb_early     (wb_early),
     .wb_valid     (wb_valid),
     .wb_col       (wb_col),
     .wb_off       (wb_off),

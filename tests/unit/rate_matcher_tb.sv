@@ -399,7 +399,7 @@ module rate_matcher_tb;
     always @(posedge dut.g_reader[i].clk_state)
       gated_edges++;
 
-    for (genvar k = 0; k < 3; k++) begin : g_word
+    for (genvar k = 0; k < 4; k++) begin : g_word
       always @(posedge dut.g_reader[i].u_reader.g_ring[k].clk_word)
         gated_edges++;
     end

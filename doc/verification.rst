@@ -170,7 +170,7 @@ The encoder's freeze arms (rtl/ldpc_encoder.sv, lines 420 to 680) need
 ``cw_ready`` high whenever it is awake, and it is awake from the cycle
 after the planner issues a TB's parameters to the end of that TB, so no
 case reaches them. The arms for a k0 inside the filler (rtl/tb_planner.sv
-line 667, rtl/rate_match_setup.sv line 295) are not reached either. RV 1
+line 667, rtl/rate_match_setup.sv line 322) are not reached either. RV 1
 to 3 put k0 at or beyond the end of the filler (20 Zc on base graph 1,
 8 Zc on base graph 2), except RV 1 on base graph 1, which would need K' of
 at most 19 Zc. No lifting size of 8 or more is more than 22/19 times the
@@ -213,7 +213,7 @@ both stay survivors there.
   (scripts/run_ldpc_tb.sh), where 16 of its 84 blocks fail with the mutant,
   and the unit bench now ends in an error when a block fails.
 * Survivor 97: ``phase == IDLE && rm_valid`` stuck at 1 in the rate
-  matcher's E0 block count (rtl/rate_match_setup.sv line 277). The mutant
+  matcher's E0 block count (rtl/rate_match_setup.sv line 302). The mutant
   reloads the count from ``rm_c0`` in every accepting cycle. The planner
   holds ``rm_c0`` from the start of a setup until the setup has taken it.
   It moves on only once the symbol builder has taken the slot of that TB,
@@ -237,6 +237,27 @@ both stay survivors there.
 The model's cross-check against an outside implementation
 (tests/model/test_crosscheck.py) runs only where the Python package py3gpp
 is installed, and reports itself skipped elsewhere. It is not part of CI.
+
+Rate matcher clock gates
+------------------------
+
+The rate matcher's unit bench (tests/unit/rate_matcher_tb.sv) checks its
+clock gates on every case. No edge may reach a reader whose ``active`` bit
+is low, and no edge may reach the output queue at the end of a cycle in
+which the queue is full. After the last symbol and 200 idle cycles, no
+gated clock of the rate matcher (unit, setup, fetch stages, extract
+stages, read capture, sequence, output, readers, fetch positions, ring
+words, start table and refill queue entries) may have an edge for 100
+cycles. Each check was seen to fail on a copy of the RTL with a planted
+fault:
+
+=========================================== ===================================
+Fault                                       Result
+=========================================== ===================================
+sequence gate enable held at 1              mixed fails, 100 edges while idle
+output gate enable open for the whole TB    stress, blocks and reset fail on
+                                            edges with the queue full
+=========================================== ===================================
 
 Encoder clock gates
 -------------------

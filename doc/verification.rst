@@ -245,10 +245,10 @@ The rate matcher's unit bench (tests/unit/rate_matcher_tb.sv) checks its
 clock gates on every case. No edge may reach a reader whose ``active`` bit
 is low, and no edge may reach the output queue at the end of a cycle in
 which the queue is full. After the last symbol and 200 idle cycles, no
-gated clock of the rate matcher (unit, setup, fetch stages, extract
-stages, read capture, sequence, output, readers, fetch positions, ring
-words, start table and refill queue entries) may have an edge for 100
-cycles. Each check was seen to fail on a copy of the RTL with a planted
+gated clock of the rate matcher (unit, memory port, setup, fetch stages,
+extract stages, read capture, sequence, output, readers, fetch positions,
+ring words, start table and refill queue entries) may have an edge for
+100 cycles. Each check was seen to fail on a copy of the RTL with a planted
 fault:
 
 =========================================== ===================================

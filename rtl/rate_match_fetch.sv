@@ -43,6 +43,7 @@ module rate_match_fetch #(
 
   // refill queue to the memory port
   output logic         refill_valid,
+  output logic         refill_soon,
   input  logic         refill_take,
   output logic [7:0]   refill_addr,
   output logic [8:0]   refill_off,
@@ -373,6 +374,7 @@ module rate_match_fetch #(
   end
 
   assign refill_valid = queued != 4'd0;
+  assign refill_soon = push || refill_valid;
   assign refill_addr = queue_addr[head_ptr];
   assign refill_off = queue_off[head_ptr];
   assign refill_len = queue_len[head_ptr];

@@ -82,17 +82,43 @@ module rate_matcher #(
   logic [7:0]   cw_addr;
 
   logic         refill_valid;
+  logic         refill_soon;
   logic [7:0]   refill_addr;
   logic [8:0]   refill_off;
   logic [6:0]   refill_len;
   logic [2:0]   refill_id;
 
-  assign cw_ready = awake;
-  assign cb_req_ready = awake && !cw_valid;
+  // The SRAMs and their input registers are clocked from the cycle after a request
+  // is offered until the cycle after its read data is captured. An offer to an idle
+  // port therefore waits one cycle, while refills are known a cycle ahead and never wait.
+  logic port_open;
+  logic port_seen;
+  logic clk_port;
 
-  assign port_cw = awake && cw_valid;
-  assign port_cb = awake && !cw_valid && cb_req_valid;
-  assign port_fill = awake && !cw_valid && !cb_req_valid && refill_valid;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_open <= 1'b0;
+      port_seen <= 1'b0;
+    end else begin
+      port_open <= cw_valid || cb_req_valid || refill_soon || mem_req || port_seen;
+      port_seen <= mem_req;
+    end
+  end
+
+  clock_gate u_gate_port (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (port_open),
+    .test_enable (test_enable),
+    .gated_clk   (clk_port)
+  );
+
+  assign cw_ready = awake && port_open;
+  assign cb_req_ready = awake && port_open && !cw_valid;
+
+  assign port_cw = awake && port_open && cw_valid;
+  assign port_cb = awake && port_open && !cw_valid && cb_req_valid;
+  assign port_fill = awake && port_open && !cw_valid && !cb_req_valid && refill_valid;
 
   assign cw_addr = (cw_slot ? 8'd68 : 8'd0) + {1'b0, cw_column};
 
@@ -111,7 +137,7 @@ module rate_matcher #(
 
   sram_256x128 u_coded_0 (
     .clk         (clk),
-    .clk_unit    (clk_unit),
+    .clk_port    (clk_port),
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .req         (mem_req),
@@ -123,7 +149,7 @@ module rate_matcher #(
 
   sram_256x128 u_coded_1 (
     .clk         (clk),
-    .clk_unit    (clk_unit),
+    .clk_port    (clk_port),
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .req         (mem_req),
@@ -135,7 +161,7 @@ module rate_matcher #(
 
   sram_256x128 u_coded_2 (
     .clk         (clk),
-    .clk_unit    (clk_unit),
+    .clk_port    (clk_port),
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .req         (mem_req),
@@ -505,6 +531,7 @@ module rate_matcher #(
     .head_slot    (head_slot),
     .next_slot    (next_slot),
     .refill_valid (refill_valid),
+    .refill_soon  (refill_soon),
     .refill_take  (port_fill),
     .refill_addr  (refill_addr),
     .refill_off   (refill_off),

@@ -1,6 +1,6 @@
 module sram_256x128 (
   input  logic             clk,
-  input  logic             clk_unit,
+  input  logic             clk_port,
   input  logic             rst_n,
   input  logic             test_enable,
   input  logic             req,
@@ -18,7 +18,7 @@ module sram_256x128 (
   logic [127:0]     ram_rdata;
   logic             read_done;
 
-  always_ff @(posedge clk_unit) begin
+  always_ff @(posedge clk_port) begin
     ram_ce <= req;
     ram_we <= req & write;
     if (req) begin
@@ -28,7 +28,7 @@ module sram_256x128 (
   end
 
   fakeram_256x128 u_ram (
-    .clk     (clk_unit),
+    .clk     (clk_port),
     .ce_in   (ram_ce),
     .we_in   (ram_we),
     .addr_in (ram_addr),
@@ -39,7 +39,7 @@ module sram_256x128 (
   // output capture register beside the macro, clocked only in the cycle after a read
   logic clk_capture;
 
-  always_ff @(posedge clk_unit) begin
+  always_ff @(posedge clk_port) begin
     read_done <= ram_ce & ~ram_we;
   end
 

@@ -418,6 +418,9 @@ module rate_matcher_tb;
   always @(posedge dut.clk_unit)
     gated_edges++;
 
+  always @(posedge dut.clk_port)
+    gated_edges++;
+
   always @(posedge dut.clk_sequence)
     gated_edges++;
 

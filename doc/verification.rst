@@ -166,10 +166,11 @@ Among the 45 branches still missed are reset and timing corners that no
 case forces, such as an AHB request still armed across a bridge reset, a
 descriptor in the cycle of a slot close, a CR window of 0 and ``test_mode``.
 The encoder's freeze arms (rtl/ldpc_encoder.sv, lines 420 to 680) need
-``cw_ready`` low while an output waits. The rate matcher drives
-``cw_ready`` high whenever it is awake, and it is awake from the cycle
-after the planner issues a TB's parameters to the end of that TB, so no
-case reaches them. The arms for a k0 inside the filler (rtl/tb_planner.sv
+``cw_ready`` low while an output waits. The coverage figures above were
+taken while the rate matcher drove ``cw_ready`` high whenever it was
+awake, so no case reached them. With the memory port gate, ``cw_ready``
+is also low in the first cycle that a write is offered to an idle port,
+and coverage has not been measured again. The arms for a k0 inside the filler (rtl/tb_planner.sv
 line 667, rtl/rate_match_setup.sv line 322) are not reached either. RV 1
 to 3 put k0 at or beyond the end of the filler (20 Zc on base graph 1,
 8 Zc on base graph 2), except RV 1 on base graph 1, which would need K' of

@@ -170,11 +170,12 @@ Among the 45 branches still missed are reset and timing corners that no
 case forces, such as an AHB request still armed across a bridge reset, a
 descriptor in the cycle of a slot close, a CR window of 0 and ``test_mode``.
 The encoder's freeze arms (rtl/ldpc_encoder.sv, lines 420 to 680) need
-``cw_ready`` low while an output waits. The rate matcher drives
-``cw_ready`` high whenever it is awake, and it is awake from the cycle
-after the planner issues a TB's parameters to the end of that TB, so no
-case reaches them. The arms for a k0 inside the filler (rtl/tb_planner.sv
-line 667, rtl/rate_match_setup.sv line 295) are not reached either. RV 1
+``cw_ready`` low while an output waits. The coverage figures above were
+taken while the rate matcher drove ``cw_ready`` high whenever it was
+awake, so no case reached them. With the memory port gate, ``cw_ready``
+is also low in the first cycle that a write is offered to an idle port,
+and coverage has not been measured again. The arms for a k0 inside the filler (rtl/tb_planner.sv
+line 667, rtl/rate_match_setup.sv line 322) are not reached either. RV 1
 to 3 put k0 at or beyond the end of the filler (20 Zc on base graph 1,
 8 Zc on base graph 2), except RV 1 on base graph 1, which would need K' of
 at most 19 Zc. No lifting size of 8 or more is more than 22/19 times the
@@ -217,7 +218,7 @@ both stay survivors there.
   (scripts/run_ldpc_tb.sh), where 16 of its 84 blocks fail with the mutant,
   and the unit bench now ends in an error when a block fails.
 * Survivor 97: ``phase == IDLE && rm_valid`` stuck at 1 in the rate
-  matcher's E0 block count (rtl/rate_match_setup.sv line 277). The mutant
+  matcher's E0 block count (rtl/rate_match_setup.sv line 302). The mutant
   reloads the count from ``rm_c0`` in every accepting cycle. The planner
   holds ``rm_c0`` from the start of a setup until the setup has taken it.
   It moves on only once the symbol builder has taken the slot of that TB,
@@ -271,6 +272,27 @@ them change an output.
 The model's cross-check against an outside implementation
 (tests/model/test_crosscheck.py) runs only where the Python package py3gpp
 is installed, and reports itself skipped elsewhere. It is not part of CI.
+
+Rate matcher clock gates
+------------------------
+
+The rate matcher's unit bench (tests/unit/rate_matcher_tb.sv) checks its
+clock gates on every case. No edge may reach a reader whose ``active`` bit
+is low, and no edge may reach the output queue at the end of a cycle in
+which the queue is full. After the last symbol and 200 idle cycles, no
+gated clock of the rate matcher (unit, memory port, setup, fetch stages,
+extract stages, read capture, sequence, output, readers, fetch positions,
+ring words, start table and refill queue entries) may have an edge for
+100 cycles. Each check was seen to fail on a copy of the RTL with a planted
+fault:
+
+=========================================== ===================================
+Fault                                       Result
+=========================================== ===================================
+sequence gate enable held at 1              mixed fails, 100 edges while idle
+output gate enable open for the whole TB    stress, blocks and reset fail on
+                                            edges with the queue full
+=========================================== ===================================
 
 Encoder clock gates
 -------------------

@@ -2,6 +2,7 @@ module rate_match_fetch #(
   parameter int CHUNK = 64
 ) (
   input  logic         clk,
+  input  logic         clk_unit,
   input  logic         rst_n,
   input  logic         test_enable,
 
@@ -13,6 +14,7 @@ module rate_match_fetch #(
   input  logic [135:0] fetch_rem,
   input  logic [47:0]  fetch_block,
   output logic [7:0]   wb_soon,
+  output logic [7:0]   wb_early,
   output logic [7:0]   wb_valid,
   output logic [6:0]   wb_col,
   output logic [8:0]   wb_off,
@@ -41,6 +43,7 @@ module rate_match_fetch #(
 
   // refill queue to the memory port
   output logic         refill_valid,
+  output logic         refill_soon,
   input  logic         refill_take,
   output logic [7:0]   refill_addr,
   output logic [8:0]   refill_off,
@@ -49,8 +52,8 @@ module rate_match_fetch #(
   output logic         busy
 );
 
-  // four entries, so the pointers wrap by themselves
-  localparam int QUEUE = 4;
+  // eight entries, so the pointers wrap by themselves
+  localparam int QUEUE = 8;
 
   // round robin grant over the requests of the previous cycle
   logic [7:0]  need_seen;
@@ -62,8 +65,8 @@ module rate_match_fetch #(
   logic [2:0]  pick;
   logic        any_high;
   logic        room;
-  logic [2:0]  queued;
-  logic [2:0]  pending;
+  logic [3:0]  queued;
+  logic [3:0]  pending;
 
   // pipeline stages
   logic        valid1;
@@ -125,8 +128,9 @@ module rate_match_fetch #(
   assign pick = any_high ? pick_high : pick_any;
 
   // every granted chunk must find a queue entry
-  assign pending = {2'd0, valid1} + {2'd0, valid2} + {2'd0, valid3};
-  assign room = pending + queued < 3'(QUEUE);
+  // the queue holds what the pipeline carries while the port serves the encoder
+  assign pending = {3'd0, valid1} + {3'd0, valid2} + {3'd0, valid3};
+  assign room = pending + queued < 4'(QUEUE);
 
   always_comb begin
     grant = '0;
@@ -134,7 +138,7 @@ module rate_match_fetch #(
       grant[pick] = 1'b1;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
       need_seen <= '0;
       last_id <= '0;
@@ -153,12 +157,41 @@ module rate_match_fetch #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     id1 <= pick;
   end
 
+  // each stage is clocked only when the stage before it holds a request
+  logic clk_stage2;
+  logic clk_stage3;
+  logic clk_stage4;
+
+  clock_gate u_gate_stage2 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (valid1),
+    .test_enable (test_enable),
+    .gated_clk   (clk_stage2)
+  );
+
+  clock_gate u_gate_stage3 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (valid2),
+    .test_enable (test_enable),
+    .gated_clk   (clk_stage3)
+  );
+
+  clock_gate u_gate_stage4 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (valid3),
+    .test_enable (test_enable),
+    .gated_clk   (clk_stage4)
+  );
+
   // stage 1: state of the granted reader
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stage2) begin
     id2      <= id1;
     col2     <= fetch_col[id1 * 7 +: 7];
     off2     <= fetch_off[id1 * 9 +: 9];
@@ -170,7 +203,7 @@ module rate_match_fetch #(
   end
 
   // stage 2: end of the run in this column, word address
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stage3) begin
     id3    <= id2;
     col3   <= col2;
     off3   <= off2;
@@ -204,7 +237,7 @@ module rate_match_fetch #(
   assign len3 = block_end3 ? rem3[6:0] : limit3;
 
   // the upper remainder bits for both borrows, so stage 4 subtracts seven bits only
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stage4) begin
     id4             <= id3;
     col4            <= col3;
     off4            <= off3;
@@ -236,6 +269,14 @@ module rate_match_fetch #(
       wb_soon[id3] = 1'b1;
   end
 
+  // A reader may ask again one cycle ahead of its write-back while it stays in its block,
+  // because a grant reads the reader's position only after the write-back has landed.
+  always_comb begin
+    wb_early = '0;
+    if (valid3 && !block_end3)
+      wb_early[id3] = 1'b1;
+  end
+
   always_comb begin
     wb_valid = '0;
     if (valid4)
@@ -261,8 +302,8 @@ module rate_match_fetch #(
   end
 
   // refill queue
-  logic [1:0]  head_ptr;
-  logic [1:0]  tail_ptr;
+  logic [2:0]  head_ptr;
+  logic [2:0]  tail_ptr;
   logic [7:0]  queue_addr [QUEUE];
   logic [8:0]  queue_off [QUEUE];
   logic [6:0]  queue_len [QUEUE];
@@ -273,35 +314,35 @@ module rate_match_fetch #(
   assign push = valid3;
   assign pop = refill_valid && refill_take;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
       head_ptr <= '0;
       tail_ptr <= '0;
       queued   <= '0;
     end else begin
       if (push)
-        tail_ptr <= tail_ptr + 2'd1;
+        tail_ptr <= tail_ptr + 3'd1;
       if (pop)
-        head_ptr <= head_ptr + 2'd1;
+        head_ptr <= head_ptr + 3'd1;
       if (push && !pop)
-        queued <= queued + 3'd1;
+        queued <= queued + 4'd1;
       else if (pop && !push)
-        queued <= queued - 3'd1;
+        queued <= queued - 4'd1;
     end
   end
 
   // one gate an entry, opened in the cycle of its push
   logic [QUEUE-1:0] entry_load;
-  logic [1:0]       tail_after;
+  logic [2:0]       tail_after;
 
-  assign tail_after = push ? tail_ptr + 2'd1 : tail_ptr;
+  assign tail_after = push ? tail_ptr + 3'd1 : tail_ptr;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n)
       entry_load <= '0;
     else
       for (int k = 0; k < QUEUE; k++)
-        entry_load[k] <= valid2 && tail_after == 2'(k);
+        entry_load[k] <= valid2 && tail_after == 3'(k);
   end
 
   for (genvar k = 0; k < QUEUE; k++) begin : g_entry
@@ -332,12 +373,13 @@ module rate_match_fetch #(
     assign queue_id[k] = id;
   end
 
-  assign refill_valid = queued != 3'd0;
+  assign refill_valid = queued != 4'd0;
+  assign refill_soon = push || refill_valid;
   assign refill_addr = queue_addr[head_ptr];
   assign refill_off = queue_off[head_ptr];
   assign refill_len = queue_len[head_ptr];
   assign refill_id = queue_id[head_ptr];
 
-  assign busy = valid1 || valid2 || valid3 || valid4 || queued != 3'd0;
+  assign busy = valid1 || valid2 || valid3 || valid4 || queued != 4'd0;
 
 endmodule

@@ -393,6 +393,15 @@ Changes after the freeze, each with its reason:
        8.4.1.3.2)
      - Review row R15
      - bench case ``origin`` and case ``coding`` with POOL_PRB = 1,733
+   * - ``rate_matcher``, ``rate_match_*``, ``sram_256x128``: every gate
+       takes ``clk``; setup, fetch, extract, sequence, output queue, read
+       capture and reader windows gate on their own advance; the coded
+       SRAMs and their input registers sit on a memory-port gate; refill
+       queue of eight entries, four chunks a reader
+     - Review rows R13 and R14; bench ``case=coding`` and ``case=limits``
+       below 1000 RE beats a thousand cycles in single slots
+     - rate matcher unit bench with its gate checks, bench
+       ``FIGURE re_beats_per_kcycle_min``
 
 Floorplan
 ---------

@@ -1,7 +1,9 @@
 module replay_store (
   input  logic         clk,
+  input  logic         root_clk,
   input  logic         rst_n,
   input  logic         test_enable,
+  input  logic         open,
   input  logic         stage_start,
   input  logic         replay_start,
   input  logic [10:0]  beats,
@@ -98,10 +100,14 @@ module replay_store (
     lane_data <= chunk_write ? chunk_data : {beat_data, beat_data};
   end
 
-  always_ff @(posedge clk) begin
+  // The lane, request and entry enables are clocked from the root like their
+  // gates, because an enable from the unit's gated clock would arrive after
+  // the gate's early clock. Each holds while the unit is shut, and each gate
+  // also takes open.
+  always_ff @(posedge root_clk) begin
     if (!rst_n) begin
       lane_enable <= 24'd0;
-    end else begin
+    end else if (open) begin
       for (int lane = 0; lane < 24; lane++)
         lane_enable[lane] <= (beat_write & (slot == 5'(lane)))
                            | (chunk_write & (chunk_slot == 4'(lane / 2)));
@@ -112,9 +118,9 @@ module replay_store (
     logic lane_clk;
 
     clock_gate u_lane_gate (
-      .clk         (clk),
+      .clk         (root_clk),
       .rst_n       (rst_n),
-      .enable      (lane_enable[lane]),
+      .enable      (lane_enable[lane] & open),
       .test_enable (test_enable),
       .gated_clk   (lane_clk)
     );
@@ -132,10 +138,17 @@ module replay_store (
   // request has gone
   logic request_clk;
 
+  always_ff @(posedge root_clk) begin
+    if (!rst_n)
+      load_request <= 1'b0;
+    else if (open)
+      load_request <= (word_settle | word_waiting) & request_free;
+  end
+
   clock_gate u_request_gate (
-    .clk         (clk),
+    .clk         (root_clk),
     .rst_n       (rst_n),
-    .enable      (load_request),
+    .enable      (load_request & open),
     .test_enable (test_enable),
     .gated_clk   (request_clk)
   );
@@ -154,7 +167,6 @@ module replay_store (
       stage_finished <= 1'b0;
       word_settle    <= 1'b0;
       word_waiting   <= 1'b0;
-      load_request   <= 1'b0;
       settle_addr    <= 8'd0;
       settle_replay  <= 1'b0;
       wr_valid       <= 1'b0;
@@ -191,7 +203,6 @@ module replay_store (
 
       // the last lane lands two cycles after the word completes
       word_settle  <= word_complete;
-      load_request <= (word_settle | word_waiting) & request_free;
       if (word_settle | word_waiting)
         word_waiting <= ~request_free;
       if (word_complete) begin
@@ -235,14 +246,29 @@ module replay_store (
   assign pop        = beat_read & ((read_slot == 3'd7) | beat_read_last);
 
   // each entry clocks only while its read is in flight
+  always_ff @(posedge root_clk) begin
+    if (!rst_n) begin
+      capture <= 6'd0;
+    end else if (open) begin
+      if (replay_start) begin
+        capture <= 6'd0;
+      end else begin
+        if (rd_take)
+          capture[issue_pointer] <= 1'b1;
+        if (rsp_valid)
+          capture[write_pointer] <= 1'b0;
+      end
+    end
+  end
+
   for (genvar index = 0; index < 6; index++) begin : g_entry
     logic         entry_clk;
     logic [127:0] data;
 
     clock_gate u_entry_gate (
-      .clk         (clk),
+      .clk         (root_clk),
       .rst_n       (rst_n),
-      .enable      (capture[index]),
+      .enable      (capture[index] & open),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -256,7 +282,6 @@ module replay_store (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      capture       <= 6'd0;
       issue_pointer <= 3'd0;
       write_pointer <= 3'd0;
       read_pointer  <= 3'd0;
@@ -267,7 +292,6 @@ module replay_store (
       rd_part       <= 2'd0;
       read_slot     <= 3'd0;
     end else if (replay_start) begin
-      capture       <= 6'd0;
       issue_pointer <= 3'd0;
       write_pointer <= 3'd0;
       read_pointer  <= 3'd0;
@@ -279,9 +303,8 @@ module replay_store (
       read_slot     <= 3'd0;
     end else begin
       if (rd_take) begin
-        chunks_left            <= chunks_left - 8'd1;
-        capture[issue_pointer] <= 1'b1;
-        issue_pointer          <= (issue_pointer == 3'd5) ? 3'd0 : issue_pointer + 3'd1;
+        chunks_left   <= chunks_left - 8'd1;
+        issue_pointer <= (issue_pointer == 3'd5) ? 3'd0 : issue_pointer + 3'd1;
         if (rd_part == 2'd2) begin
           rd_part   <= 2'd0;
           read_word <= read_word + 7'd1;
@@ -289,10 +312,8 @@ module replay_store (
           rd_part <= rd_part + 2'd1;
         end
       end
-      if (rsp_valid) begin
-        capture[write_pointer] <= 1'b0;
-        write_pointer          <= (write_pointer == 3'd5) ? 3'd0 : write_pointer + 3'd1;
-      end
+      if (rsp_valid)
+        write_pointer <= (write_pointer == 3'd5) ? 3'd0 : write_pointer + 3'd1;
       if (beat_read)
         read_slot <= pop ? 3'd0 : read_slot + 3'd1;
       if (pop)

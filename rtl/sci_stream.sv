@@ -1,7 +1,9 @@
 module sci_stream (
   input  logic        clk,
+  input  logic        root_clk,
   input  logic        rst_n,
   input  logic        test_enable,
+  input  logic        open,
   input  logic        start,
   input  logic [12:0] start_bit,
   output logic        ready,
@@ -47,14 +49,31 @@ module sci_stream (
   assign req_valid = ready & (reserved != 3'd4) & ~region_end;
   assign req_addr  = REGION_FIRST + {4'd0, req_word};
 
-  // each entry clocks only while its read is in flight, so it needs no load enable
+  // each entry clocks only while its read is in flight, so it needs no load
+  // enable. The flags are clocked from the root like their gates and hold
+  // while the unit is shut.
+  always_ff @(posedge root_clk) begin
+    if (!rst_n) begin
+      capture <= 4'd0;
+    end else if (open) begin
+      if (start) begin
+        capture <= 4'd0;
+      end else begin
+        if (req_take)
+          capture[issue_pointer] <= 1'b1;
+        if (rsp_valid)
+          capture[write_pointer] <= 1'b0;
+      end
+    end
+  end
+
   for (genvar index = 0; index < 4; index++) begin : g_entry
     logic entry_clk;
 
     clock_gate u_entry_gate (
-      .clk         (clk),
+      .clk         (root_clk),
       .rst_n       (rst_n),
-      .enable      (capture[index]),
+      .enable      (capture[index] & open),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -147,7 +166,6 @@ module sci_stream (
       req_word      <= 4'd0;
       region_end    <= 1'b0;
       req_part      <= 3'd0;
-      capture       <= 4'd0;
       issue_pointer <= 2'd0;
       write_pointer <= 2'd0;
       read_pointer  <= 2'd0;
@@ -163,7 +181,6 @@ module sci_stream (
       req_word      <= 4'd0;
       region_end    <= 1'b0;
       req_part      <= 3'd0;
-      capture       <= 4'd0;
       issue_pointer <= 2'd0;
       write_pointer <= 2'd0;
       read_pointer  <= 2'd0;
@@ -195,14 +212,10 @@ module sci_stream (
         end
       end
 
-      if (req_take) begin
-        capture[issue_pointer] <= 1'b1;
-        issue_pointer          <= issue_pointer + 2'd1;
-      end
-      if (rsp_valid) begin
-        capture[write_pointer] <= 1'b0;
-        write_pointer          <= write_pointer + 2'd1;
-      end
+      if (req_take)
+        issue_pointer <= issue_pointer + 2'd1;
+      if (rsp_valid)
+        write_pointer <= write_pointer + 2'd1;
       lag_pairs <= consume_pairs;
       offset    <= offset_next[5:0];
       if (pop)

@@ -515,8 +515,10 @@ module symbol_builder (
 
   replay_store u_replay_store (
     .clk            (gated_clk),
+    .root_clk       (clk),
     .rst_n          (rst_n),
     .test_enable    (test_enable),
+    .open           (gate_open),
     .stage_start    (stage_start),
     .replay_start   (prefetch_start),
     .beats          (beats),
@@ -557,8 +559,10 @@ module symbol_builder (
 
   sci_stream u_sci1_stream (
     .clk           (gated_clk),
+    .root_clk      (clk),
     .rst_n         (rst_n),
     .test_enable   (test_enable),
+    .open          (gate_open),
     .start         (prefetch_start),
     .start_bit     (13'd0),
     .ready         (sci1_ready),
@@ -575,8 +579,10 @@ module symbol_builder (
 
   sci_stream u_sci2_stream (
     .clk           (gated_clk),
+    .root_clk      (clk),
     .rst_n         (rst_n),
     .test_enable   (test_enable),
+    .open          (gate_open),
     .start         (prefetch_start),
     .start_bit     ({2'b0, sci1_bits}),
     .ready         (sci2_ready),

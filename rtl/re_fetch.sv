@@ -1,6 +1,10 @@
 module re_fetch (
   input  logic        clk,
+  input  logic        root_clk,
   input  logic        rst_n,
+  input  logic        test_enable,
+  input  logic        open,
+  input  logic        skid_valid,
   input  logic        advance,
   input  logic [1:0]  order,
   // mapped beat
@@ -96,9 +100,35 @@ module re_fetch (
   assign replay_take  = take & m_replay_read;
   assign init_used    = take & m_symbol_start;
 
+  // sequence gates
+  // A take needs an empty skid buffer, so offer covers every take. A dmrs load
+  // needs no clock while its beat is held, because the bits come from the load
+  // value until the take.
+  logic       offer;
+  logic [4:0] sequence_enable;
+  logic [4:0] sequence_clk;
+
+  assign offer = open & m_valid & ~skid_valid;
+
+  assign sequence_enable[0] = (offer & (m_sci1_pairs != 2'd0)) | (open & setup_load);
+  assign sequence_enable[1] = (offer & (m_sci2_pairs != 2'd0)) | (open & setup_load);
+  assign sequence_enable[2] = (offer & (m_sl_pairs != 4'd0)) | (open & (setup_load | setup_step));
+  assign sequence_enable[3] = offer & (m_pscch_step | m_symbol_start);
+  assign sequence_enable[4] = offer & (m_dmrs_step | m_symbol_start);
+
+  for (genvar index = 0; index < 5; index++) begin : g_sequence
+    clock_gate u_sequence_gate (
+      .clk         (root_clk),
+      .rst_n       (rst_n),
+      .enable      (sequence_enable[index]),
+      .test_enable (test_enable),
+      .gated_clk   (sequence_clk[index])
+    );
+  end
+
   // scrambling and dmrs sequences
   gold_sequence #(.STEP_BITS(2), .OUT_BITS(4)) u_sci1_sequence (
-    .clk     (clk),
+    .clk     (sequence_clk[0]),
     .load    (setup_load),
     .load_x2 (SCI1_START),
     .advance (take),
@@ -107,7 +137,7 @@ module re_fetch (
   );
 
   gold_sequence #(.STEP_BITS(2), .OUT_BITS(4)) u_sci2_sequence (
-    .clk     (clk),
+    .clk     (sequence_clk[1]),
     .load    (setup_load),
     .load_x2 (setup_x2),
     .advance (take),
@@ -116,7 +146,7 @@ module re_fetch (
   );
 
   gold_sequence #(.STEP_BITS(4), .OUT_BITS(16)) u_data_sequence (
-    .clk     (clk),
+    .clk     (sequence_clk[2]),
     .load    (setup_load),
     .load_x2 (setup_x2),
     .advance (take | setup_step),
@@ -125,7 +155,7 @@ module re_fetch (
   );
 
   gold_sequence #(.STEP_BITS(1), .OUT_BITS(2)) u_pscch_dmrs_sequence (
-    .clk     (clk),
+    .clk     (sequence_clk[3]),
     .load    (m_valid & m_symbol_start),
     .load_x2 (init_pscch),
     .advance (take),
@@ -134,7 +164,7 @@ module re_fetch (
   );
 
   gold_sequence #(.STEP_BITS(1), .OUT_BITS(2)) u_pssch_dmrs_sequence (
-    .clk     (clk),
+    .clk     (sequence_clk[4]),
     .load    (m_valid & m_symbol_start),
     .load_x2 (init_dmrs),
     .advance (take),
@@ -190,7 +220,18 @@ module re_fetch (
       f_valid <= m_valid & ok;
   end
 
-  always_ff @(posedge clk) begin
+  // fetched beat, read only with f_valid
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk         (root_clk),
+    .rst_n       (rst_n),
+    .enable      (offer),
+    .test_enable (test_enable),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     if (advance) begin
       f_zero_lo      <= m_kind_lo == ZERO;
       f_zero_hi      <= m_kind_hi == ZERO;

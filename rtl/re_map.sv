@@ -1,6 +1,11 @@
 module re_map (
   input  logic        clk,
+  input  logic        root_clk,
   input  logic        rst_n,
+  input  logic        test_enable,
+  input  logic        open,
+  input  logic        prefetch,
+  input  logic        skid_valid,
   input  logic        start,
   input  logic        take,
   input  logic [10:0] beats,
@@ -110,17 +115,37 @@ module re_map (
       sl_pairs = 4'd0;
   end
 
+  // walk gate
+  // An issue behind a held beat needs a take, and a take needs an empty skid
+  // buffer, so the walk stops while the output is stalled.
+  logic walk_clk;
+
+  clock_gate u_walk_gate (
+    .clk         (root_clk),
+    .rst_n       (rst_n),
+    .enable      (open & (prefetch | (running & ~(m_valid & skid_valid)))),
+    .test_enable (test_enable),
+    .gated_clk   (walk_clk)
+  );
+
   // next beat
   always_ff @(posedge clk) begin
+    if (!rst_n)
+      running <= 1'b0;
+    else if (start)
+      running <= 1'b1;
+    else if (issue & symbol_last & guard)
+      running <= 1'b0;
+  end
+
+  always_ff @(posedge walk_clk) begin
     if (!rst_n) begin
-      running      <= 1'b0;
       pscch_region <= 1'b0;
       symbol      <= 4'd0;
       beat        <= 11'd0;
       beat_in_prb <= 3'd0;
       sci2_left   <= 12'd0;
     end else if (start) begin
-      running      <= 1'b1;
       symbol       <= 4'd0;
       beat         <= 11'd0;
       beat_in_prb  <= 3'd0;
@@ -135,8 +160,6 @@ module re_map (
         beat_in_prb  <= 3'd0;
         pscch_region <= 1'b1;
         symbol       <= symbol + 4'd1;
-        if (guard)
-          running <= 1'b0;
         // symbol 1 maps again what symbol 0 mapped
         if (symbol == 4'd0)
           sci2_left <= sci2_res;
@@ -147,7 +170,7 @@ module re_map (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge walk_clk) begin
     if (start) begin
       beat_last  <= beats - 11'd1;
       pscch_last <= pscch_beats - 8'd1;
@@ -164,7 +187,7 @@ module re_map (
       m_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge walk_clk) begin
     if (issue) begin
       m_kind_lo      <= kind_lo;
       m_kind_hi      <= kind_hi;

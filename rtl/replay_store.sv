@@ -14,6 +14,7 @@ module replay_store (
   input  logic         chunk_last,
   output logic         stage_done,
   // symbol 0 beats
+  input  logic         beat_valid,
   input  logic         beat_write,
   input  logic [15:0]  beat_data,
   input  logic         beat_last,
@@ -96,7 +97,18 @@ module replay_store (
       write_soon <= (slot >= 5'd20) | word_complete | word_settle | word_waiting | load_request;
   end
 
-  always_ff @(posedge clk) begin
+  // lane data clocks for any beat or chunk on offer
+  logic data_clk;
+
+  clock_gate u_data_gate (
+    .clk         (root_clk),
+    .rst_n       (rst_n),
+    .enable      (open & (beat_valid | chunk_valid)),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     lane_data <= chunk_write ? chunk_data : {beat_data, beat_data};
   end
 

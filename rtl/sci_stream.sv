@@ -155,7 +155,18 @@ module sci_stream (
       window_next = window >> lag_bits;
   end
 
-  always_ff @(posedge clk) begin
+  // the window moves only while unaligned, on a response or after a take
+  logic window_clk;
+
+  clock_gate u_window_gate (
+    .clk         (root_clk),
+    .rst_n       (rst_n),
+    .enable      (open & (~aligned | rsp_valid | (lag_pairs != 2'd0))),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     window <= window_next;
   end
 

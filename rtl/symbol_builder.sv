@@ -504,14 +504,16 @@ module symbol_builder (
   logic        advance;
   logic        hold;
   logic        beat_ready;
+  logic        beat_valid;
   logic        beat_write;
   logic        replay_read_take;
   logic        replay_avail;
   logic [15:0] replay_data;
   logic        m_symbol_last;
 
-  assign hold       = f_valid & f_replay_write & ~beat_ready;
-  assign beat_write = advance & f_valid & f_replay_write;
+  assign beat_valid = f_valid & f_replay_write;
+  assign hold       = beat_valid & ~beat_ready;
+  assign beat_write = advance & beat_valid;
 
   replay_store u_replay_store (
     .clk            (gated_clk),
@@ -527,6 +529,7 @@ module symbol_builder (
     .chunk_data     (chunk_data),
     .chunk_last     (chunk_last),
     .stage_done     (stage_done),
+    .beat_valid     (beat_valid),
     .beat_write     (beat_write),
     .beat_data      ({f_bits_hi, f_bits_lo}),
     .beat_last      (f_last),
@@ -601,9 +604,10 @@ module symbol_builder (
   logic [1:0] sl_pop;
   logic [7:0] sl_head_0;
   logic [7:0] sl_head_1;
+  logic       fifo_clk;
 
   sl_fifo u_sl_fifo (
-    .clk      (gated_clk),
+    .clk      (fifo_clk),
     .rst_n    (rst_n),
     .open     (gate_open),
     .sl_valid (sl_valid),
@@ -629,10 +633,26 @@ module symbol_builder (
   logic       m_pscch_step;
   logic       m_dmrs_step;
   logic       take;
+  logic       skid_valid;
+
+  // the sl-sch fifo clocks for a push or a pop, and a pop needs a take, which
+  // needs an empty skid buffer
+  clock_gate u_fifo_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (gate_open & ((sl_valid & sl_ready) | (m_valid & ~skid_valid & (m_sl_symbols != 2'd0)))),
+    .test_enable (test_enable),
+    .gated_clk   (fifo_clk)
+  );
 
   re_map u_re_map (
     .clk            (gated_clk),
+    .root_clk       (clk),
     .rst_n          (rst_n),
+    .test_enable    (test_enable),
+    .open           (gate_open),
+    .prefetch       (slot_state == PREFETCH),
+    .skid_valid     (skid_valid),
     .start          (map_start),
     .take           (take),
     .beats          (beats),
@@ -663,7 +683,11 @@ module symbol_builder (
 
   re_fetch u_re_fetch (
     .clk            (gated_clk),
+    .root_clk       (clk),
     .rst_n          (rst_n),
+    .test_enable    (test_enable),
+    .open           (gate_open),
+    .skid_valid     (skid_valid),
     .advance        (advance),
     .order          (order),
     .m_valid        (m_valid),
@@ -740,20 +764,24 @@ module symbol_builder (
   );
 
   re_output u_re_output (
-    .clk       (gated_clk),
-    .rst_n     (rst_n),
-    .hold      (hold),
-    .advance   (advance),
-    .in_valid  (f_valid),
-    .in_data   ({q_hi, i_hi, q_lo, i_lo}),
-    .in_user   (f_user),
-    .in_last   (f_last),
-    .busy      (output_busy),
-    .re_tdata  (re_tdata),
-    .re_tuser  (re_tuser),
-    .re_tvalid (re_tvalid),
-    .re_tlast  (re_tlast),
-    .re_tready (re_tready)
+    .clk         (gated_clk),
+    .root_clk    (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .open        (gate_open),
+    .hold        (hold),
+    .advance     (advance),
+    .skid_valid  (skid_valid),
+    .in_valid    (f_valid),
+    .in_data     ({q_hi, i_hi, q_lo, i_lo}),
+    .in_user     (f_user),
+    .in_last     (f_last),
+    .busy        (output_busy),
+    .re_tdata    (re_tdata),
+    .re_tuser    (re_tuser),
+    .re_tvalid   (re_tvalid),
+    .re_tlast    (re_tlast),
+    .re_tready   (re_tready)
   );
 
   assign busy = (slot_state != IDLE) | sci_busy | f_valid | m_valid | output_busy | outstanding;

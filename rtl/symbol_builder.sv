@@ -109,7 +109,29 @@ module symbol_builder (
   assign slot_ready = gate_open & (slot_state == IDLE);
   assign slot_take  = slot_valid & slot_ready;
 
-  always_ff @(posedge gated_clk) begin
+  // slot and set-up gates
+  // The sizes and the scrambling skip change only while the slot is staged,
+  // and each has settled, or the skip has reached zero, before the stage ends.
+  logic slot_clk;
+  logic setup_clk;
+
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (slot_take),
+    .test_enable (test_enable),
+    .gated_clk   (slot_clk)
+  );
+
+  clock_gate u_setup_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (gate_open & (slot_state == STAGE)),
+    .test_enable (test_enable),
+    .gated_clk   (setup_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     if (slot_take) begin
       num_subch   <= slot_num_subch;
       order       <= 2'((slot_qm - 4'd2) >> 1);
@@ -127,7 +149,7 @@ module symbol_builder (
   // derived sizes, settled before the set-up uses them
   assign pscch_prb_x3 = {2'b0, pscch_prb} + {1'b0, pscch_prb, 1'b0};
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge setup_clk) begin
     beats       <= 11'({n_prb, 2'b0} + {1'b0, n_prb, 1'b0});
     pscch_beats <= {pscch_prb_x3, 1'b0};
     sci2_res    <= 12'(m_sci2 >> 1);
@@ -137,7 +159,7 @@ module symbol_builder (
   end
 
   // TS 38.211 Table 8.4.1.1.2-1, PSSCH duration 13 symbols
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge setup_clk) begin
     case (dmrs_count)
       3'd3: begin
         dmrs_mask  <= 14'b00_1000_0100_0010;
@@ -241,7 +263,7 @@ module symbol_builder (
   end
 
   // allocation width, one bit of num_subch a cycle
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge setup_clk) begin
     if ((slot_state == STAGE) & (setup_count == 4'd1)) begin
       subch_bits   <= num_subch;
       width_addend <= {5'd0, subch_size};
@@ -312,7 +334,7 @@ module symbol_builder (
 
   assign skip_now = (skip_pairs >= 12'd8) ? 4'd8 : skip_pairs[3:0];
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge setup_clk) begin
     if (!rst_n) begin
       setup_step  <= 1'b0;
       setup_pairs <= 4'd0;

@@ -234,7 +234,17 @@ module tb_ingress (
 
   // the TB is shifted so that it ends on a word boundary, the zero bytes in
   // front of it do not change a CRC that starts from zero
-  always_ff @(posedge gated_clk) begin
+  logic start_clk;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (gate_enable & (seg_take || setup)),
+    .test_enable (test_enable),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
     if (seg_take) begin
       zc         <= seg_zc;
       columns    <= seg_kb;
@@ -319,7 +329,18 @@ module tb_ingress (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  // word buffer and its copy for the CRCs
+  logic feed_clk;
+
+  clock_gate u_feed_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (gate_enable & (seg_take || feed_write)),
+    .test_enable (test_enable),
+    .gated_clk   (feed_clk)
+  );
+
+  always_ff @(posedge feed_clk) begin
     if (seg_take)
       previous <= '0;
     else if (feed_write && (feed == FEED_RUN))
@@ -357,7 +378,7 @@ module tb_ingress (
   logic [15:0]  crc16_next;
   logic [23:0]  crc24a_next;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge feed_clk) begin
     if (feed_write) begin
       check_word     <= feed_word;
       check_lastdata <= (feed == FEED_RUN) && head_last;
@@ -384,7 +405,11 @@ module tb_ingress (
     .next  (crc24a_next)
   );
 
-  always_ff @(posedge gated_clk) begin
+  // the CRC states, block boundaries and rewind pipeline move only with a
+  // checked word, a second pass or a rewind in flight
+  logic check_clk;
+
+  always_ff @(posedge check_clk) begin
     if (seg_take) begin
       crc16_state  <= '0;
       crc24a_state <= '0;
@@ -462,7 +487,7 @@ module tb_ingress (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge check_clk) begin
     if (seg_take)
       crc24b_state <= '0;
     else if (crc24b_step || second_pass)
@@ -534,7 +559,15 @@ module tb_ingress (
     .state (rewind_f), .earlier (rewind_1));
   assign rewind_out = rewind_bits[2][0] ? rewind_1 : rewind_f;
 
-  always_ff @(posedge gated_clk) begin
+  clock_gate u_check_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (gate_enable & (seg_take || setup || check_valid || second_pass || (rewind_valid != 3'b000))),
+    .test_enable (test_enable),
+    .gated_clk   (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
     if (crc24b_close) begin
       rewind_state[0] <= crc24b_next;
       rewind_bits[0]  <= 7'(8'd128 - block_end);
@@ -843,8 +876,28 @@ module tb_ingress (
     end
   end
 
+  // rotation and merge stages, each clocked only for a chunk entering it
+  logic rotate_clk;
+  logic merge_clk;
+
+  clock_gate u_rotate_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (gate_enable & issue),
+    .test_enable (test_enable),
+    .gated_clk   (rotate_clk)
+  );
+
+  clock_gate u_merge_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (gate_enable & rotate_valid),
+    .test_enable (test_enable),
+    .gated_clk   (merge_clk)
+  );
+
   // source bit o lands on lane bit (o + amount) mod 128
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge rotate_clk) begin
     rotate_completes <= completes;
     rotate_from      <= {issue_crc, issue_data};
     rotate_slot      <= read_slot;
@@ -881,7 +934,7 @@ module tb_ingress (
   assign rotate_span  = rotate_end - rotate_base;
   assign rotate_carry = 7'(rotate_span - zc);
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge merge_clk) begin
     merge_word      <= rotate_left(rotate_source, rotate_amount);
     merge_completes <= rotate_completes;
     merge_start     <= rotate_start;
@@ -921,18 +974,39 @@ module tb_ingress (
                                     | (on_wrap ? (merge_word & mask_wrap) : '0);
   end
 
-  always_ff @(posedge gated_clk) begin
+  // circulant and output word
+  logic circulant_clk;
+  logic out_clk;
+
+  clock_gate u_circulant_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (gate_enable & (block_begin || merge_valid)),
+    .test_enable (test_enable),
+    .gated_clk   (circulant_clk)
+  );
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (gate_enable & merge_valid & merge_completes),
+    .test_enable (test_enable),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge circulant_clk) begin
     if (block_begin)
       circulant <= '0;
     else if (merge_valid && merge_completes)
       circulant <= {256'b0, merge_word & mask_carry};
     else if (merge_valid)
       circulant <= circulant | placed;
-    if (merge_valid && merge_completes) begin
-      out_data   <= circulant | placed;
-      out_column <= merge_column;
-      out_block  <= merge_block;
-    end
+  end
+
+  always_ff @(posedge out_clk) begin
+    out_data   <= circulant | placed;
+    out_column <= merge_column;
+    out_block  <= merge_block;
   end
 
   always_ff @(posedge clk) begin

@@ -154,8 +154,37 @@ module tb_ingress (
 
   // the wide registers load on every beat that could be taken, from registers
   // alone: desc_open is tready_q with expect_start, so nothing is pending then
-  // and the descriptor is not read, and tready_q implies an empty spare entry
-  always_ff @(posedge clk) begin
+  // and the descriptor is not read, and tready_q implies an empty spare entry.
+  // Their gates follow the same registers, so that a stalled port stops them.
+  logic desc_clk;
+  logic head_clk;
+  logic spare_clk;
+
+  clock_gate u_desc_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (desc_open),
+    .test_enable (test_enable),
+    .gated_clk   (desc_clk)
+  );
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (tready_q || head_pop),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
+
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (tready_q),
+    .test_enable (test_enable),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge desc_clk) begin
     if (desc_open) begin
       desc_q          <= tb_tuser;
       desc_subch_size <= cfg_subch_size;
@@ -164,6 +193,9 @@ module tb_ingress (
       desc_dmrs_count <= cfg_dmrs_count;
       desc_dmrs_id    <= cfg_dmrs_id;
     end
+  end
+
+  always_ff @(posedge head_clk) begin
     if (head_pop && spare_valid) begin
       head_data  <= spare_data;
       head_last  <= spare_last;
@@ -175,6 +207,9 @@ module tb_ingress (
       head_start <= tb_tuser[0];
       head_bytes <= tb_tuser[31:28];
     end
+  end
+
+  always_ff @(posedge spare_clk) begin
     if (tready_q) begin
       spare_data  <= pin_stream;
       spare_last  <= tb_tlast;

@@ -81,7 +81,19 @@ module limiter_cache (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // read priorities and fill data matter only with a load in flight or a
+  // table write on offer
+  logic fill_clk;
+
+  clock_gate u_fill_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (loading | (read_pipe != 3'd0) | table_wr_valid),
+    .test_enable (test_enable),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
     read_priority[0] <= issue_count[2:0];
     read_priority[1] <= read_priority[0];
     read_priority[2] <= read_priority[1];
@@ -100,7 +112,7 @@ module limiter_cache (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fill_clk) begin
     if (read_pipe[2]) begin
       fill_range <= active_range;
       fill_data  <= table_rdata;

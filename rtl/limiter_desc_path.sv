@@ -328,7 +328,17 @@ module limiter_desc_path (
   end
 
   // stage 7: port register
-  always_ff @(posedge clk) begin
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (stage_valid[6]),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (stage_valid[6])
       lim_data <= {27'd0, s6_word};
   end

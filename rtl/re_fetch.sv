@@ -220,29 +220,28 @@ module re_fetch (
       f_valid <= m_valid & ok;
   end
 
-  // fetched beat, read only with f_valid
+  // fetched beat, loaded by its gate at each advance of a mapped beat; the
+  // fields are read only with f_valid
   logic beat_clk;
 
   clock_gate u_beat_gate (
     .clk         (root_clk),
     .rst_n       (rst_n),
-    .enable      (offer),
+    .enable      (open & m_valid & advance),
     .test_enable (test_enable),
     .gated_clk   (beat_clk)
   );
 
   always_ff @(posedge beat_clk) begin
-    if (advance) begin
-      f_zero_lo      <= m_kind_lo == ZERO;
-      f_zero_hi      <= m_kind_hi == ZERO;
-      f_order_lo     <= (m_kind_lo == SLSCH) ? order : 2'd0;
-      f_order_hi     <= (m_kind_hi == SLSCH) ? order : 2'd0;
-      f_bits_lo      <= bits_lo;
-      f_bits_hi      <= bits_hi;
-      f_user         <= {2'b0, m_slot_last, m_slot_first, m_symbol};
-      f_last         <= m_symbol_last;
-      f_replay_write <= m_replay_write;
-    end
+    f_zero_lo      <= m_kind_lo == ZERO;
+    f_zero_hi      <= m_kind_hi == ZERO;
+    f_order_lo     <= (m_kind_lo == SLSCH) ? order : 2'd0;
+    f_order_hi     <= (m_kind_hi == SLSCH) ? order : 2'd0;
+    f_bits_lo      <= bits_lo;
+    f_bits_hi      <= bits_hi;
+    f_user         <= {2'b0, m_slot_last, m_slot_first, m_symbol};
+    f_last         <= m_symbol_last;
+    f_replay_write <= m_replay_write;
   end
 
 endmodule

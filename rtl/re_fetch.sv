@@ -1,6 +1,10 @@
 module re_fetch (
   input  logic        clk,
+  input  logic        root_clk,
   input  logic        rst_n,
+  input  logic        test_enable,
+  input  logic        open,
+  input  logic        skid_valid,
   input  logic        advance,
   input  logic [1:0]  order,
   // mapped beat
@@ -237,9 +241,35 @@ module re_fetch (
     end
   end
 
+  // sequence gates
+  // A take needs an empty skid buffer, so offer covers every take. A dmrs load
+  // needs no clock while its beat is held, because the bits come from the load
+  // value until the take.
+  logic       offer;
+  logic [4:0] sequence_enable;
+  logic [4:0] sequence_clk;
+
+  assign offer = open & m_valid & ~skid_valid;
+
+  assign sequence_enable[0] = (offer & (m_sci1_pairs != 2'd0)) | (open & setup_load);
+  assign sequence_enable[1] = (offer & (m_sci2_pairs != 2'd0)) | (open & setup_load);
+  assign sequence_enable[2] = (offer & (m_sl_pairs != 4'd0)) | (open & (setup_load | setup_step));
+  assign sequence_enable[3] = offer & (m_pscch_step | m_symbol_start);
+  assign sequence_enable[4] = offer & (m_dmrs_step | m_symbol_start);
+
+  for (genvar index = 0; index < 5; index++) begin : g_sequence
+    clock_gate u_sequence_gate (
+      .clk         (root_clk),
+      .rst_n       (rst_n),
+      .enable      (sequence_enable[index]),
+      .test_enable (test_enable),
+      .gated_clk   (sequence_clk[index])
+    );
+  end
+
   // scrambling and dmrs sequences
   gold_sequence #(.STEP_BITS(2), .OUT_BITS(4)) u_sci1_sequence (
-    .clk     (clk),
+    .clk     (sequence_clk[0]),
     .load    (setup_load),
     .load_x1 (X1_START),
     .load_x2 (SCI1_START),
@@ -249,7 +279,7 @@ module re_fetch (
   );
 
   gold_sequence #(.STEP_BITS(2), .OUT_BITS(4)) u_sci2_sequence (
-    .clk     (clk),
+    .clk     (sequence_clk[1]),
     .load    (setup_load),
     .load_x1 (X1_START),
     .load_x2 (setup_x2),
@@ -259,7 +289,7 @@ module re_fetch (
   );
 
   gold_sequence #(.STEP_BITS(4), .OUT_BITS(16)) u_data_sequence (
-    .clk     (clk),
+    .clk     (sequence_clk[2]),
     .load    (setup_load),
     .load_x1 (X1_START),
     .load_x2 (setup_x2),
@@ -269,7 +299,7 @@ module re_fetch (
   );
 
   gold_sequence #(.STEP_BITS(1), .OUT_BITS(2)) u_pscch_dmrs_sequence (
-    .clk     (clk),
+    .clk     (sequence_clk[3]),
     .load    (m_valid & m_symbol_start),
     .load_x1 (x1_pscch),
     .load_x2 (x2_pscch),
@@ -279,7 +309,7 @@ module re_fetch (
   );
 
   gold_sequence #(.STEP_BITS(1), .OUT_BITS(2)) u_pssch_dmrs_sequence (
-    .clk     (clk),
+    .clk     (sequence_clk[4]),
     .load    (m_valid & m_symbol_start),
     .load_x1 (x1_pssch),
     .load_x2 (x2_pssch),
@@ -336,18 +366,28 @@ module re_fetch (
       f_valid <= m_valid & ok;
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      f_zero_lo      <= m_kind_lo == ZERO;
-      f_zero_hi      <= m_kind_hi == ZERO;
-      f_order_lo     <= (m_kind_lo == SLSCH) ? order : 2'd0;
-      f_order_hi     <= (m_kind_hi == SLSCH) ? order : 2'd0;
-      f_bits_lo      <= bits_lo;
-      f_bits_hi      <= bits_hi;
-      f_user         <= {2'b0, m_slot_last, m_slot_first, m_symbol};
-      f_last         <= m_symbol_last;
-      f_replay_write <= m_replay_write;
-    end
+  // fetched beat, loaded by its gate at each advance of a mapped beat; the
+  // fields are read only with f_valid
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk         (root_clk),
+    .rst_n       (rst_n),
+    .enable      (open & m_valid & advance),
+    .test_enable (test_enable),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    f_zero_lo      <= m_kind_lo == ZERO;
+    f_zero_hi      <= m_kind_hi == ZERO;
+    f_order_lo     <= (m_kind_lo == SLSCH) ? order : 2'd0;
+    f_order_hi     <= (m_kind_hi == SLSCH) ? order : 2'd0;
+    f_bits_lo      <= bits_lo;
+    f_bits_hi      <= bits_hi;
+    f_user         <= {2'b0, m_slot_last, m_slot_first, m_symbol};
+    f_last         <= m_symbol_last;
+    f_replay_write <= m_replay_write;
   end
 
 endmodule

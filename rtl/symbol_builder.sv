@@ -111,7 +111,29 @@ module symbol_builder (
   assign slot_ready = gate_open & (slot_state == IDLE);
   assign slot_take  = slot_valid & slot_ready;
 
-  always_ff @(posedge gated_clk) begin
+  // slot and set-up gates
+  // The sizes and the scrambling skip change only while the slot is staged,
+  // and each has settled, or the skip has reached zero, before the stage ends.
+  logic slot_clk;
+  logic setup_clk;
+
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (slot_take),
+    .test_enable (test_enable),
+    .gated_clk   (slot_clk)
+  );
+
+  clock_gate u_setup_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (gate_open & (slot_state == STAGE)),
+    .test_enable (test_enable),
+    .gated_clk   (setup_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     if (slot_take) begin
       num_subch   <= slot_num_subch;
       order       <= 2'((slot_qm - 4'd2) >> 1);
@@ -130,7 +152,7 @@ module symbol_builder (
   // derived sizes, settled before the set-up uses them
   assign pscch_prb_x3 = {2'b0, pscch_prb} + {1'b0, pscch_prb, 1'b0};
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge setup_clk) begin
     beats       <= 11'({n_prb, 2'b0} + {1'b0, n_prb, 1'b0});
     pscch_beats <= {pscch_prb_x3, 1'b0};
     sci2_res    <= 12'(m_sci2 >> 1);
@@ -140,7 +162,7 @@ module symbol_builder (
   end
 
   // TS 38.211 Table 8.4.1.1.2-1, PSSCH duration 13 symbols
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge setup_clk) begin
     case (dmrs_count)
       3'd3: begin
         dmrs_mask  <= 14'b00_1000_0100_0010;
@@ -244,7 +266,7 @@ module symbol_builder (
   end
 
   // allocation width, one bit of num_subch a cycle
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge setup_clk) begin
     if ((slot_state == STAGE) & (setup_count == 4'd1)) begin
       subch_bits   <= num_subch;
       width_addend <= {5'd0, subch_size};
@@ -315,7 +337,7 @@ module symbol_builder (
 
   assign skip_now = (skip_pairs >= 12'd8) ? 4'd8 : skip_pairs[3:0];
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge setup_clk) begin
     if (!rst_n) begin
       setup_step  <= 1'b0;
       setup_pairs <= 4'd0;
@@ -507,19 +529,23 @@ module symbol_builder (
   logic        advance;
   logic        hold;
   logic        beat_ready;
+  logic        beat_valid;
   logic        beat_write;
   logic        replay_read_take;
   logic        replay_avail;
   logic [15:0] replay_data;
   logic        m_symbol_last;
 
-  assign hold       = f_valid & f_replay_write & ~beat_ready;
-  assign beat_write = advance & f_valid & f_replay_write;
+  assign beat_valid = f_valid & f_replay_write;
+  assign hold       = beat_valid & ~beat_ready;
+  assign beat_write = advance & beat_valid;
 
   replay_store u_replay_store (
     .clk            (gated_clk),
+    .root_clk       (clk),
     .rst_n          (rst_n),
     .test_enable    (test_enable),
+    .open           (gate_open),
     .stage_start    (stage_start),
     .replay_start   (prefetch_start),
     .beats          (beats),
@@ -528,6 +554,7 @@ module symbol_builder (
     .chunk_data     (chunk_data),
     .chunk_last     (chunk_last),
     .stage_done     (stage_done),
+    .beat_valid     (beat_valid),
     .beat_write     (beat_write),
     .beat_data      ({f_bits_hi, f_bits_lo}),
     .beat_last      (f_last),
@@ -560,8 +587,10 @@ module symbol_builder (
 
   sci_stream u_sci1_stream (
     .clk           (gated_clk),
+    .root_clk      (clk),
     .rst_n         (rst_n),
     .test_enable   (test_enable),
+    .open          (gate_open),
     .start         (prefetch_start),
     .start_bit     (13'd0),
     .ready         (sci1_ready),
@@ -578,8 +607,10 @@ module symbol_builder (
 
   sci_stream u_sci2_stream (
     .clk           (gated_clk),
+    .root_clk      (clk),
     .rst_n         (rst_n),
     .test_enable   (test_enable),
+    .open          (gate_open),
     .start         (prefetch_start),
     .start_bit     ({2'b0, sci1_bits}),
     .ready         (sci2_ready),
@@ -598,9 +629,10 @@ module symbol_builder (
   logic [1:0] sl_pop;
   logic [7:0] sl_head_0;
   logic [7:0] sl_head_1;
+  logic       fifo_clk;
 
   sl_fifo u_sl_fifo (
-    .clk      (gated_clk),
+    .clk      (fifo_clk),
     .rst_n    (rst_n),
     .open     (gate_open),
     .sl_valid (sl_valid),
@@ -626,10 +658,26 @@ module symbol_builder (
   logic       m_pscch_step;
   logic       m_dmrs_step;
   logic       take;
+  logic       skid_valid;
+
+  // the sl-sch fifo clocks for a push or a pop, and a pop needs a take, which
+  // needs an empty skid buffer
+  clock_gate u_fifo_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (gate_open & ((sl_valid & sl_ready) | (m_valid & ~skid_valid & (m_sl_symbols != 2'd0)))),
+    .test_enable (test_enable),
+    .gated_clk   (fifo_clk)
+  );
 
   re_map u_re_map (
     .clk            (gated_clk),
+    .root_clk       (clk),
     .rst_n          (rst_n),
+    .test_enable    (test_enable),
+    .open           (gate_open),
+    .prefetch       (slot_state == PREFETCH),
+    .skid_valid     (skid_valid),
     .start          (map_start),
     .take           (take),
     .beats          (beats),
@@ -660,7 +708,11 @@ module symbol_builder (
 
   re_fetch u_re_fetch (
     .clk            (gated_clk),
+    .root_clk       (clk),
     .rst_n          (rst_n),
+    .test_enable    (test_enable),
+    .open           (gate_open),
+    .skid_valid     (skid_valid),
     .advance        (advance),
     .order          (order),
     .m_valid        (m_valid),
@@ -738,20 +790,24 @@ module symbol_builder (
   );
 
   re_output u_re_output (
-    .clk       (gated_clk),
-    .rst_n     (rst_n),
-    .hold      (hold),
-    .advance   (advance),
-    .in_valid  (f_valid),
-    .in_data   ({q_hi, i_hi, q_lo, i_lo}),
-    .in_user   (f_user),
-    .in_last   (f_last),
-    .busy      (output_busy),
-    .re_tdata  (re_tdata),
-    .re_tuser  (re_tuser),
-    .re_tvalid (re_tvalid),
-    .re_tlast  (re_tlast),
-    .re_tready (re_tready)
+    .clk         (gated_clk),
+    .root_clk    (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .open        (gate_open),
+    .hold        (hold),
+    .advance     (advance),
+    .skid_valid  (skid_valid),
+    .in_valid    (f_valid),
+    .in_data     ({q_hi, i_hi, q_lo, i_lo}),
+    .in_user     (f_user),
+    .in_last     (f_last),
+    .busy        (output_busy),
+    .re_tdata    (re_tdata),
+    .re_tuser    (re_tuser),
+    .re_tvalid   (re_tvalid),
+    .re_tlast    (re_tlast),
+    .re_tready   (re_tready)
   );
 
   assign busy = (slot_state != IDLE) | sci_busy | f_valid | m_valid | output_busy | outstanding;

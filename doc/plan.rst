@@ -402,6 +402,17 @@ Changes after the freeze, each with its reason:
        below 1000 RE beats a thousand cycles in single slots
      - rate matcher unit bench with its gate checks, bench
        ``FIGURE re_beats_per_kcycle_min``
+   * - ``symbol_builder``, ``replay_store``, ``sci_stream``, ``re_map``,
+       ``re_fetch``, ``re_output``, ``tb_ingress``, ``limiter_cache``,
+       ``limiter_desc_path``: fine gates take ``clk`` with the unit's
+       condition in their enables; the RE map, fetched beat and its
+       sequences, ``re_`` pin and skid registers, SL-SCH FIFO, replay lane
+       data, SCI windows, slot and set-up registers, the ingress datapath
+       (seven gates), the ``tb_`` port registers, the ``lim_`` word and the
+       cache fill gate on their own loads
+     - Review rows R13 and R14
+     - symbol, ingress and limiter unit benches, bench runs with
+       ``stall=1`` and ``ready_one_in``, ``make gating``
 
 Floorplan
 ---------

@@ -36,7 +36,7 @@ else \
 fi
 endef
 
-.PHONY: signoff run-tcl run-python all libs synth floorplan pdn gplace place cts route final check-floorplan check-floorplan-faults power-sources ci-flow ci unit
+.PHONY: signoff run-tcl run-python all libs synth floorplan pdn gplace place cts route final check-floorplan check-floorplan-faults check-scan check-scan-faults power-sources ci-flow ci unit
 
 all: final
 
@@ -95,8 +95,9 @@ PLACE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_AD
 gplace: pdn
 	$(call stage,3_1_gplace,$(STAMPS)/2_6_pdn flow/global_place.tcl $(SDC_FUNC),$(PLACE_SETTINGS) PLACE_DENSITY CELL_PAD, \
 	  $(OPENROAD) flow/global_place.tcl,$(BUILD)/3_1_gplace.odb)
-	$(call stage,3_2_scan_stitch,$(STAMPS)/3_1_gplace flow/scan_stitch.py flow/layout_picture.py,SCAN_CHAINS SYNC_FIRST_STAGE LOCKUP_LATCH SCAN_ENABLE_LEAF SCAN_ENABLE_LEAF_UM SCAN_ENABLE_BRANCH SCAN_ENABLE_BRANCH_UM SCAN_ENABLE_ROOT, \
+	$(call stage,3_2_scan_stitch,$(STAMPS)/3_1_gplace flow/scan_stitch.py scripts/check_scan_chains.py flow/layout_picture.py,SCAN_CHAINS SYNC_FIRST_STAGE LOCKUP_LATCH SCAN_ENABLE_LEAF SCAN_ENABLE_LEAF_UM SCAN_ENABLE_BRANCH SCAN_ENABLE_BRANCH_UM SCAN_ENABLE_ROOT, \
 	  $(OPENROAD_PYTHON) flow/scan_stitch.py && \
+	  $(OPENROAD_PYTHON) scripts/check_scan_chains.py $(BUILD)/3_2_scan_stitch.odb && \
 	  $(OPENROAD_PYTHON) flow/layout_picture.py $(BUILD)/3_2_scan_stitch.odb $(REPORTS)/3_gplace.png,$(BUILD)/3_2_scan_stitch.odb)
 
 place: gplace
@@ -157,8 +158,21 @@ ci:
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_2_scan_stitch.odb
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-faults
+	$(MAKE) check-scan-faults
 	$(MAKE) gating
 	$(MAKE) gating-faults
+
+check-scan:
+	$(OPENROAD_PYTHON) scripts/check_scan_chains.py $(BUILD)/3_2_scan_stitch.odb
+
+# the scan check must fail with a synchroniser's stages parted
+check-scan-faults: gplace
+	@mkdir -p $(BUILD)/faults
+	@$(OPENROAD_PYTHON) tests/faults/floorplan_faults.py $(BUILD)/3_2_scan_stitch.odb $(BUILD)/faults/sync.odb sync > /dev/null 2>&1 || exit 1; \
+	if $(OPENROAD_PYTHON) scripts/check_scan_chains.py $(BUILD)/faults/sync.odb > $(BUILD)/faults/sync.log 2>&1; then \
+	  echo "scan check passed a database with fault sync"; exit 1; \
+	fi; \
+	grep FAIL $(BUILD)/faults/sync.log
 
 # the floorplan check must fail on a database with a planted fault
 check-floorplan-faults: gplace

@@ -1,3 +1,4 @@
+import math
 import os
 import re
 
@@ -9,6 +10,7 @@ design = Design(tech)
 design.readDb(os.environ["BUILD"] + "/3_1_gplace.odb")
 block = design.getBlock()
 db = tech.getDB()
+micron = block.getDbUnitsPerMicron()
 
 # clock domains from the timer
 design.evalTclString("source flow/read_libs.tcl")
@@ -28,59 +30,173 @@ def centre(inst):
     return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
 
 
-def serpentine(insts, band):
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm.getInst()
+    return None
+
+
+def passes(inst):
+    name = inst.getMaster().getName()
+    return name.startswith(("BUF", "INV", "HB")) and len([i for i in inst.getITerms() if i.isInputSignal()]) == 1
+
+
+def loads(net, seen=None):
+    # inputs that the net reaches through buffers and inverters
+    seen = seen if seen is not None else set()
+    if net is None or net.getId() in seen:
+        return []
+    seen.add(net.getId())
+    found = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if passes(inst):
+            output = next(i for i in inst.getITerms() if i.isOutputSignal())
+            found += loads(output.getNet(), seen)
+        else:
+            found.append(iterm)
+    return found
+
+
+# synchroniser pairs: the first stage is always followed by its second stage
+second = {}
+for inst in flops:
+    if not first_stage.search(inst.getName()):
+        continue
+    targets = {iterm.getInst().getName() for iterm in loads(inst.findITerm("QN").getNet())
+               if iterm.getMTerm().getName() == "D"}
+    if len(targets) != 1:
+        raise SystemExit(f"scan: {inst.getName()} feeds the D pins of {len(targets)} flops, not one second stage")
+    follower = block.findInst(targets.pop())
+    if follower is None or not follower.getMaster().getName().startswith("SDFH"):
+        raise SystemExit(f"scan: the second stage of {inst.getName()} is not a scan flop")
+    second[inst.getName()] = follower
+followers = {inst.getName() for inst in second.values()}
+if followers & set(second):
+    raise SystemExit("scan: a second stage is also a first stage")
+print(f"scan: {len(second)} synchronisers, each first stage followed by its second")
+
+
+# A flop's clock branch is the net of the clock gate that drives it, or of the
+# clock port. Branches are walked down the gate tree, so that a chain leaves a
+# branch for its parent or a sibling, and each is laid out in strips.
+def branch(inst):
+    return inst.findITerm("CLK").getNet()
+
+
+def parent(net):
+    gate = driver(net)
+    if gate is None or not gate.getMaster().getName().startswith("ICG"):
+        return None
+    return branch(gate)
+
+
+band = 5 * micron
+
+
+def strips(units, start):
     rows = {}
-    for inst in insts:
-        rows.setdefault(centre(inst)[1] // band, []).append(inst)
-    ordered = []
-    for index, key in enumerate(sorted(rows)):
-        ordered += sorted(rows[key], key=lambda inst: centre(inst)[0], reverse=bool(index % 2))
-    return ordered
+    for unit in units:
+        rows.setdefault(centre(unit[0])[1] // band, []).append(unit)
+    keys = sorted(rows)
+    best = None
+    for upward in (True, False):
+        for eastward in (True, False):
+            ordered = []
+            for index, key in enumerate(keys if upward else keys[::-1]):
+                ordered += sorted(rows[key], key=lambda unit: centre(unit[0])[0], reverse=(index % 2 == 0) != eastward)
+            cost = distance(start, centre(ordered[0][0]))
+            if best is None or cost < best[0]:
+                best = (cost, ordered)
+    return best[1]
 
 
-# equal lengths; the fabric flops open the last chain
-length = -(-len(flops) // chains)
-core_sorted = sorted(core_flops, key=lambda inst: centre(inst)[0])
-band = 5 * block.getDbUnitsPerMicron()
-sizes = [length] * (chains - 1) + [len(core_flops) - length * (chains - 1)]
-if sizes[-1] < 1:
-    raise SystemExit("scan: too few flops for the chains")
-
-
-def clock_net(inst):
-    net = inst.findITerm("CLK").getNet()
-    return net.getName() if net is not None else ""
-
-
-def by_clock(insts):
-    # Flops of one clock net follow each other, so that after the clock tree
-    # a shift path crosses from one gated branch to another only where the
-    # chain leaves a net. Nets are taken in the order of their centres.
+def order(insts, start):
+    names = {inst.getName() for inst in insts}
+    members = {}
     nets = {}
     for inst in insts:
-        nets.setdefault(clock_net(inst), []).append(inst)
-    def net_centre(members):
-        points = [centre(inst) for inst in members]
-        return (sum(p[1] for p in points) // len(points) // (4 * band), sum(p[0] for p in points) // len(points))
+        if inst.getName() in followers:
+            continue
+        if inst.getName() in second and second[inst.getName()].getName() not in names:
+            raise SystemExit(f"scan: {inst.getName()} and its second stage are in different clock domains")
+        unit = [inst] + ([second[inst.getName()]] if inst.getName() in second else [])
+        net = branch(inst)
+        nets[net.getId()] = net
+        members.setdefault(net.getId(), []).append(unit)
+    roots = []
+    children = {}
+    for net in list(nets.values()):
+        while True:
+            up = parent(net)
+            if up is None:
+                if net.getId() not in roots:
+                    roots.append(net.getId())
+                break
+            siblings = children.setdefault(up.getId(), [])
+            if net.getId() not in siblings:
+                siblings.append(net.getId())
+            net = up
+
+    def points(net_id):
+        own = [centre(unit[0]) for unit in members.get(net_id, [])]
+        for child in children.get(net_id, []):
+            own += points(child)
+        return own
+
+    def walk(net_id, position):
+        ordered = strips(members[net_id], position) if members.get(net_id) else []
+        if ordered:
+            position = centre(ordered[-1][-1])
+        pending = list(children.get(net_id, []))
+        middles = {}
+        for child in pending:
+            spots = points(child)
+            middles[child] = (sum(p[0] for p in spots) // len(spots), sum(p[1] for p in spots) // len(spots))
+        while pending:
+            child = min(pending, key=lambda child: distance(position, middles[child]))
+            pending.remove(child)
+            more = walk(child, position)
+            if more:
+                ordered += more
+                position = centre(more[-1][-1])
+        return ordered
+
     ordered = []
-    for name in sorted(nets, key=lambda name: net_centre(nets[name])):
-        ordered += serpentine(nets[name], band)
-    return ordered
+    for root in roots:
+        ordered += walk(root, start)
+    return [inst for unit in ordered for inst in unit]
 
 
+def pin_centre(name):
+    box = block.findBTerm(name).getBBox()
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+fabric_order = order(fabric_flops, pin_centre(f"scan_in[{chains - 1}]"))
+core_order = order(core_flops, pin_centre("scan_in[0]"))
+
+# Equal lengths, the hclk flops at the head of the last chain. A cut that
+# would part a synchroniser's stages moves one flop on.
+length = math.ceil(len(flops) / chains)
+if len(core_flops) <= length * (chains - 1):
+    raise SystemExit("scan: too few flops for the chains")
 groups = []
 start = 0
-for size in sizes:
-    groups.append(by_clock(core_sorted[start:start + size]))
-    start += size
-
-# never end a chain on a synchroniser's first stage
-for group in groups:
-    if first_stage.search(group[-1].getName()):
-        for index in range(len(group) - 2, -1, -1):
-            if not first_stage.search(group[index].getName()):
-                group[index], group[-1] = group[-1], group[index]
-                break
+for index in range(chains - 1):
+    end = start + length
+    if first_stage.search(core_order[end - 1].getName()):
+        end += 1
+    groups.append(core_order[start:end])
+    start = end
+groups.append(core_order[start:])
 
 
 def qn_net(inst):
@@ -102,23 +218,24 @@ def port_net(name):
 
 
 lockup_master = db.findMaster(os.environ["LOCKUP_LATCH"])
+lockups = 0
 for index, group in enumerate(groups):
     previous = port_net(f"scan_in[{index}]")
-    if index == chains - 1 and fabric_flops:
-        fabric_order = by_clock(fabric_flops)
+    if index == chains - 1 and fabric_order:
         for inst in fabric_order:
             inst.findITerm("SI").connect(previous)
             previous = qn_net(inst)
 
         # lockup latch, transparent while hclk is low
-        latch = odb.dbInst_create(block, lockup_master, "scan_lockup_11")
+        latch = odb.dbInst_create(block, lockup_master, f"scan_lockup_{index}")
         latch.findITerm("D").connect(previous)
         latch.findITerm("CLK").connect(fabric_order[-1].findITerm("CLK").getNet())
         x, y = centre(fabric_order[-1])
         latch.setLocation(x, y)
         latch.setPlacementStatus("PLACED")
-        previous = odb.dbNet_create(block, "scan_lockup_11_q")
+        previous = odb.dbNet_create(block, f"scan_lockup_{index}_q")
         latch.findITerm("Q").connect(previous)
+        lockups += 1
     for inst in group:
         inst.findITerm("SI").connect(previous)
         previous = qn_net(inst)
@@ -136,6 +253,12 @@ for inst in list(block.getInsts()):
     if nets and len(list(nets[0].getITerms())) == 1 and not list(nets[0].getBTerms()):
         odb.dbInst_destroy(inst)
         odb.dbNet_destroy(nets[0])
+
+lengths = [len(group) for group in groups]
+lengths[-1] += len(fabric_order)
+print(f"scan: {chains} chains, lengths {min(lengths)} to {max(lengths)}, "
+      f"{len(fabric_order)} hclk flops at the head of chain {chains - 1}, {lockups} lockup latch")
+
 
 # The scan enable tree of the scan replacement is built again by location, in
 # three levels.
@@ -181,8 +304,4 @@ branches = spread(enable, leaves, float(os.environ["SCAN_ENABLE_BRANCH_UM"]), db
 root = spread(enable, branches, 1e6, db.findMaster(os.environ["SCAN_ENABLE_ROOT"]), "scan_en_root")
 print(f"scan enable: {len(sinks)} sinks, {len(leaves)} leaf, {len(branches)} branch and {len(root)} root buffers")
 
-lengths = [len(group) for group in groups]
-lengths[-1] += len(fabric_flops)
-print(f"scan: {chains} chains, lengths {min(lengths)} to {max(lengths)}, "
-      f"{len(fabric_flops)} hclk flops at the head of chain {chains - 1}")
 design.writeDb(os.environ["BUILD"] + "/3_2_scan_stitch.odb")

@@ -27,6 +27,21 @@ elif fault == "pin":
     odb.dbBox_create(pin, layer, x_min, die.yMax() - height, x_max, die.yMax())
     pin.setPlacementStatus("PLACED")
     print(f"{bterm.getName()} moved to the north edge")
+elif fault == "sync":
+    # a synchroniser's second stage trades places with the flop after it
+    def next_on_chain(inst):
+        net = inst.findITerm("QN").getNet()
+        return next(iterm.getInst() for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI")
+    first = next(inst for inst in block.getInsts()
+                 if inst.getName().endswith(".meta_reg") and inst.getMaster().getName().startswith("SDFH"))
+    second = next_on_chain(first)
+    third = next_on_chain(second)
+    fourth = next_on_chain(third)
+    first_net, second_net, third_net = (inst.findITerm("QN").getNet() for inst in (first, second, third))
+    third.findITerm("SI").connect(first_net)
+    second.findITerm("SI").connect(third_net)
+    fourth.findITerm("SI").connect(second_net)
+    print(f"{third.getName()} now follows {first.getName()}")
 else:
     raise SystemExit(f"unknown fault {fault}")
 

@@ -95,7 +95,7 @@ PLACE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_AD
 gplace: pdn
 	$(call stage,3_1_gplace,$(STAMPS)/2_6_pdn flow/global_place.tcl $(SDC_FUNC),$(PLACE_SETTINGS) PLACE_DENSITY CELL_PAD, \
 	  $(OPENROAD) flow/global_place.tcl,$(BUILD)/3_1_gplace.odb)
-	$(call stage,3_2_scan_stitch,$(STAMPS)/3_1_gplace flow/scan_stitch.py scripts/check_scan_chains.py flow/layout_picture.py,SCAN_CHAINS SYNC_FIRST_STAGE LOCKUP_LATCH SCAN_ENABLE_LEAF SCAN_ENABLE_LEAF_UM SCAN_ENABLE_BRANCH SCAN_ENABLE_BRANCH_UM SCAN_ENABLE_ROOT, \
+	$(call stage,3_2_scan_stitch,$(STAMPS)/3_1_gplace flow/scan_stitch.py scripts/check_scan_chains.py flow/layout_picture.py,SCAN_CHAINS SYNC_FIRST_STAGE LOCKUP_LATCH SCAN_ENABLE_LEAF SCAN_ENABLE_LEAF_PINS SCAN_ENABLE_BRANCH SCAN_ENABLE_BRANCH_FANOUT SCAN_ENABLE_WIRE_UM SCAN_ENABLE_ROOT, \
 	  $(OPENROAD_PYTHON) flow/scan_stitch.py && \
 	  $(OPENROAD_PYTHON) scripts/check_scan_chains.py $(BUILD)/3_2_scan_stitch.odb && \
 	  $(OPENROAD_PYTHON) flow/layout_picture.py $(BUILD)/3_2_scan_stitch.odb $(REPORTS)/3_gplace.png,$(BUILD)/3_2_scan_stitch.odb)

@@ -338,6 +338,56 @@ SRAMs for their supply pins. For static IR drop the block is fed from the
 SoC's bumps on a 50 um pitch for each rail, each bump as the points of the
 M9 straps under its pad.
 
+Scan
+----
+
+Every flop but the four of the two reset synchronisers is an SDFHx1 scan
+flop, whose only output is QN, so the data inverts at each step of a chain.
+The chains are stitched after global placement:
+
+=================== ==========================================================
+Item                Value
+=================== ==========================================================
+Chains              12, of 1,546 to 1,549 cells
+Scan flops          18,585
+Clock domains       the 98 ``hclk`` flops open chain 11, whose ``clk`` part
+                    follows a lockup latch (DLLx1, transparent while ``hclk``
+                    is low)
+Order               clock branch, then location
+=================== ==========================================================
+
+A clock branch is the clock gate, or the clock port, that drives a flop.
+The flops are taken branch by branch down the gate tree from ``clk``, each
+branch in 5 um strips, and the whole order is then cut into equal chains. A
+shift path therefore crosses between branches, whose clock arrivals can
+differ by tens of picoseconds after the tree, only where the order leaves a
+branch, which keeps the hold buffers of the shift mode few. Each
+synchroniser's first stage (``.meta_reg``) is followed in its chain by its
+own second stage, so that it feeds nothing else, at a chain's end or at the
+end of a clock segment alike. The scan stage fails otherwise
+(``scripts/check_scan_chains.py``).
+
+The scan enable reaches 18,768 pins (every scan flop's SE and every clock
+gate's test enable) through a tree that is built by location:
+
+=========== ========= =======================================================
+Level       Cell      Loads
+=========== ========= =======================================================
+Leaf        BUFx4     at most 20 SE pins, split in halves across the longer
+                      side until few enough are left
+Branch      BUFx8     at most 8 buffers of the level below, in as many levels
+                      as the leaves need (three for 1,024 leaves)
+Root        BUFx16f   the top branches, placed by the ``scan_en`` pin
+Repeater    BUFx8     one every 60 um on any longer run
+=========== ========= =======================================================
+
+An SE pin is 1.05 fF, so a leaf with its short wire carries about 25 fF.
+Sign-off's slew on the extracted layout has been about 1.5 times the
+placement estimate (0.440 ns against 0.288 ns in run F2), so the tree is
+sized for well under 200 ps at SS in the estimate against the 320 ps limit.
+On long runs the wire's own resistance sets the slew: without repeaters,
+the root's 213 um run to the western top branch reached 316 ps at SS.
+
 Timing budgets
 --------------
 

@@ -260,30 +260,36 @@ print(f"scan: {chains} chains, lengths {min(lengths)} to {max(lengths)}, "
       f"{len(fabric_order)} hclk flops at the head of chain {chains - 1}, {lockups} lockup latch")
 
 
-# The scan enable tree of the scan replacement is built again by location, in
-# three levels.
-def spread(net, sinks, bin_um, master, prefix):
-    size = int(bin_um * block.getDbUnitsPerMicron())
-    bins = {}
+# Scan enable tree, built again by location. Sinks are split in halves across
+# the longer side until a leaf drives few enough pins, and each level above
+# is split the same way.
+def halves(items, limit):
+    if len(items) <= limit:
+        return [items]
+    points = [centre(item.getInst()) for item in items]
+    width = max(p[0] for p in points) - min(p[0] for p in points)
+    height = max(p[1] for p in points) - min(p[1] for p in points)
+    axis = 0 if width >= height else 1
+    items = sorted(items, key=lambda item: centre(item.getInst())[axis])
+    middle = len(items) // 2
+    return halves(items[:middle], limit) + halves(items[middle:], limit)
+
+
+def drive(net, sinks, master, name, location=None):
+    buffer = odb.dbInst_create(block, master, name)
+    # a net named like its driver breaks netlist readers, so the net gets its own suffix
+    output = odb.dbNet_create(block, name + "_net")
+    buffer.findITerm("Y").connect(output)
     for iterm in sinks:
-        x, y = centre(iterm.getInst())
-        bins.setdefault((x // size, y // size), []).append(iterm)
-    buffers = []
-    for index, key in enumerate(sorted(bins)):
-        members = bins[key]
-        # a net named like its driver breaks netlist readers, so the net gets its own suffix
-        buffer = odb.dbInst_create(block, master, f"{prefix}_{index}")
-        leaf = odb.dbNet_create(block, f"{prefix}_{index}_net")
-        buffer.findITerm("Y").connect(leaf)
-        for iterm in members:
-            iterm.disconnect()
-            iterm.connect(leaf)
-        buffer.findITerm("A").connect(net)
-        points = [centre(iterm.getInst()) for iterm in members]
-        buffer.setLocation(sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
-        buffer.setPlacementStatus("PLACED")
-        buffers.append(buffer.findITerm("A"))
-    return buffers
+        iterm.disconnect()
+        iterm.connect(output)
+    buffer.findITerm("A").connect(net)
+    if location is None:
+        points = [centre(iterm.getInst()) for iterm in sinks]
+        location = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+    buffer.setLocation(*location)
+    buffer.setPlacementStatus("PLACED")
+    return buffer.findITerm("A")
 
 
 enable = block.findBTerm("scan_en").getNet()
@@ -296,12 +302,53 @@ for inst in list(block.getInsts()):
                 iterm.connect(enable)
         odb.dbInst_destroy(inst)
         odb.dbNet_destroy(net)
+
 sinks = [iterm for iterm in enable.getITerms() if iterm.isInputSignal()]
-leaves = spread(enable, sinks, float(os.environ["SCAN_ENABLE_LEAF_UM"]), db.findMaster(os.environ["SCAN_ENABLE_LEAF"]),
-                "scan_en_leaf")
-branches = spread(enable, leaves, float(os.environ["SCAN_ENABLE_BRANCH_UM"]), db.findMaster(os.environ["SCAN_ENABLE_BRANCH"]),
-                  "scan_en_branch")
-root = spread(enable, branches, 1e6, db.findMaster(os.environ["SCAN_ENABLE_ROOT"]), "scan_en_root")
-print(f"scan enable: {len(sinks)} sinks, {len(leaves)} leaf, {len(branches)} branch and {len(root)} root buffers")
+leaf = db.findMaster(os.environ["SCAN_ENABLE_LEAF"])
+level = [drive(enable, members, leaf, f"scan_en_leaf_{index}")
+         for index, members in enumerate(halves(sinks, int(os.environ["SCAN_ENABLE_LEAF_PINS"])))]
+counts = [len(level)]
+fanout = int(os.environ["SCAN_ENABLE_BRANCH_FANOUT"])
+branch_master = db.findMaster(os.environ["SCAN_ENABLE_BRANCH"])
+depth = 0
+while len(level) > fanout:
+    depth += 1
+    level = [drive(enable, members, branch_master, f"scan_en_branch_{depth}_{index}")
+             for index, members in enumerate(halves(level, fanout))]
+    counts.append(len(level))
+
+# the root stands by the pin, inside the core
+core = block.getCoreArea()
+x, y = pin_centre("scan_en")
+root_master = db.findMaster(os.environ["SCAN_ENABLE_ROOT"])
+x = min(max(x, core.xMin()), core.xMax() - root_master.getWidth())
+y = min(max(y, core.yMin()), core.yMax() - root_master.getHeight())
+root = drive(enable, level, root_master, "scan_en_root", (x, y)).getInst()
+
+# Wires of the upper levels cross much of the die, and their resistance alone
+# would break the slew limit, so every load further than the limit from its
+# driver gets repeaters spaced evenly on the way.
+limit = float(os.environ["SCAN_ENABLE_WIRE_UM"]) * micron
+repeaters = 0
+pending = [root]
+while pending:
+    buffer = pending.pop()
+    net = buffer.findITerm("Y").getNet()
+    start = centre(buffer)
+    for iterm in list(net.getITerms()):
+        inst = iterm.getInst()
+        if not iterm.isInputSignal():
+            continue
+        if inst.getName().startswith("scan_en_"):
+            pending.append(inst)
+        end = centre(inst)
+        steps = math.ceil(distance(start, end) / limit) - 1
+        for step in range(steps, 0, -1):
+            fraction = step / (steps + 1)
+            spot = (int(start[0] + (end[0] - start[0]) * fraction), int(start[1] + (end[1] - start[1]) * fraction))
+            iterm = drive(net, [iterm], branch_master, f"scan_en_repeater_{repeaters}", spot)
+            repeaters += 1
+print(f"scan enable: {len(sinks)} sinks, " + ", ".join(f"{count} buffers" for count in counts)
+      + f" from the leaves up, a root and {repeaters} repeaters")
 
 design.writeDb(os.environ["BUILD"] + "/3_2_scan_stitch.odb")

@@ -21,6 +21,9 @@ F1    final      -69.2        -2.61        -8.9      0        3 router  15,979  
 F2    clock tree -159.7       -9.58        +6.9      n/a      n/a       15,899     f2_fixes.rst
 F2    global rt. -124.7       -4.24        +7.0      0        not run   15,942     f2_fixes.rst
 F2    final      -88.1        -1.98        -7.6      0        0, pass   15,942     f2_fixes.rst
+T1    placement  +4.4         0            +20.9     n/a      n/a       n/a        t1_flat_gates.rst
+T1    clock tree -33.8        -0.11        -29.7     n/a      n/a       16,331     t1_flat_gates.rst
+T1    global rt. -44.4        -0.25        +10.0     0        not run   n/a        t1_flat_gates.rst
 S1    placement  +7.7         0            +34.7     n/a      n/a       14,369     s1_scan_stitch.rst
 S1    clock tree -159.8       -10.33       +8.4      n/a      n/a       15,951     s1_scan_stitch.rst
 ===== ========== ============ ============ ========= ======== ========= ========== ==========================

@@ -1,7 +1,8 @@
 # platform
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-NUM_THREADS ?= 4
+# runs repeat exactly only at one thread count
+NUM_THREADS ?= 12
 
 # first threshold gives flops, taps, ties and clock buffers
 VT_LIST := L R

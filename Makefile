@@ -78,7 +78,7 @@ floorplan: synth
 	  $(OPENROAD) flow/floorplan.tcl,$(BUILD)/2_1_floorplan.odb)
 	$(call stage,2_2_scan,$(STAMPS)/2_1_floorplan flow/scan_replace.py,SCAN_FLOP SCAN_SKIP SCAN_ENABLE_LEAF SCAN_ENABLE_BRANCH, \
 	  $(OPENROAD_PYTHON) flow/scan_replace.py,$(BUILD)/2_2_scan.odb)
-	$(call stage,2_3_macros,$(STAMPS)/2_2_scan flow/macro_place.py,MACRO_HALO CHANNEL_WIDTH CODED_EAST_GAP, \
+	$(call stage,2_3_macros,$(STAMPS)/2_2_scan flow/macro_place.py,MACRO_HALO CHANNEL_WIDTH CODED_EAST_GAP MACRO_STACK_GAP, \
 	  $(OPENROAD_PYTHON) flow/macro_place.py,$(BUILD)/2_3_macros.odb)
 	$(call stage,2_4_pins,$(STAMPS)/2_3_macros flow/pin_place.py,PIN_ORDER PIN_LAYERS, \
 	  $(OPENROAD_PYTHON) flow/pin_place.py,$(BUILD)/2_4_pins.odb)

@@ -68,6 +68,10 @@ TARGET_UTIL := 48
 MACRO_HALO := 2.0
 CHANNEL_WIDTH := 12.0
 CODED_EAST_GAP := 20.0
+# A pin on the edge of an abutted SRAM has no room for the spacing to its
+# neighbour's obstruction (run F1: three M4 spacing markers), so stacked
+# macros keep a gap of 20 M4 tracks, which keeps their pins on track.
+MACRO_STACK_GAP := 0.96
 PIN_ORDER := tb_;lim_;sci_;clk rst_n;re_;rssi_;scan_ test_mode;hclk hresetn;ahb_
 PIN_LAYERS := M5 M7
 TAP_CELL := TAPCELL_ASAP7_75t_$(VT)

@@ -47,10 +47,7 @@ limit_table = find_macro("fakeram7_128x64", "u_limit_table")
 
 print("macros")
 
-# A pin on the edge of an abutted SRAM has no room for the spacing to its
-# neighbour's obstruction (run F1: three M4 spacing markers), so stacked
-# macros keep a gap of 20 M4 tracks, which keeps their pins on track.
-stack_gap = um(0.96)
+stack_gap = um(float(os.environ["MACRO_STACK_GAP"]))
 
 # information buffer at the north-west corner, mirrored so that its pins face east
 top = core.yMax()

@@ -126,6 +126,18 @@ final: route
 	    GDS_OUT=$(BUILD)/6_final.gds klayout -zz -r flow/gds.py && \
 	  $(OPENROAD_PYTHON) flow/layout_picture.py $(BUILD)/6_final.odb $(REPORTS)/6_final.png,$(BUILD)/6_final.gds)
 
+# views for the SoC's integration, from the final database of any built
+# folder, without the sign-off tool or its files
+HANDOFF = $(BUILD)/handoff
+.PHONY: handoff handoff-faults
+
+handoff: libs
+	HANDOFF=$(HANDOFF) HANDOFF_POWER=$(POWER_BUILD)/report flow/handoff.sh
+
+# each read-back must fail on a damaged copy of its view
+handoff-faults:
+	HANDOFF=$(HANDOFF) tests/faults/handoff_faults.sh
+
 # sign-off of the built layout: the sign-off command in both modes with its
 # figures recorded, beside it the project's own checks. Every step runs, and
 # the target fails at the end if any step failed.

@@ -82,11 +82,13 @@ done
 
 # read-back: OpenROAD reads the abstract, OpenSTA the other views together
 step read_lef $openroad -python flow/handoff_lef_check.py "$TECH_LEF" "$out/lef/havant_sltx.lef" "$out/work/block.json"
+HANDOFF_GDS=$out/gds/havant_sltx.gds HANDOFF_BLOCK=$out/work/block.json step read_gds klayout -b -r flow/handoff_gds_check.py
+step read_netlist python3 flow/handoff_netlist_check.py "$out/netlist/havant_sltx.v" "$out/netlist/havant_sltx_pg.v"
 for mode in func shift; do
   export HANDOFF_MODE=$mode
   corners "read_$mode" sta -no_init -no_splash -exit flow/handoff_check.tcl
 done
-grep -h "^read \|^lef:" "$logs"/read_*.log | sort -u
+grep -h "^read \|^lef:\|^gds:\|^netlist:" "$logs"/read_*.log | sort -u
 
 # power at the three loads, if make power has been run on this build
 if [ -d "$power" ] && ls "$power"/*_power.txt > /dev/null 2>&1; then

@@ -41,7 +41,7 @@ if not powers:
 lines.append("")
 for log in sorted(glob.glob(os.path.join(out, "logs/read_*.log"))):
     for line in open(log):
-        if re.match(r"(read |lef: |timing: )", line):
+        if re.match(r"(read |lef: |gds: |netlist: |timing: )", line):
             lines.append(f"{os.path.basename(log)[:-4]}: {line.strip()}")
 lines.append("")
 lines.append(f"built in {seconds} s")

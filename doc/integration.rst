@@ -349,9 +349,12 @@ the functional SDC bounds it by one ``clk`` period. In the functional mode
 ``scan_in[11]`` is timed on ``hclk``, in shift mode on ``clk`` like every
 other port but ``ahb_*``.
 
-OpenSTA passes no rising edge through an ICG whose test enable is held at 1.
-In the hand-off's shift-mode reports, flip-flops behind clock gates are
-therefore untimed. Sign-off times them.
+OpenSTA passes no rising edge through an ICG whose test enable is held at 1,
+so with the shift SDC as written every flip-flop behind a clock gate is
+untimed in OpenSTA. The hand-off's shift-mode reports therefore hold the
+scan flip-flops' SE pins at 1 in place of the ``scan_en`` port. They then
+find the same worst shift hold as sign-off, -7.6 ps at FF (*F2*). An
+integrator who times shift mode in OpenSTA needs the same change.
 
 SRAMs
 -----
@@ -463,8 +466,8 @@ The hand-off views have these limitations of their own:
 * The slow and fast SPEF are one extraction (one rules file in the kit).
 * The port budgets in the SDC are numbers for one run's layout and must be
   taken from the hand-off of the run that is integrated.
-* In shift mode, OpenSTA leaves the flip-flops behind clock gates untimed
-  (see Scan).
+* In shift mode, OpenSTA times the flip-flops behind clock gates only with
+  ``scan_en`` held at the SE pins rather than at the port (see Scan).
 * The SRAM figures are estimates (see SRAMs), and the GDS holds the SRAMs
   as abstracts.
 * ASAP7 has no antenna rules, and the abstract carries no antenna data.

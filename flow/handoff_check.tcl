@@ -44,6 +44,14 @@ read_view "netlist $view/netlist/havant_sltx.v" {
 read_view "SPEF $view/spef/havant_sltx_$corner.spef" {read_spef $view/spef/havant_sltx_$corner.spef}
 read_view "SDC $view/sdc/havant_sltx_${mode}_$corner.sdc" {read_sdc $view/sdc/havant_sltx_${mode}_$corner.sdc}
 
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so
+# shift mode would leave every gated flop untimed. The reports hold the scan
+# flops' SE pins at 1 in place of the scan_en port.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+}
+
 # Only drivers of nets without loads may lack parasitics: unread inputs,
 # unused macro outputs and the tree's dummy loads.
 sta::redirect_string_begin

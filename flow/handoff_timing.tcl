@@ -45,8 +45,8 @@ if {$step eq "arrival"} {
 
 if {$step eq "model"} {
   # The model's SDC has no set_driving_cell, because write_timing_model would
-  # count the clock port's driver into every arc and the top would read hold
-  # from the block some 20 ps too good.
+  # count the clock port's driver into every arc, and the top, whose own
+  # buffer drives the clock pin, would read hold from the block too good.
   read_constraints $work/model_func_$corner.sdc
   write_timing_model -library_name havant_sltx_func_$corner $work/havant_sltx_func_$corner.lib
 }

@@ -21,7 +21,8 @@ from model.limiter import open_loop_power  # noqa: E402
 from model.segment import modulation_order  # noqa: E402
 
 # step kinds of the case files
-RSSI, SEND, WAIT, WRITE, DRAIN, RESET_TB, RESET_SCI, RESET_RSSI, END = 1, 2, 3, 4, 5, 6, 7, 8, 15
+RSSI, SEND, WAIT, WRITE, DRAIN, RESET_TB, RESET_SCI, RESET_RSSI, RESTART, END = (
+    1, 2, 3, 4, 5, 6, 7, 8, 9, 15)
 
 # 0.5 ms slot at 1,105.92 MHz
 SLOT_CYCLES = 552960
@@ -139,6 +140,21 @@ class Case:
             self.block.core_reset()
             self.block.rssi(beats[split:])
         self.step(kind, cycles, split, len(beats) - split)
+
+    def restart(self, cycles=16, **slot):
+        """Core reset with the block quiet, then a slot whose TB and SCI packet wait at the release.
+
+        Nothing is written after the reset, so the slot takes the reset values of
+        the registers and the limit table as it stands.
+        """
+        self.drain()
+        self.block.core_reset()
+        tb_beats, sci_beats, coding = self.make(**slot)
+        self.tb_lines += tb_beats
+        self.sci_lines += sci_beats
+        self.block.send(tb_beats, sci_beats)
+        self.step(RESTART, cycles, len(tb_beats), len(sci_beats))
+        return coding
 
     # one tb with its sci packet
     def make(self, mcs, num_subch, start_subch=0, rv=0, priority=0, m_sci2=None, tbs=None,
@@ -502,9 +518,15 @@ def reset():
     case.rssi(rssi_values(case.rng, 14, 27, threshold=-560))
     case.wait(SETTLE_CYCLES)
     case.slot(mcs=3, num_subch=1, start_subch=20, priority=2)
-
     assert len(case.block.re_slots) == 4 and case.block.lim_count == 5
     assert (case.block.lim_words[-1] >> 22) & 0xF == 16 * 14 // (2 * 27)
+
+    # packets that wait at the release of a reset: a TB of several beats, then one of a single beat
+    coding = case.restart(mcs=9, num_subch=2, start_subch=11, priority=5)
+    assert coding.seg.c == 1 and case.steps[-1][2] > 1
+    case.restart(cycles=8, mcs=2, num_subch=1, start_subch=26, tbs=120, m_sci2=60)
+
+    assert len(case.block.re_slots) == 6 and case.block.lim_count == 7
     return case
 
 

@@ -358,6 +358,9 @@ module havant_sltx_tb;
   int sci_target  = 0;
   int rssi_target = 0;
 
+  // set for a port whose next line must be offered at once, without a stall gap
+  logic [2:0] prompt = '0;
+
   task automatic add_lines(input int port, input int count);
     case (port)
       0: tb_target += count;
@@ -373,7 +376,7 @@ module havant_sltx_tb;
     logic [211:0] line;
     forever begin
       wait (tb_next < tb_target);
-      if (stall != 0) begin
+      if (stall != 0 && !prompt[0]) begin
         tb_random = next_random(tb_random);
         while (tb_random[6:0] < 7'd40) begin
           tb_tvalid = 1'b0;
@@ -387,6 +390,7 @@ module havant_sltx_tb;
       tb_tkeep  = line[207:192];
       tb_tlast  = line[208];
       tb_tvalid = 1'b1;
+      prompt[0] = 1'b0;
       @(posedge clk);
       while (tb_tready !== 1'b1)
         @(posedge clk);
@@ -401,7 +405,7 @@ module havant_sltx_tb;
     logic [35:0] line;
     forever begin
       wait (sci_next < sci_target);
-      if (stall != 0) begin
+      if (stall != 0 && !prompt[1]) begin
         sci_random = next_random(sci_random);
         while (sci_random[6:0] < 7'd40) begin
           sci_tvalid = 1'b0;
@@ -414,6 +418,7 @@ module havant_sltx_tb;
       sci_tuser  = line[33:32];
       sci_tlast  = line[34];
       sci_tvalid = 1'b1;
+      prompt[1] = 1'b0;
       @(posedge clk);
       while (sci_tready !== 1'b1)
         @(posedge clk);
@@ -428,7 +433,7 @@ module havant_sltx_tb;
     logic [35:0] line;
     forever begin
       wait (rssi_next < rssi_target);
-      if (stall != 0) begin
+      if (stall != 0 && !prompt[2]) begin
         rssi_random = next_random(rssi_random);
         while (rssi_random[6:0] < 7'd40) begin
           rssi_tvalid = 1'b0;
@@ -440,6 +445,7 @@ module havant_sltx_tb;
       rssi_tdata  = line[31:0];
       rssi_tlast  = line[32];
       rssi_tvalid = 1'b1;
+      prompt[2] = 1'b0;
       @(posedge clk);
       while (rssi_tready !== 1'b1)
         @(posedge clk);
@@ -903,6 +909,55 @@ module havant_sltx_tb;
     lim_hold_high = 1'b0;
   endtask
 
+  // step 9: core reset with the block quiet, a TB and its SCI packet offered from the first cycle after it
+  task automatic core_reset_then_send(input int low_cycles, input int tb_lines, input int sci_lines);
+    logic [31:0] rdata;
+    logic [31:0] probe;
+    int          resp;
+    int          tries;
+    int          tb_first;
+    int          sci_first;
+    real         started_ns;
+
+    wait_sent(0);
+    wait_sent(1);
+    wait_sent(2);
+    while (desc_pending)
+      @(posedge clk);
+    #(DRIVE_DELAY_NS);
+    ahb_claim();
+    start_core_reset();
+    repeat (low_cycles) @(posedge clk);
+
+    tb_first  = tb_target;
+    sci_first = sci_target;
+    prompt    = 3'b011;
+    end_core_reset();
+    add_lines(0, tb_lines);
+    add_lines(1, sci_lines);
+
+    // a LIMIT_LO write in the first hclk cycle, retried while the bridge still sees the reset
+    tries = 0;
+    resp  = ERROR;
+    while (resp != OKAY) begin
+      ahb_random = next_random(ahb_random);
+      probe      = ahb_random;
+      started_ns = $realtime;
+      ahb.transfer(1'b1, LIMIT_LO_ADDR, probe, 3'b010, rdata, resp);
+      if (resp == ABORTED)
+        stop("LIMIT_LO write abandoned by an hresetn that this run does not drive");
+      if (resp == ERROR && started_ns - core_release_ns > CORE_RESET_LAG_NS)
+        stop($sformatf("ERROR on the LIMIT_LO write begun %0.2f ns after rst_n rose", started_ns - core_release_ns));
+      tries++;
+    end
+    ahb_read_check(LIMIT_LO_ADDR, probe, 32'hFFFFFFFF);
+    $display("%0.3f ns: LIMIT_LO write after core reset read back on try %0d", $realtime, tries);
+    ahb_write(LIMIT_LO_ADDR, reset_value(8));
+    ahb_release();
+
+    wait ((tb_lines == 0 || tb_next > tb_first) && (sci_lines == 0 || sci_next > sci_first));
+  endtask
+
   // hresetn pulses against a pending limit-table write, in the middle of the case's traffic
   logic sweep_started = 1'b0;
   logic sweep_done    = 1'b1;
@@ -1116,6 +1171,7 @@ module havant_sltx_tb;
         6: core_reset_in_packet(0, a, b, c);
         7: core_reset_in_packet(1, a, b, c);
         8: core_reset_in_packet(2, a, b, c);
+        9: core_reset_then_send(a, b, c);
         15: break;
         default: stop($sformatf("step %0d has unknown kind %0d", i, step_kind));
       endcase

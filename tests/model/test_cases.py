@@ -57,6 +57,9 @@ def replay(data):
             send(b)
             block.core_reset()
             send(c)
+        elif kind == 9:
+            block.core_reset()
+            block.send(tb(b), sci(c))
         elif kind == 15:
             break
         else:

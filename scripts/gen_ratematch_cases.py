@@ -16,24 +16,15 @@ reset a third into the first transport block and go on with the second.
 """
 
 import argparse
-import math
 import os
+import pathlib
 import random
+import sys
 
-LIFTING_SETS = [
-    [2, 4, 8, 16, 32, 64, 128, 256],
-    [3, 6, 12, 24, 48, 96, 192, 384],
-    [5, 10, 20, 40, 80, 160, 320],
-    [7, 14, 28, 56, 112, 224],
-    [9, 18, 36, 72, 144, 288],
-    [11, 22, 44, 88, 176, 352],
-    [13, 26, 52, 104, 208],
-    [15, 30, 60, 120, 240],
-]
-LIFTING_SIZES = sorted(z for s in LIFTING_SETS for z in s)
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1]))
 
-# TS 38.212 Table 5.4.2.1-2, numerators of k0 for rv 0 to 3
-K0_NUMERATOR = {False: (0, 17, 33, 56), True: (0, 13, 25, 43)}
+from model.ratematch import block_lengths, start_position  # noqa: E402
+from model.segment import base_graph, segmentation  # noqa: E402
 
 
 class Block:
@@ -61,40 +52,16 @@ class Block:
 
 
 def segment(a, rate, qm, g, rv):
-    """Parameters of a transport block by TS 38.212 clauses 5.2.2, 7.2.2 and 5.4.2."""
-    crc = 24 if a > 3824 else 16
-    b = a + crc
-    bg2 = a <= 292 or (a <= 3824 and rate <= 0.67) or rate <= 0.25
-    kcb = 3840 if bg2 else 8448
-    if b <= kcb:
-        c = 1
-        b_prime = b
-    else:
-        c = math.ceil(b / (kcb - 24))
-        b_prime = b + 24 * c
-    if b_prime % c:
+    """Parameters of a transport block from the model, None where B' does not divide into C."""
+    bg = base_graph(a, rate)
+    try:
+        seg = segmentation(a, bg)
+    except ValueError:
         return None
-    k_prime = b_prime // c
-    if not bg2:
-        kb = 22
-    elif b > 640:
-        kb = 10
-    elif b > 560:
-        kb = 9
-    elif b > 192:
-        kb = 8
-    else:
-        kb = 6
-    zc = min(z for z in LIFTING_SIZES if kb * z >= k_prime)
-    k = (10 if bg2 else 22) * zc
-    n = (50 if bg2 else 66) * zc
-    ncb = n
-    k0 = (K0_NUMERATOR[bg2][rv] * ncb // (n)) * zc
-    symbols = g // qm
-    c0 = c - symbols % c
-    e0 = qm * (symbols // c)
-    e1 = qm * -(-symbols // c)
-    return Block(c, qm, zc, bg2, ncb, k0, e0, e1, c0, k_prime - 2 * zc, k - k_prime)
+    lengths = block_lengths(g, seg.c, qm)
+    k0 = start_position(rv, bg, seg.n, seg.zc)
+    return Block(seg.c, qm, seg.zc, bg == 2, seg.n, k0, lengths[0], lengths[-1],
+                 lengths.count(lengths[0]), seg.k_prime - 2 * seg.zc, seg.filler)
 
 
 def sized(a, rate, qm, g, rv):

@@ -3,33 +3,19 @@
 
 import argparse
 import os
+import pathlib
 import random
+import sys
 
-# TS 38.214 Table 5.1.3.1-2, (Qm, code rate x 2048)
-MCS_TABLE = [
-    (2, 240), (2, 386), (2, 616), (2, 898), (2, 1204),
-    (4, 756), (4, 868), (4, 980), (4, 1106), (4, 1232), (4, 1316),
-    (6, 932), (6, 1034), (6, 1134), (6, 1232), (6, 1332), (6, 1438),
-    (6, 1544), (6, 1644), (6, 1746),
-    (8, 1365), (8, 1422), (8, 1508), (8, 1594), (8, 1682), (8, 1770),
-    (8, 1833), (8, 1896),
-]
+import numpy as np
 
-# TS 38.212 Table 5.3.2-1, set index by lifting size
-LIFTING_SETS = [
-    [2, 4, 8, 16, 32, 64, 128, 256],
-    [3, 6, 12, 24, 48, 96, 192, 384],
-    [5, 10, 20, 40, 80, 160, 320],
-    [7, 14, 28, 56, 112, 224],
-    [9, 18, 36, 72, 144, 288],
-    [11, 22, 44, 88, 176, 352],
-    [13, 26, 52, 104, 208],
-    [15, 30, 60, 120, 240],
-]
-LIFTING = sorted((z, i) for i, s in enumerate(LIFTING_SETS) for z in s)
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1]))
 
-# TS 38.212 Table 5.4.2.1-2 with N_cb = N, k0 / Zc by redundancy version
-K0_FACTOR = {False: [0, 17, 33, 56], True: [0, 13, 25, 43]}
+from model.ratematch import block_lengths, start_position  # noqa: E402
+from model.segment import base_graph, code_blocks, code_rate, modulation_order, segmentation  # noqa: E402
+
+# largest A that the 18-bit tbs field holds
+MAX_TBS = (1 << 18) - 8
 
 # TS 38.211 Table 8.4.1.1.2-1, l_d = 13, by (DMRS count, PSCCH symbols)
 DMRS_SYMBOLS = {
@@ -38,30 +24,13 @@ DMRS_SYMBOLS = {
     (4, 2): [1, 4, 7, 10], (4, 3): [1, 4, 7, 10],
 }
 
-CRC16 = (16, 0x1021)
-CRC24A = (24, 0x864CFB)
-CRC24B = (24, 0x800063)
-
-
-def crc_bits(bits, spec):
-    length, poly = spec
-    mask = (1 << length) - 1
-    reg = 0
-    for bit in bits:
-        feedback = ((reg >> (length - 1)) & 1) ^ bit
-        reg = (reg << 1) & mask
-        if feedback:
-            reg ^= poly
-    return [(reg >> (length - 1 - i)) & 1 for i in range(length)]
-
-
 def dmrs_count_of(code):
     return code if code in (3, 4) else 2
 
 
 def plan(desc, cfg, m_sci2):
     """Per-TB parameters as the planner computes them."""
-    qm, rate2 = MCS_TABLE[desc["mcs"]]
+    qm = modulation_order(desc["mcs"])
     a = desc["tbs"]
     nprb = desc["num_subch"] * cfg["subch_size"]
     pscch_len = 3 if cfg["pscch_len3"] else 2
@@ -74,39 +43,21 @@ def plan(desc, cfg, m_sci2):
     nre = max(nre, 0)
     g = qm * nre
 
-    crc24 = a > 3824
-    b = a + (24 if crc24 else 16)
-    bg2 = a <= 292 or (a <= 3824 and rate2 <= 1372) or rate2 <= 512
-    kcb = 3840 if bg2 else 8448
-    if b <= kcb:
-        c = 1
-        bprime = b
-    else:
-        c = -(-b // (kcb - 24))
-        bprime = b + 24 * c
-    kprime = bprime // c
-    if not bg2:
-        kb = 22
-    elif b > 640:
-        kb = 10
-    elif b > 560:
-        kb = 9
-    elif b > 192:
-        kb = 8
-    else:
-        kb = 6
-    zmin = -(-kprime // kb)
-    zc, ils = next((z, i) for z, i in LIFTING if z >= zmin)
-    kcols = 10 if bg2 else 22
-    k = kcols * zc
-    ncb = (50 if bg2 else 66) * zc
-    k0 = K0_FACTOR[bg2][desc["rv"]] * zc
-    q, r = divmod(nre, c)
-    e0 = qm * q
-    e1 = qm * (q + (1 if r else 0))
-    c0 = c - r
+    bg = base_graph(a, code_rate(desc["mcs"]))
+    seg = segmentation(a, bg)
+    c = seg.c
+    zc = seg.zc
+    kprime = seg.k_prime
+    kcols = 10 if bg == 2 else 22
+    k = seg.k
+    ncb = seg.n
+    k0 = start_position(desc["rv"], bg, ncb, zc)
+    lengths = block_lengths(g, c, qm)
+    e0 = lengths[0]
+    e1 = lengths[-1]
+    c0 = lengths.count(e0)
     filler_start = kprime - 2 * zc
-    filler_len = k - kprime
+    filler_len = seg.filler
 
     # parity rows over the span read from k0, E1 bits and the fillers skipped
     fill_end = k - 2 * zc
@@ -118,7 +69,7 @@ def plan(desc, cfg, m_sci2):
         skip = filler_len
     else:
         skip = 0
-    all_rows = 42 if bg2 else 46
+    all_rows = 42 if bg == 2 else 46
     if e1 == 0:
         rows = 4
     else:
@@ -128,10 +79,11 @@ def plan(desc, cfg, m_sci2):
         else:
             rows = max(4, end // zc + 2 - kcols + 1)
 
-    return dict(qm=qm, nprb=nprb, nre=nre, g=g, crc24=crc24, b=b, bg2=bg2,
-                c=c, kprime=kprime, kb=kb, kcols=kcols, zc=zc, ils=ils, k=k,
+    return dict(qm=qm, nprb=nprb, nre=nre, g=g, crc24=a > 3824, b=seg.b, bg2=bg == 2,
+                c=c, kprime=kprime, kb=seg.kb, kcols=kcols, zc=zc, ils=seg.ils, k=k,
                 ncb=ncb, k0=k0, e0=e0, e1=e1, c0=c0,
-                filler_start=filler_start, filler_len=filler_len, rows=rows)
+                filler_start=filler_start, filler_len=filler_len, rows=rows,
+                seg=seg)
 
 
 def tb_bits(data):
@@ -140,17 +92,10 @@ def tb_bits(data):
 
 def segment(data, p):
     """Code blocks of one TB: list of kcols columns, each a list of Zc bits."""
-    bits = tb_bits(data)
-    bits += crc_bits(bits, CRC24A if p["crc24"] else CRC16)
-    c = p["c"]
-    length = p["kprime"] - (24 if c > 1 else 0)
+    zc = p["zc"]
     blocks = []
-    for r in range(c):
-        block = bits[r * length:(r + 1) * length]
-        if c > 1:
-            block += crc_bits(block, CRC24B)
-        block += [0] * (p["kcols"] * p["zc"] - len(block))
-        zc = p["zc"]
+    for block in code_blocks(tb_bits(data), p["seg"]):
+        block = np.maximum(block, 0).tolist()
         blocks.append([block[j * zc:(j + 1) * zc] for j in range(p["kcols"])])
     return blocks
 
@@ -227,10 +172,12 @@ def random_desc(rng, **fixed):
 
 
 def legal(desc, cfg):
-    """Trim the allocation to 275 PRBs and keep C within six bits."""
+    """Trim the allocation to 275 PRBs, keep C within six bits and B' a multiple of C."""
     desc["num_subch"] = max(1, min(desc["num_subch"], 275 // cfg["subch_size"]))
+    desc["tbs"] = fit_tbs(desc["tbs"], desc["mcs"])
     while plan(desc, cfg, 0)["c"] > 63:
         desc["mcs"] = min(27, desc["mcs"] + 2)
+        desc["tbs"] = fit_tbs(desc["tbs"], desc["mcs"])
     return desc
 
 
@@ -244,22 +191,15 @@ def random_cfg(rng, **fixed):
     return cfg
 
 
-def valid_tbs(a, mcs):
-    """True when B' divides evenly into C code blocks (TS 38.214 sizes do)."""
-    qm, rate2 = MCS_TABLE[mcs]
-    b = a + (24 if a > 3824 else 16)
-    bg2 = a <= 292 or (a <= 3824 and rate2 <= 1372) or rate2 <= 512
-    kcb = 3840 if bg2 else 8448
-    if b <= kcb:
-        return True
-    c = -(-b // (kcb - 24))
-    return (b + 24 * c) % c == 0 and (b // c) * c == b
-
-
 def fit_tbs(a, mcs):
-    while not valid_tbs(a, mcs):
-        a += 8
-    return a
+    """The nearest size from A, up first, whose B' divides into C code blocks, as TS 38.214 sizes do."""
+    for size in list(range(a, MAX_TBS + 1, 8)) + list(range(a - 8, 23, -8)):
+        try:
+            segmentation(size, base_graph(size, code_rate(mcs)))
+            return size
+        except ValueError:
+            continue
+    raise ValueError(f"no size near {a} divides into its code blocks")
 
 
 # planner cases

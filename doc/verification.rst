@@ -49,6 +49,11 @@ Kind Step
      must drop
 7    as kind 6, on sci.hex
 8    as kind 6, on rssi.hex
+9    wait until every line given so far has been taken and the limits
+     word of every TB begun has left, pulse ``rst_n`` low for ``a``
+     cycles, then offer the next ``b`` lines of tb.hex and ``c`` lines of
+     sci.hex from the first ``clk`` cycle after the release, which the
+     block must keep
 15   end of case
 ==== ==================================================================
 
@@ -88,7 +93,10 @@ tags      tag wrap, an SCI packet without its TB and a TB without its SCI
           packet, each dropped as the older head
 reset     ``rst_n`` in a TB (beat 12 of 40), in an SCI packet and in an
           S-RSSI slot, each followed by a bit-exact TB, with the limit
-          table written only before the first reset
+          table written only before the first reset, then two resets with
+          the block quiet, after which a TB of 41 beats and one of a
+          single beat, each with its SCI packet, wait at the release and
+          are coded with the reset values of the registers
 workload  27 subchannels at MCS 27, RV 1 to 3, back to back (full load)
 partial   six slots of one subchannel, QPSK, Zc 96 (partial load, run
           with ``re_tready`` high one cycle in four)
@@ -109,6 +117,50 @@ entry or ``P_MAX`` clamps P and the power field shows the logarithm table
 entry of every M_RB. The own-use count of that slot saturates at 255. A
 whole slot then drops the last TB and shows that the block still pairs
 and codes.
+
+Resets
+------
+
+Every reset item below is covered by a run of the sign-off bench. Apart
+from power-up, each reset is applied with the other one held high.
+
+=================================== ======================================= ===========================================
+Item                                Run                                     Stimulus
+=================================== ======================================= ===========================================
+``rst_n`` in mid-traffic            ``+case=reset``, also with              kinds 6 to 8: a TB, an SCI packet and an
+                                    ``+stall=1 +seed=4``                    S-RSSI slot cut by the reset
+``hresetn`` in mid-traffic          ``+case=partial``                       sixteen pulses while outputs are due, each
+                                    ``+test=ahb_reset +seed=3``             against a pending ``LIMIT_HI`` write
+Port transfer in the first ``clk``  ``+case=reset``                         kind 9: a TB start beat and an SCI header
+cycle after ``rst_n``                                                       offered from the release
+AHB access in the first ``hclk``    ``+case=partial``                       a register read or a ``LIMIT_LO`` write
+cycle after ``hresetn``             ``+test=ahb_reset +seed=3``             after each of the sixteen pulses
+AHB access in the first ``hclk``    every run, ``+case=reset``,             the ``ID`` read after power-up, a
+cycle after ``rst_n``               ``+case=partial``                       ``SL_CONFIG`` read after kinds 6 to 8, a
+                                    ``+test=ahb_reset +seed=3``             ``LIMIT_LO`` write and read-back after
+                                                                            kind 9, a ``DMRS_ID`` read after each of
+                                                                            eight pulses
+=================================== ======================================= ===========================================
+
+Kinds 6 to 8 already offer beats from the first cycle after ``rst_n``, but
+those are the tail of the packet that the reset cut, which the block must
+drop, so a beat lost in those cycles changes no output. Kind 9 offers beats
+that must be kept. Note that every reset of a case waits for the expected
+outputs first, so no case resets the block while an RE beat or limits word
+is due. ``tb_tready`` and ``rssi_tready`` stay low for about 260 cycles
+after the release, so of the three ports only ``sci_`` can take a beat in
+the first cycles. The ``rssi_`` port drops beats up to its first
+``rssi_tlast`` after every reset, and kind 8 already offers beats to it
+from the release.
+
+Kind 9 was seen to fail on a copy of the RTL whose ``sci_ingress`` is held
+in reset for three ``clk`` cycles after ``symbol_builder`` leaves it, so
+that ``sci_tready`` can rise while the pin buffer is still cleared. The SCI
+header of the first kind 9 slot is lost and the reset case stops on a
+time-out with 5,040 of 7,560 RE beats. On the same copy the reset case
+without its two kind 9 resets passes, with and without ``+stall=1
++seed=4``, and so do basic, tags, ``coding +stall=1 +seed=2`` and
+``partial +test=ahb_reset +seed=3``.
 
 Results
 -------

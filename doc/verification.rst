@@ -368,6 +368,6 @@ Run               TBs   Clear pulses Pulses above Zc
 ================= ===== ============ ================
 partial           6     12           0
 coding            24    38           0
-reset             4     30           0
+reset             6     50           0
 partial, fault    6     12           60
 ================= ===== ============ ================

@@ -54,11 +54,16 @@ Kind Step
      cycles, then offer the next ``b`` lines of tb.hex and ``c`` lines of
      sci.hex from the first ``clk`` cycle after the release, which the
      block must keep
+10   send the next ``b`` lines of tb.hex and ``c`` lines of sci.hex (one
+     TB and its SCI packet) with ``re_tready`` low, then pulse ``rst_n``
+     low for ``a`` cycles once the first RE beat of the slot waits, so
+     that no beat of the slot leaves
 15   end of case
 ==== ==================================================================
 
 A case waits for all its outputs (kind 5) before each reset, so that the reset
-cuts no expected RE beat. A descriptor that must see an S-RSSI slot close or a
+cuts no expected RE beat. The limits word of a kind 10 TB leaves before the
+reset, and the model drops the RE beats of its slot. A descriptor that must see an S-RSSI slot close or a
 limit-table commit follows it after a wait of 256 cycles. Where a descriptor
 comes in the cycle after ``rssi_tlast``, the case has been built so that its
 limits word is the same whether it is taken before or after the slot close.
@@ -96,7 +101,9 @@ reset     ``rst_n`` in a TB (beat 12 of 40), in an SCI packet and in an
           table written only before the first reset, then two resets with
           the block quiet, after which a TB of 41 beats and one of a
           single beat, each with its SCI packet, wait at the release and
-          are coded with the reset values of the registers
+          are coded with the reset values of the registers, then a reset
+          with the first RE beat of a two-block slot waiting, followed by
+          a bit-exact TB
 workload  27 subchannels at MCS 27, RV 1 to 3, back to back (full load)
 partial   six slots of one subchannel, QPSK, Zc 96 (partial load, run
           with ``re_tready`` high one cycle in four)
@@ -128,7 +135,8 @@ from power-up, each reset is applied with the other one held high.
 Item                                Run                                     Stimulus
 =================================== ======================================= ===========================================
 ``rst_n`` in mid-traffic            ``+case=reset``, also with              kinds 6 to 8: a TB, an SCI packet and an
-                                    ``+stall=1 +seed=4``                    S-RSSI slot cut by the reset
+                                    ``+stall=1 +seed=4``                    S-RSSI slot cut by the reset, kind 10: a
+                                                                            slot cut with its RE beats due
 ``hresetn`` in mid-traffic          ``+case=partial``                       sixteen pulses while outputs are due, each
                                     ``+test=ahb_reset +seed=3``             against a pending ``LIMIT_HI`` write
 Port transfer in the first ``clk``  ``+case=reset``                         kind 9: a TB start beat and an SCI header
@@ -145,22 +153,29 @@ cycle after ``rst_n``               ``+case=partial``                       ``SL
 Kinds 6 to 8 already offer beats from the first cycle after ``rst_n``, but
 those are the tail of the packet that the reset cut, which the block must
 drop, so a beat lost in those cycles changes no output. Kind 9 offers beats
-that must be kept. Note that every reset of a case waits for the expected
-outputs first, so no case resets the block while an RE beat or limits word
-is due. ``tb_tready`` and ``rssi_tready`` stay low for about 260 cycles
-after the release, so of the three ports only ``sci_`` can take a beat in
-the first cycles. The ``rssi_`` port drops beats up to its first
-``rssi_tlast`` after every reset, and kind 8 already offers beats to it
-from the release.
+that must be kept. Kinds 6 to 9 wait for the expected outputs before the
+reset, so only kind 10 resets the block while an RE beat is due.
+``tb_tready`` and ``rssi_tready`` stay low for about 260 cycles after the
+release, so of the three ports only ``sci_`` can take a beat in the first
+cycles. The ``rssi_`` port drops beats up to its first ``rssi_tlast`` after
+every reset, and kind 8 already offers beats to it from the release.
 
-Kind 9 was seen to fail on a copy of the RTL whose ``sci_ingress`` is held
-in reset for three ``clk`` cycles after ``symbol_builder`` leaves it, so
-that ``sci_tready`` can rise while the pin buffer is still cleared. The SCI
-header of the first kind 9 slot is lost and the reset case stops on a
-time-out with 5,040 of 7,560 RE beats. On the same copy the reset case
-without its two kind 9 resets passes, with and without ``+stall=1
-+seed=4``, and so do basic, tags, ``coding +stall=1 +seed=2`` and
-``partial +test=ahb_reset +seed=3``.
+Kinds 9 and 10 were each seen to fail on a copy of the RTL with a planted fault,
+on which the reset case as it stood before kinds 9 and 10 passes, with and
+without ``+stall=1 +seed=4``, and so do basic, tags,
+``coding +stall=1 +seed=2`` and ``partial +test=ahb_reset +seed=3``.
+
+=============================================== =================================
+Fault                                           Reset case
+=============================================== =================================
+``sci_ingress`` held in reset for three ``clk`` the SCI header of the first kind
+cycles after ``symbol_builder`` leaves it, so   9 slot is lost, time-out with
+that ``sci_tready`` can rise while the pin      5,040 of 10,080 RE beats
+buffer is still cleared
+``re_output`` clears ``re_tvalid`` but not its  RE beat 7,560, the first after
+skid register on reset                          kind 10, is a stale beat of the
+                                                lost slot
+=============================================== =================================
 
 Results
 -------

@@ -21,8 +21,8 @@ from model.limiter import open_loop_power  # noqa: E402
 from model.segment import modulation_order  # noqa: E402
 
 # step kinds of the case files
-RSSI, SEND, WAIT, WRITE, DRAIN, RESET_TB, RESET_SCI, RESET_RSSI, RESTART, END = (
-    1, 2, 3, 4, 5, 6, 7, 8, 9, 15)
+RSSI, SEND, WAIT, WRITE, DRAIN, RESET_TB, RESET_SCI, RESET_RSSI, RESTART, RESET_SLOT, END = (
+    1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 15)
 
 # 0.5 ms slot at 1,105.92 MHz
 SLOT_CYCLES = 552960
@@ -154,6 +154,19 @@ class Case:
         self.sci_lines += sci_beats
         self.block.send(tb_beats, sci_beats)
         self.step(RESTART, cycles, len(tb_beats), len(sci_beats))
+        return coding
+
+    def reset_in_slot(self, cycles=16, **slot):
+        """Core reset once the first RE beat of a slot waits, which loses the whole slot."""
+        self.drain()
+        tb_beats, sci_beats, coding = self.make(**slot)
+        self.tb_lines += tb_beats
+        self.sci_lines += sci_beats
+        self.block.send(tb_beats, sci_beats)
+        self.block.re_slots.pop()
+        self.block.slot_info.pop()
+        self.block.core_reset()
+        self.step(RESET_SLOT, cycles, len(tb_beats), len(sci_beats))
         return coding
 
     # one tb with its sci packet
@@ -526,7 +539,13 @@ def reset():
     assert coding.seg.c == 1 and case.steps[-1][2] > 1
     case.restart(cycles=8, mcs=2, num_subch=1, start_subch=26, tbs=120, m_sci2=60)
 
-    assert len(case.block.re_slots) == 6 and case.block.lim_count == 7
+    # a slot of two code blocks lost with its first RE beat waiting, then a slot that must be whole
+    coding = case.reset_in_slot(mcs=20, num_subch=6, start_subch=2, priority=3, tbs=10240)
+    assert coding.seg.c == 2
+    case.write(*config)
+    case.slot(mcs=11, num_subch=3, start_subch=9, rv=3)
+
+    assert len(case.block.re_slots) == 7 and case.block.lim_count == 9
     return case
 
 

@@ -958,6 +958,30 @@ module havant_sltx_tb;
     wait ((tb_lines == 0 || tb_next > tb_first) && (sci_lines == 0 || sci_next > sci_first));
   endtask
 
+  // step 10: core reset once the first RE beat of a slot waits, so that the whole slot is lost
+  task automatic core_reset_in_slot(input int low_cycles, input int tb_lines, input int sci_lines);
+    re_hold_low   = 1'b1;
+    lim_hold_high = 1'b1;
+    add_lines(0, tb_lines);
+    add_lines(1, sci_lines);
+    wait_sent(0);
+    wait_sent(1);
+    while (re_tvalid !== 1'b1 || desc_pending)
+      @(posedge clk);
+    #(DRIVE_DELAY_NS);
+    ahb_claim();
+    start_core_reset();
+    repeat (low_cycles) @(posedge clk);
+    end_core_reset();
+
+    ahb_read_after_core_reset(SL_CONFIG_ADDR, core_release_ns);
+    ahb_read_check(TB_COUNT_ADDR, 32'h0, 32'hFFFFFFFF);
+    ahb_release();
+    clk_cycles(3);
+    re_hold_low   = 1'b0;
+    lim_hold_high = 1'b0;
+  endtask
+
   // hresetn pulses against a pending limit-table write, in the middle of the case's traffic
   logic sweep_started = 1'b0;
   logic sweep_done    = 1'b1;
@@ -1172,6 +1196,7 @@ module havant_sltx_tb;
         7: core_reset_in_packet(1, a, b, c);
         8: core_reset_in_packet(2, a, b, c);
         9: core_reset_then_send(a, b, c);
+        10: core_reset_in_slot(a, b, c);
         15: break;
         default: stop($sformatf("step %0d has unknown kind %0d", i, step_kind));
       endcase

@@ -60,6 +60,10 @@ def replay(data):
         elif kind == 9:
             block.core_reset()
             block.send(tb(b), sci(c))
+        elif kind == 10:
+            block.send(tb(b), sci(c))
+            block.re_slots.pop()
+            block.core_reset()
         elif kind == 15:
             break
         else:

@@ -7,38 +7,13 @@ module xsim_tb;
   localparam real CLK_HALF = 0.4521;
   localparam real HCLK_HALF = 1.25;
 
-  logic [127:0] tb_tdata = '0;
-  logic [15:0]  tb_tkeep = '0;
-  logic [63:0]  tb_tuser = '0;
-  logic         tb_tvalid = 0, tb_tlast = 0;
-  wire          tb_tready;
-  wire  [63:0]  lim_data;
-  wire          lim_valid;
-  logic         lim_ready = 1;
-  logic [31:0]  sci_tdata = '0;
-  logic [1:0]   sci_tuser = '0;
-  logic         sci_tvalid = 0, sci_tlast = 0;
-  wire          sci_tready;
-  logic         clk = 0, rst_n = 0;
-  wire  [63:0]  re_tdata;
-  wire  [7:0]   re_tuser;
-  wire          re_tvalid, re_tlast;
-  logic         re_tready = 1;
-  logic [31:0]  rssi_tdata = '0;
-  logic         rssi_tvalid = 0, rssi_tlast = 0;
-  wire          rssi_tready;
-  logic [11:0]  scan_in = '0;
-  wire  [11:0]  scan_out;
-  logic         scan_en = 0, test_mode = 0;
-  logic         hclk = 0, hresetn = 0;
-  logic         ahb_hsel = 0, ahb_hwrite = 0, ahb_hmastlock = 0, ahb_hready = 1;
-  logic [15:0]  ahb_haddr = '0;
-  logic [1:0]   ahb_htrans = '0;
-  logic [2:0]   ahb_hsize = 3'd2, ahb_hburst = '0;
-  logic [3:0]   ahb_hprot = '0;
-  logic [31:0]  ahb_hwdata = '0;
-  wire          ahb_hreadyout, ahb_hresp;
-  wire  [31:0]  ahb_hrdata;
+  // both resets low from time zero, outputs always taken
+  localparam logic       READY_START   = 1'b1;
+  localparam logic       RESET_N_START = 1'b0;
+  localparam logic       TEST_START    = 1'b0;
+  localparam logic [2:0] HSIZE_START   = 3'd2;
+
+  `include "tests/gate/block_ports.svh"
 
   havant_sltx dut (.*);
 

@@ -151,33 +151,7 @@ module power_replay;
     end
   end
 
-  logic [63:0] core_hash   = '0;
-  logic [63:0] fabric_hash = '0;
-
-  function automatic logic [63:0] fold(input logic [63:0] hash, input logic [255:0] value);
-    for (int word = 0; word < 4; word++)
-      hash = (hash ^ value[word*64 +: 64]) * 64'h100000001B3;
-    return hash;
-  endfunction
-
-  always @(negedge clk)
-    core_hash <= fold(core_hash, 256'(`POWER_CORE_OUTPUTS));
-
-  // with +power_outputs=FILE, every core output vector, for finding where
-  // the netlist departs from the RTL
-  int outputs_file = 0;
-  initial begin
-    string name;
-    if ($value$plusargs("power_outputs=%s", name))
-      outputs_file = $fopen(name, "w");
-  end
-
-  always @(negedge clk)
-    if (outputs_file != 0)
-      $fwrite(outputs_file, "%0.3f %h\n", $realtime, 256'(`POWER_CORE_OUTPUTS));
-
-  always @(negedge hclk)
-    fabric_hash <= fold(fabric_hash, 256'(`POWER_FABRIC_OUTPUTS));
+  `POWER_OUTPUT_HASH
 
   // Changes come 1 ps early at the latest. A change of an edge bit is
   // written to edge_next before its edge; the others are applied at their time.

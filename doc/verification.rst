@@ -125,6 +125,19 @@ entry of every M_RB. The own-use count of that slot saturates at 255. A
 whole slot then drops the last TB and shows that the block still pairs
 and codes.
 
+Unit cases
+----------
+
+The rate matcher cases (tests/cases/ratematch) and the ingress and planner
+cases (tests/cases/ingress) are written by
+``python3 scripts/gen_ratematch_cases.py`` and
+``python3 scripts/gen_ingress_cases.py``, which take the segmentation, Zc,
+k0 and the E of each code block from the model, and in the ingress cases
+the code blocks themselves. Every TB size in them divides B' into C code
+blocks of equal length, as every size of TS 38.214 does. The model refuses
+any other size, so a random size that does not divide is drawn again or
+moved to the nearest one that does.
+
 Resets
 ------
 
@@ -383,6 +396,6 @@ Run               TBs   Clear pulses Pulses above Zc
 ================= ===== ============ ================
 partial           6     12           0
 coding            24    38           0
-reset             6     50           0
+reset             8     56           0
 partial, fault    6     12           60
 ================= ===== ============ ================

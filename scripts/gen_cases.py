@@ -531,6 +531,7 @@ def reset():
     case.rssi(rssi_values(case.rng, 14, 27, threshold=-560))
     case.wait(SETTLE_CYCLES)
     case.slot(mcs=3, num_subch=1, start_subch=20, priority=2)
+
     assert len(case.block.re_slots) == 4 and case.block.lim_count == 5
     assert (case.block.lim_words[-1] >> 22) & 0xF == 16 * 14 // (2 * 27)
 

@@ -931,7 +931,7 @@ module havant_sltx_tb;
 
     tb_first  = tb_target;
     sci_first = sci_target;
-    prompt    = 3'b011;
+    prompt    = {1'b0, sci_lines > 0, tb_lines > 0};
     end_core_reset();
     add_lines(0, tb_lines);
     add_lines(1, sci_lines);

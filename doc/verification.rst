@@ -173,9 +173,9 @@ release, so of the three ports only ``sci_`` can take a beat in the first
 cycles. The ``rssi_`` port drops beats up to its first ``rssi_tlast`` after
 every reset, and kind 8 already offers beats to it from the release.
 
-Kinds 9 and 10 were each seen to fail on a copy of the RTL with a planted fault,
-on which the reset case as it stood before kinds 9 and 10 passes, with and
-without ``+stall=1 +seed=4``, and so do basic, tags,
+Kinds 9 and 10 were seen to fail on copies of the RTL with a planted
+fault. On each copy the reset case as it stood before kinds 9 and 10
+passes, with and without ``+stall=1 +seed=4``, and so do basic, tags,
 ``coding +stall=1 +seed=2`` and ``partial +test=ahb_reset +seed=3``.
 
 =============================================== =================================
@@ -188,6 +188,12 @@ buffer is still cleared
 ``re_output`` clears ``re_tvalid`` but not its  RE beat 7,560, the first after
 skid register on reset                          kind 10, is a stale beat of the
                                                 lost slot
+``csr`` drops writes for 32 ``clk`` cycles      with ``+stall=1 +seed=4`` the
+after reset                                     ``LIMIT_LO`` read-back after the
+                                                second kind 9 reset returns 0.
+                                                Without stalls the write meets
+                                                ERROR once, lands after the 32
+                                                cycles and reads back.
 =============================================== =================================
 
 Results

@@ -49,11 +49,21 @@ Kind Step
      must drop
 7    as kind 6, on sci.hex
 8    as kind 6, on rssi.hex
+9    wait until every line given so far has been taken and the limits
+     word of every TB begun has left, pulse ``rst_n`` low for ``a``
+     cycles, then offer the next ``b`` lines of tb.hex and ``c`` lines of
+     sci.hex from the first ``clk`` cycle after the release, which the
+     block must keep
+10   send the next ``b`` lines of tb.hex and ``c`` lines of sci.hex (one
+     TB and its SCI packet) with ``re_tready`` low, then pulse ``rst_n``
+     low for ``a`` cycles once the first RE beat of the slot waits, so
+     that no beat of the slot leaves
 15   end of case
 ==== ==================================================================
 
 A case waits for all its outputs (kind 5) before each reset, so that the reset
-cuts no expected RE beat. A descriptor that must see an S-RSSI slot close or a
+cuts no expected RE beat. The limits word of a kind 10 TB leaves before the
+reset, and the model drops the RE beats of its slot. A descriptor that must see an S-RSSI slot close or a
 limit-table commit follows it after a wait of 256 cycles. Where a descriptor
 comes in the cycle after ``rssi_tlast``, the case has been built so that its
 limits word is the same whether it is taken before or after the slot close.
@@ -88,7 +98,12 @@ tags      tag wrap, an SCI packet without its TB and a TB without its SCI
           packet, each dropped as the older head
 reset     ``rst_n`` in a TB (beat 12 of 40), in an SCI packet and in an
           S-RSSI slot, each followed by a bit-exact TB, with the limit
-          table written only before the first reset
+          table written only before the first reset, then two resets with
+          the block quiet, after which a TB of 41 beats and one of a
+          single beat, each with its SCI packet, wait at the release and
+          are coded with the reset values of the registers, then a reset
+          with the first RE beat of a two-block slot waiting, followed by
+          a bit-exact TB
 workload  27 subchannels at MCS 27, RV 1 to 3, back to back (full load)
 partial   six slots of one subchannel, QPSK, Zc 96 (partial load, run
           with ``re_tready`` high one cycle in four)
@@ -109,6 +124,77 @@ entry or ``P_MAX`` clamps P and the power field shows the logarithm table
 entry of every M_RB. The own-use count of that slot saturates at 255. A
 whole slot then drops the last TB and shows that the block still pairs
 and codes.
+
+Unit cases
+----------
+
+The rate matcher cases (tests/cases/ratematch) and the ingress and planner
+cases (tests/cases/ingress) are written by
+``python3 scripts/gen_ratematch_cases.py`` and
+``python3 scripts/gen_ingress_cases.py``, which take the segmentation, Zc,
+k0 and the E of each code block from the model, and in the ingress cases
+the code blocks themselves. Every TB size in them divides B' into C code
+blocks of equal length, as every size of TS 38.214 does. The model refuses
+any other size, so a random size that does not divide is drawn again or
+moved to the nearest one that does.
+
+Resets
+------
+
+Every reset item below is covered by a run of the sign-off bench. Apart
+from power-up, each reset is applied with the other one held high.
+
+=================================== ======================================= ===========================================
+Item                                Run                                     Stimulus
+=================================== ======================================= ===========================================
+``rst_n`` in mid-traffic            ``+case=reset``, also with              kinds 6 to 8: a TB, an SCI packet and an
+                                    ``+stall=1 +seed=4``                    S-RSSI slot cut by the reset, kind 10: a
+                                                                            slot cut with its RE beats due
+``hresetn`` in mid-traffic          ``+case=partial``                       sixteen pulses while outputs are due, each
+                                    ``+test=ahb_reset +seed=3``             against a pending ``LIMIT_HI`` write
+Port transfer in the first ``clk``  ``+case=reset``                         kind 9: a TB start beat and an SCI header
+cycle after ``rst_n``                                                       offered from the release
+AHB access in the first ``hclk``    ``+case=partial``                       a register read or a ``LIMIT_LO`` write
+cycle after ``hresetn``             ``+test=ahb_reset +seed=3``             after each of the sixteen pulses
+AHB access in the first ``hclk``    every run, ``+case=reset``,             the ``ID`` read after power-up, a
+cycle after ``rst_n``               ``+case=partial``                       ``SL_CONFIG`` read after kinds 6 to 8, a
+                                    ``+test=ahb_reset +seed=3``             ``LIMIT_LO`` write and read-back after
+                                                                            kind 9, a ``DMRS_ID`` read after each of
+                                                                            eight pulses
+=================================== ======================================= ===========================================
+
+Kinds 6 to 8 already offer beats from the first cycle after ``rst_n``, but
+those are the tail of the packet that the reset cut, which the block must
+drop, so a beat lost in those cycles changes no output. Kind 9 offers beats
+that must be kept. Kinds 6 to 9 wait for the expected outputs before the
+reset, so only kind 10 resets the block while an RE beat is due.
+``tb_tready`` and ``rssi_tready`` stay low for about 260 cycles after the
+release, so of the three ports only ``sci_`` can take a beat in the first
+cycles. The ``rssi_`` port drops beats up to its first ``rssi_tlast`` after
+every reset, and kind 8 already offers beats to it from the release.
+
+Kinds 9 and 10 were seen to fail on copies of the RTL with a planted
+fault. On each copy the reset case as it stood before kinds 9 and 10
+passes, with and without ``+stall=1 +seed=4``, and so do basic, tags,
+``coding +stall=1 +seed=2`` and ``partial +test=ahb_reset +seed=3``.
+
+=============================================== =================================
+Fault                                           Reset case
+=============================================== =================================
+``sci_ingress`` held in reset for three ``clk`` the SCI header of the first kind
+cycles after ``symbol_builder`` leaves it, so   9 slot is lost, time-out with
+that ``sci_tready`` can rise while the pin      5,040 of 10,080 RE beats
+buffer is still cleared
+``re_output`` clears ``re_tvalid`` but not its  RE beat 7,560, the first after
+skid register on reset                          kind 10, is a stale beat of the
+                                                lost slot
+``csr`` drops writes for 32 ``clk`` cycles      with ``+stall=1 +seed=4`` the
+after reset                                     ``LIMIT_LO`` read-back after the
+                                                second kind 9 reset returns 0.
+                                                Without stalls the write meets
+                                                ERROR once, lands after the 32
+                                                cycles and reads back.
+=============================================== =================================
 
 Results
 -------
@@ -316,6 +402,6 @@ Run               TBs   Clear pulses Pulses above Zc
 ================= ===== ============ ================
 partial           6     12           0
 coding            24    38           0
-reset             4     30           0
+reset             8     56           0
 partial, fault    6     12           60
 ================= ===== ============ ================

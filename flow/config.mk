@@ -13,12 +13,14 @@ SC_LEFS := $(foreach v,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(v)_1x_220
 MACRO_LEFS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 MACRO_FF_LIBS := $(foreach m,$(MACROS),$(LIB_COPY)/$(m)_ff.lib)
+MACRO_TT_LIBS := $(foreach m,$(MACROS),$(LIB_COPY)/$(m)_tt.lib)
 GDS_FILES := $(foreach v,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(v)_220121a.gds)
 
 # the kit ships the combinational views gzipped; build/ gets plain copies
 lib_names = $(foreach v,$(VT_LIST),$(foreach g,AO_$(v)VT_$(1)_nldm_211120 INVBUF_$(v)VT_$(1)_nldm_220122 OA_$(v)VT_$(1)_nldm_211120 SIMPLE_$(v)VT_$(1)_nldm_211120 SEQ_$(v)VT_$(1)_nldm_220123,asap7sc7p5t_$(g).lib))
 SS_LIBS := $(addprefix $(LIB_COPY)/,$(call lib_names,SS))
 FF_LIBS := $(addprefix $(LIB_COPY)/,$(call lib_names,FF))
+TT_LIBS := $(addprefix $(LIB_COPY)/,$(call lib_names,TT))
 SEQ_LIB := $(LIB_COPY)/asap7sc7p5t_SEQ_$(VT)VT_SS_nldm_220123.lib
 
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*

@@ -1,4 +1,4 @@
-set ::env(CORNERS) "ss ff"
+set ::env(CORNERS) "ss ff tt"
 source flow/read_libs.tcl
 source flow/checks.tcl
 read_db $::env(BUILD)/5_2_route.odb
@@ -20,4 +20,5 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD)/6_final.spef
 read_spef $::env(BUILD)/6_final.spef
 source flow/report.tcl
+source flow/clock_report.tcl
 write_sdc -no_timestamp $::env(BUILD)/6_final.sdc

@@ -4,7 +4,8 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "ss"}]
 define_corners {*}$corners
 foreach corner $corners {
-  set macros [expr {$corner eq "ff" ? $::env(MACRO_FF_LIBS) : $::env(MACRO_LIBS)}]
+  set copies MACRO_[string toupper $corner]_LIBS
+  set macros [expr {[info exists ::env($copies)] ? $::env($copies) : $::env(MACRO_LIBS)}]
   foreach lib [concat $::env([string toupper $corner]_LIBS) $macros] {
     read_liberty -corner $corner $lib
   }

@@ -49,13 +49,18 @@ $(LIB_COPY)/%.lib: $(LIB_DIR)/%.lib
 	@mkdir -p $(LIB_COPY)
 	cp $< $@
 
-# The SRAMs have one view for every corner. The fast corner reads a copy under
-# a library name of its own, since a library is read only once by name.
+# The SRAMs have one view for every corner. The fast and typical corners read
+# copies under library names of their own, since a library is read only once
+# by name.
 $(LIB_COPY)/%_ff.lib: $(LIB_DIR)/%.lib
 	@mkdir -p $(LIB_COPY)
 	sed 's/^library(\([^)]*\))/library(\1_ff)/' $< > $@
 
-libs: $(SS_LIBS) $(FF_LIBS) $(MACRO_FF_LIBS)
+$(LIB_COPY)/%_tt.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(LIB_COPY)
+	sed 's/^library(\([^)]*\))/library(\1_tt)/' $< > $@
+
+libs: $(SS_LIBS) $(FF_LIBS) $(TT_LIBS) $(MACRO_FF_LIBS) $(MACRO_TT_LIBS)
 
 # synthesis
 SYNTH_SETTINGS := VT_LIST DONT_USE CLOCK_PERIOD_PS ABC_DELAY_PS ABC_DRIVER ABC_LOAD_FF TIE_HI TIE_LO
@@ -105,10 +110,17 @@ place: gplace
 	  $(OPENROAD_PYTHON) flow/layout_picture.py $(BUILD)/3_3_place.odb $(REPORTS)/3_place.png,$(BUILD)/3_3_place.odb)
 
 # clock tree
-CTS_SETTINGS := CTS_BUFFER CTS_ROOT_BUFFER CLOCK_WIRE_LAYER HOLD_MARGIN_PS SETUP_MARGIN_PS
+# The tree and shift-mode hold repair come first, functional repair and the
+# reports in a second session.
+CTS_SETTINGS := CTS_BUFFER CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DELAY_BUFFER CTS_DELAY_STEP_PS \
+	PORT_SKEW_TARGET_PS CLOCK_WIRE_LAYER HOLD_MARGIN_PS SETUP_MARGIN_PS
+CTS_FILES := flow/cts.tcl flow/cts_timing.tcl flow/clock_query.tcl flow/clock_report.tcl flow/clock_picture.py \
+	flow/read_libs.tcl flow/report.tcl flow/scan_free.tcl $(SDC_FUNC) $(SDC_SHIFT)
 cts: place
-	$(call stage,4_cts,$(STAMPS)/3_3_place flow/cts.tcl flow/report.tcl flow/scan_free.tcl,$(CTS_SETTINGS) $(PLACE_SETTINGS), \
-	  STAGE=4_cts $(OPENROAD) flow/cts.tcl,$(BUILD)/4_cts.odb)
+	$(call stage,4_cts,$(STAMPS)/3_3_place $(CTS_FILES),$(CTS_SETTINGS) $(PLACE_SETTINGS), \
+	  STAGE=4_cts $(OPENROAD) flow/cts.tcl && \
+	  STAGE=4_cts $(OPENROAD) flow/cts_timing.tcl && \
+	  $(OPENROAD_PYTHON) flow/clock_picture.py $(BUILD)/4_cts.odb $(REPORTS)/4_cts_clocks.png 'ICG*' clk hclk,$(BUILD)/4_cts.odb)
 
 # routing
 route: cts
@@ -120,7 +132,7 @@ route: cts
 # final database, views and layout
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 final: route
-	$(call stage,6_final,$(STAMPS)/5_2_route flow/final.tcl flow/report.tcl flow/gds.py flow/layout_picture.py,GDS_FILES, \
+	$(call stage,6_final,$(STAMPS)/5_2_route flow/final.tcl flow/report.tcl flow/clock_query.tcl flow/clock_report.tcl flow/gds.py flow/layout_picture.py,GDS_FILES, \
 	  STAGE=6_final $(OPENROAD) flow/final.tcl && \
 	  KLAYOUT_TECH=$(KLAYOUT_TECH) GDS_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" GDS_DEF=$(BUILD)/6_final.def \
 	    GDS_OUT=$(BUILD)/6_final.gds klayout -zz -r flow/gds.py && \
@@ -259,6 +271,14 @@ gating:
 # the gate count must fail when every lane above Zc is cleared for each TB
 gating-faults:
 	tests/gating/run.sh --fault
+
+# the clock report on any database with a built tree:
+# make clock-report CLOCK_DB=build/flow/4_cts.odb
+CLOCK_DB ?= $(BUILD)/4_cts.odb
+export CLOCK_DB
+.PHONY: clock-report
+clock-report:
+	STAGE=$(basename $(notdir $(CLOCK_DB))) $(OPENROAD) tests/cts/clock_report.tcl
 
 # one Tcl or Python script in the flow's environment, for analysis:
 # make run-tcl SCRIPT=file.tcl BUILD=build/flow

@@ -92,6 +92,13 @@ ROUTING_ADJUSTMENT := 0.25
 CTS_BUFFER := BUFx12_ASAP7_75t_$(VT)
 CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_$(VT)
 CLOCK_WIRE_LAYER := M5
+CTS_CLUSTER_SIZE := 20
+CTS_CLUSTER_DIAMETER := 40
+# Port registers are held to 35 ps of the mean, inside signoff's 45.2 ps (5% of
+# the period), to leave room for the shift that routing brings.
+PORT_SKEW_TARGET_PS := 35
+CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_$(VT)
+CTS_DELAY_STEP_PS := 15
 HOLD_MARGIN_PS := 10
 SETUP_MARGIN_PS := 0
 

@@ -1,10 +1,15 @@
 set ::env(CORNERS) "ss ff"
 source flow/read_libs.tcl
 source flow/checks.tcl
+source flow/clock_query.tcl
 read_db $::env(BUILD)/3_3_place.odb
 source flow/design_setup.tcl
-read_constraints $::env(SDC_FUNC)
-source flow/scan_free.tcl
+
+# The tree is built under shift mode, whose hold repair follows it in this
+# session. Functional repair reads its own SDC in the next one, since OpenSTA
+# can't replace a port delay that has a reference pin.
+read_constraints $::env(SDC_SHIFT)
+open_clock_gates
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -12,84 +17,190 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # The platform's clock wire estimate is far above M5, where the tree runs.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
+set block [ord::get_db_block]
+
+# each gate among its registers
+foreach gate [clock_gates] {
+  set inst [sta::sta_to_db_inst $gate]
+  set output [[db_iterm [get_pins -of_objects $gate -filter "direction == output"]] getNet]
+  set x 0
+  set y 0
+  set sinks 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} continue
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+    incr sinks
+  }
+  if {!$sinks} {
+    error "gate [$inst getName] drives nothing"
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x / $sinks - [$master getWidth] / 2}] [expr {$y / $sinks - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
+detailed_placement
+check_placement -verbose
+puts "cts: [llength [clock_gates]] gates moved to their registers' centroid"
+
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well ahead of the flops. Their clock pins leave the net for the build and
-# join the register tree's nearest leaf afterwards.
-set block [ord::get_db_block]
+# each gets a leaf of its own clock's tree afterwards.
 set rams {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  lappend rams [list $pin [$pin getNet]]
-  $pin disconnect
+foreach ram [memories] {
+  set pin [clock_pin_of $ram]
+  set iterm [db_iterm $pin]
+  lappend rams [list $pin [$iterm getNet]]
+  $iterm disconnect
 }
 
 clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFER) \
   -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -repair_clock_nets
 
-# the net at the head of a buffer chain: a gate's output, or the clock port
-proc tree_root {net} {
-  while 1 {
-    set driver ""
+set_propagated_clock [all_clocks]
+
+# leaf buffers under a net, through buffers but not through gates
+proc leaf_buffers {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set leaf 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        # the tree builder's dummy loads drive nothing
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } else {
+        set leaf 1
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return $net
+    set driver [$net getFirstOutput]
+    if {$leaf && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend leaves [$driver getInst]
     }
-    set net [[$driver findITerm A] getNet]
   }
+  return $leaves
 }
 
-# A leaf must belong to the tree of the SRAM's own clock net, or the SRAM
-# would take another unit's gated clock.
-foreach ram $rams {
-  lassign $ram pin root
-  lassign [$pin getAvgXY] found x y
+# A sink moved onto a leaf of its own: a new buffer beside the sink, on the
+# same net as the nearest leaf buffer of the tree under root. The new leaf
+# stands at that buffer's level, and its single load keeps the slew low.
+# The cells are made in the database, since insert_buffer refuses a net that
+# was edited there after the parasitics were estimated.
+set own_leaves 0
+proc own_leaf {pin root} {
+  global block own_leaves
+  set iterm [db_iterm $pin]
+  lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 1e18
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {[tree_root $net] ne $root} continue
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[string match SDF* $master] || [string match DFF* $master]} {
-        incr sinks
-      }
-    }
-    if {!$sinks} continue
-    set box [$inst getBBox]
+  foreach leaf [leaf_buffers $root] {
+    set box [$leaf getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $leaf
       set best_distance $distance
     }
   }
-  $pin connect [expr {$best ne "" ? $best : $root}]
-  puts "cts: [[$pin getInst] getName] clk on [[$pin getNet] getName], tree of [$root getName]"
+  if {$best eq ""} {
+    error "no leaf under [$root getName] for [[$iterm getInst] getName]"
+  }
+  incr own_leaves
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUFFER)] clkbuf_own_$own_leaves]
+  set net [odb::dbNet_create $block clknet_own_$own_leaves]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [$net getName]
 }
 
-# port budgets follow the tree's mean arrival
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
-source flow/scan_free.tcl
-
+# SRAMs, each on a leaf of its own clock's tree
+foreach ram $rams {
+  lassign $ram pin root
+  set leaf [own_leaf $pin $root]
+  puts "cts: [get_full_name $pin] on $leaf, tree of [$root getName]"
+}
 estimate_parasitics -placement
-# Setup repair here is bounded, since the clock gate enables that miss most are
-# not a matter of sizing, and a full pass over this netlist takes hours.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 10 -max_passes 4 -skip_last_gasp
+
+# Port registers are balanced to the clock's mean arrival, against which
+# signoff judges them. Early ones get delay buffers ahead of their clock
+# pin, late ones a leaf of their own beside the one that they were on.
+set limit $::env(PORT_SKEW_TARGET_PS)
+set delays 0
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set pins [clock_register_pins $clock]
+  set ports [port_register_pins $clock]
+  for {set round 1} {$round <= 3} {incr round} {
+    set arrivals [clock_arrivals $pins]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set early {}
+    set late {}
+    foreach pin $ports {
+      set offset [expr {[dict get $arrivals [get_full_name $pin]] - $mean}]
+      if {$offset < -$limit} {
+        lappend early [list $pin $offset]
+      } elseif {$offset > $limit} {
+        lappend late [list $pin $offset]
+      }
+    }
+    puts [format "cts: %s round %d, mean %.1f ps, %d port registers, %d early, %d late" \
+      $name $round $mean [llength $ports] [llength $early] [llength $late]]
+    if {![llength $early] && ![llength $late]} break
+    foreach item $early {
+      lassign $item pin offset
+      set count [expr {int(ceil((-$offset - $limit / 2.0) / $::env(CTS_DELAY_STEP_PS)))}]
+      for {set step 0} {$step < $count} {incr step} {
+        incr delays
+        insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -net [get_nets -of_objects $pin] -load_pins $pin \
+          -buffer_name clkdly_$delays -net_name clknet_dly_$delays
+      }
+    }
+    foreach item $late {
+      lassign $item pin offset
+      set driver [[[db_iterm $pin] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+      own_leaf $pin [[[$driver getInst] findITerm A] getNet]
+    }
+    estimate_parasitics -placement
+  }
+}
+
+# Hold repair in shift mode takes the gates' SE from test_mode again. With SE
+# forced low the timer found hold misses of 1.7 ns that signoff's shift mode
+# does not show, so the gated registers are left to functional repair here.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_SHIFT)
+foreach gate [clock_gates] {
+  unset_case_analysis [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+}
+estimate_parasitics -placement
+set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+set file [open $::env(REPORTS)/4_cts_hold.txt w]
+puts $file [format "%-6s %8s" mode buffers]
+puts $file [format "%-6s %8d" shift [expr {[llength [$block getInsts]] - $before}]]
+close $file
+
 detailed_placement
 check_placement -verbose
-
-estimate_parasitics -placement
-source flow/report.tcl
-write_db $::env(BUILD)/4_cts.odb
+write_db $::env(BUILD)/4_1_tree.odb

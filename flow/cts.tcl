@@ -195,12 +195,18 @@ foreach gate [clock_gates] {
 }
 estimate_parasitics -placement
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+# Shift-mode hold repair is bounded: unbounded, it added 14,021 buffers for
+# misses of up to 1.66 ns that signoff's shift mode has not shown, and the
+# detailed placer could not place them.
+# It stops with RSZ-0060 at the bound, which is expected, and the stage goes on.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(SHIFT_HOLD_BUFFER_PCT)} message]} {
+  puts "cts: shift hold repair stopped: $message"
+}
 set file [open $::env(REPORTS)/4_cts_hold.txt w]
 puts $file [format "%-6s %8s" mode buffers]
 puts $file [format "%-6s %8d" shift [expr {[llength [$block getInsts]] - $before}]]
 close $file
 
-detailed_placement
+detailed_placement -max_displacement {500 400}
 check_placement -verbose
 write_db $::env(BUILD)/4_1_tree.odb

@@ -27,7 +27,7 @@ puts $file [format "%-6s %8d" func [expr {[llength [$block getInsts]] - $before}
 close $file
 
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
-detailed_placement
+detailed_placement -max_displacement {500 400}
 check_placement -verbose
 global_connect
 

@@ -99,7 +99,10 @@ CTS_CLUSTER_DIAMETER := 40
 PORT_SKEW_TARGET_PS := 35
 CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_$(VT)
 CTS_DELAY_STEP_PS := 15
-SHIFT_HOLD_BUFFER_PCT := 5
+# Shift-mode hold repair is off. At 5% it added 4,908 buffers against misses of
+# up to 1.66 ns that signoff's shift mode has not shown, and functional setup
+# then read -6.0 ns.
+SHIFT_HOLD_BUFFER_PCT := 0
 HOLD_MARGIN_PS := 10
 SETUP_MARGIN_PS := 0
 

@@ -198,8 +198,10 @@ set before [llength [$block getInsts]]
 # Shift-mode hold repair is bounded: unbounded, it added 14,021 buffers for
 # misses of up to 1.66 ns that signoff's shift mode has not shown, and the
 # detailed placer could not place them.
-# It stops with RSZ-0060 at the bound, which is expected, and the stage goes on.
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(SHIFT_HOLD_BUFFER_PCT)} message]} {
+# It stops with RSZ-0060 at the bound, which is expected, and the stage goes
+# on. A bound of 0 leaves shift mode unrepaired.
+if {$::env(SHIFT_HOLD_BUFFER_PCT) > 0 &&
+    [catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(SHIFT_HOLD_BUFFER_PCT)} message]} {
   puts "cts: shift hold repair stopped: $message"
 }
 set file [open $::env(REPORTS)/4_cts_hold.txt w]

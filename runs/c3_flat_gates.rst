@@ -1,0 +1,72 @@
+Run C3: clock tree with every gate on the root clock
+====================================================
+
+Run C3 tries the rewritten clock tree stage (``flow/cts.tcl`` and
+``flow/cts_timing.tcl``) ahead of the RTL in which no gate clocks another.
+The test netlist is run F2's placement with each of the 164 gates that
+another gate clocked moved onto ``clk`` by ``tests/cts/flatten_gates.py``, so
+its function differs from the RTL and it serves only for the tree. The
+figures come from ``REPORTS/4_cts_clocks.txt``, and the F2 column from the
+same report on F2's ``4_cts.odb`` (``make clock-report``).
+
+Cause
+-----
+
+In F2 the gates were nested up to three deep, and the tree builder balanced
+every branch against the deepest with delay buffers. The mean insertion of
+``clk`` was 709 ps at SS (late arrivals on placement parasitics), and 339 of
+646 port registers lay more than 45.2 ps from the mean. The three coded
+SRAMs hung on one leaf.
+
+Fix
+---
+
+Each gate is moved to the centroid of its registers and legalised before the
+build. The tree is built with BUFx12 cells on M5 wire estimates. Every SRAM
+then gets a buffer of its own beside its clock pin, on the net of the
+nearest leaf buffer of its own clock's tree. Port registers more than 35 ps
+early get BUFx2 cells ahead of their clock pin, and late ones a leaf of
+their own. Hold is repaired under the shift SDC first and under the
+functional SDC after the bounded setup repair.
+
+Result
+------
+
+The tree met the insertion goal only in part, and the stage did not finish
+with its functional repair in the time given to the run. The figures after
+the build are from the stage's log, before hold repair.
+
+============================== =============== ===============
+Figure (``clk``, SS)           F2, nested      C3, flat gates
+============================== =============== ===============
+insertion mean                 709.3 ps        465.6 to 477.8 ps
+insertion min, max, std dev    664.1, 780.9,   not reported
+                               24.5 ps
+port registers over 45.2 ps    339 of 646      251 of 645 beyond 35 ps
+gate depth                     3               1
+clock buffers, inverters       2,528, 1,551    not reported
+clock slew worst               300.6 ps        not reported
+SRAMs sharing a leaf           3 (coded)       none
+clock network power, TT        25.47 mW        not reported
+hold buffers, shift            none            off (14,021 or 4,908 tried)
+hold buffers, func             10,385          not reached
+============================== =============== ===============
+
+Balancing did not bring the late port registers in. A leaf of their own
+beside the one that they were on takes only its own load off the wire, and
+the count stayed at 251 over three rounds while the mean rose by 12 ps.
+
+Open items
+----------
+
+- Shift-mode hold repair found misses of up to 1.66 ns
+  (``u_tb_ingress.spare_data[12]_reg/SI``) that signoff's shift mode has not
+  shown. Unbounded it added 14,021 buffers, which the detailed placer could
+  not place (DPL-0036). Bounded to 5% it added 4,908, and functional setup
+  then started from -6.0 ns. It is off (``SHIFT_HOLD_BUFFER_PCT = 0``).
+- Without shift repair, functional setup repair started from -1,468 ps at
+  3,157 endpoints (``u_tb_ingress.check_word[72]_reg/D``), against -159.7 ps
+  in F2. The cause has not been found. The clock report of this database
+  was therefore not written, and TT slew was not checked.
+- The test netlist changes the function. The figures stand for the tree
+  only, and are to be taken again on the new RTL.

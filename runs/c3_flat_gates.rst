@@ -49,7 +49,7 @@ clock slew worst               300.6 ps        not reported
 SRAMs sharing a leaf           3 (coded)       none
 clock network power, TT        25.47 mW        not reported
 hold buffers, shift            none            off (14,021 or 4,908 tried)
-hold buffers, func             10,385          not reached
+hold buffers, func             10,385          13,790, -1,757.6 ps left
 ============================== =============== ===============
 
 Balancing did not bring the late port registers in. A leaf of their own
@@ -66,7 +66,11 @@ Open items
   then started from -6.0 ns. It is off (``SHIFT_HOLD_BUFFER_PCT = 0``).
 - Without shift repair, functional setup repair started from -1,468 ps at
   3,157 endpoints (``u_tb_ingress.check_word[72]_reg/D``), against -159.7 ps
-  in F2. The cause has not been found. The clock report of this database
-  was therefore not written, and TT slew was not checked.
+  in F2, and functional hold repair added 13,790 buffers and stopped at
+  -1,757.6 ps (``u_tb_ingress.spare_data[19]_reg/D``). Misses of this size in
+  both modes, in one unit, point at the clock arrivals of that unit's
+  registers rather than at either SDC. The cause has not been found, and the
+  clock report and TT slew of this database were not taken in the run's
+  time.
 - The test netlist changes the function. The figures stand for the tree
   only, and are to be taken again on the new RTL.

@@ -32,24 +32,28 @@ functional SDC after the bounded setup repair.
 Result
 ------
 
-The tree met the insertion goal only in part, and the stage did not finish
-with its functional repair in the time given to the run. The figures after
-the build are from the stage's log, before hold repair.
+The stage ran to its end in 776 s from the built tree (the build itself took
+about 6 minutes in an earlier pass). Its clock report shows a tree that is
+broken in ``u_tb_ingress``: clock network delay there reaches 2,144 ps, and
+the worst clock slew is 4,556.8 ps.
 
 ============================== =============== ===============
 Figure (``clk``, SS)           F2, nested      C3, flat gates
 ============================== =============== ===============
-insertion mean                 709.3 ps        465.6 to 477.8 ps
-insertion min, max, std dev    664.1, 780.9,   not reported
-                               24.5 ps
-port registers over 45.2 ps    339 of 646      251 of 645 beyond 35 ps
+insertion mean                 709.3 ps        485.9 ps
+insertion min, max             664.1, 780.9 ps 414.6, 2,157.5 ps
+insertion std dev              24.5 ps         163.3 ps
+port registers over 45.2 ps    339 of 646      252 of 646
 gate depth                     3               1
-clock buffers, inverters       2,528, 1,551    not reported
-clock slew worst               300.6 ps        not reported
+clock buffers, inverters       2,528, 1,551    2,492, 870
+clock slew worst               300.6 ps        4,556.8 ps
 SRAMs sharing a leaf           3 (coded)       none
-clock network power, TT        25.47 mW        not reported
-hold buffers, shift            none            off (14,021 or 4,908 tried)
-hold buffers, func             10,385          13,790, -1,757.6 ps left
+clock network power, TT        25.47 mW        82.20 mW
+hold buffers, shift            none            0 (repair off)
+hold buffers, func             10,385          13,790
+setup WNS, TNS                 -159.7 ps,      -1,326.5 ps,
+                               -9.58 ns        -2,857 ns
+hold WNS                       +6.9 ps         -1,747.7 ps
 ============================== =============== ===============
 
 Balancing did not bring the late port registers in. A leaf of their own
@@ -69,8 +73,8 @@ Open items
   in F2, and functional hold repair added 13,790 buffers and stopped at
   -1,757.6 ps (``u_tb_ingress.spare_data[19]_reg/D``). Misses of this size in
   both modes, in one unit, point at the clock arrivals of that unit's
-  registers rather than at either SDC. The cause has not been found, and the
-  clock report and TT slew of this database were not taken in the run's
-  time.
+  registers rather than at either SDC, and the report's slew of 4.6 ns says
+  that one of that unit's clock nets is left unbuffered or overloaded. The
+  net has not been found yet. TT slew was not checked.
 - The test netlist changes the function. The figures stand for the tree
   only, and are to be taken again on the new RTL.

@@ -73,8 +73,11 @@ Open items
   in F2, and functional hold repair added 13,790 buffers and stopped at
   -1,757.6 ps (``u_tb_ingress.spare_data[19]_reg/D``). Misses of this size in
   both modes, in one unit, point at the clock arrivals of that unit's
-  registers rather than at either SDC, and the report's slew of 4.6 ns says
-  that one of that unit's clock nets is left unbuffered or overloaded. The
-  net has not been found yet. TT slew was not checked.
+  registers rather than at either SDC. The clock picture shows the cause:
+  the late port registers' own leaves (251 in each of three rounds) all hang
+  on the few branch nets above them near the bottom edge, and the loaded
+  branches give the 4.6 ns slew and 2.1 ns arrivals. The late side of the
+  balancing must be removed or bounded to one new load a branch, and the
+  stage run again. TT slew was not checked.
 - The test netlist changes the function. The figures stand for the tree
   only, and are to be taken again on the new RTL.

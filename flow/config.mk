@@ -14,12 +14,14 @@ SC_LEFS := $(foreach v,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(v)_1x_220
 MACRO_LEFS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 MACRO_FF_LIBS := $(foreach m,$(MACROS),$(LIB_COPY)/$(m)_ff.lib)
+MACRO_TT_LIBS := $(foreach m,$(MACROS),$(LIB_COPY)/$(m)_tt.lib)
 GDS_FILES := $(foreach v,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(v)_220121a.gds)
 
 # the kit ships the combinational views gzipped; build/ gets plain copies
 lib_names = $(foreach v,$(VT_LIST),$(foreach g,AO_$(v)VT_$(1)_nldm_211120 INVBUF_$(v)VT_$(1)_nldm_220122 OA_$(v)VT_$(1)_nldm_211120 SIMPLE_$(v)VT_$(1)_nldm_211120 SEQ_$(v)VT_$(1)_nldm_220123,asap7sc7p5t_$(g).lib))
 SS_LIBS := $(addprefix $(LIB_COPY)/,$(call lib_names,SS))
 FF_LIBS := $(addprefix $(LIB_COPY)/,$(call lib_names,FF))
+TT_LIBS := $(addprefix $(LIB_COPY)/,$(call lib_names,TT))
 SEQ_LIB := $(LIB_COPY)/asap7sc7p5t_SEQ_$(VT)VT_SS_nldm_220123.lib
 
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
@@ -97,6 +99,17 @@ ROUTING_ADJUSTMENT := 0.25
 CTS_BUFFER := BUFx12_ASAP7_75t_$(VT)
 CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_$(VT)
 CLOCK_WIRE_LAYER := M5
+CTS_CLUSTER_SIZE := 20
+CTS_CLUSTER_DIAMETER := 40
+# Port registers are held to 35 ps of the mean, inside signoff's 45.2 ps (5% of
+# the period), to leave room for the shift that routing brings.
+PORT_SKEW_TARGET_PS := 35
+CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_$(VT)
+CTS_DELAY_STEP_PS := 15
+# Shift-mode hold repair is off. At 5% it added 4,908 buffers against misses of
+# up to 1.66 ns that signoff's shift mode has not shown, and functional setup
+# then read -6.0 ns.
+SHIFT_HOLD_BUFFER_PCT := 0
 HOLD_MARGIN_PS := 10
 SETUP_MARGIN_PS := 0
 

@@ -1,3 +1,5 @@
+import os
+import re
 import sys
 
 import odb
@@ -31,12 +33,19 @@ elif fault == "sync":
     # a synchroniser's second stage trades places with the flop after it
     def next_on_chain(inst):
         net = inst.findITerm("QN").getNet()
-        return next(iterm.getInst() for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI")
-    first = next(inst for inst in block.getInsts()
-                 if inst.getName().endswith(".meta_reg") and inst.getMaster().getName().startswith("SDFH"))
-    second = next_on_chain(first)
-    third = next_on_chain(second)
-    fourth = next_on_chain(third)
+        return next((iterm.getInst() for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"), None)
+
+    # the first synchroniser whose chain goes on for three more flops
+    for first in block.getInsts():
+        if not (re.search(os.environ["SYNC_FIRST_STAGE"], first.getName()) and first.getMaster().getName().startswith("SDFH")):
+            continue
+        second = next_on_chain(first)
+        third = second and next_on_chain(second)
+        fourth = third and next_on_chain(third)
+        if fourth:
+            break
+    else:
+        raise SystemExit("no synchroniser with three flops after it on its chain")
     first_net, second_net, third_net = (inst.findITerm("QN").getNet() for inst in (first, second, third))
     third.findITerm("SI").connect(first_net)
     second.findITerm("SI").connect(third_net)

@@ -36,7 +36,7 @@ else \
 fi
 endef
 
-.PHONY: signoff run-tcl run-python all libs synth floorplan pdn gplace place cts route final check-floorplan check-floorplan-faults check-scan check-scan-faults power-sources ci-flow ci unit
+.PHONY: signoff run-tcl run-python all libs synth floorplan pdn gplace place cts route eco final check-floorplan check-floorplan-faults check-scan check-scan-faults power-sources ci-flow ci unit
 
 all: final
 
@@ -118,10 +118,16 @@ route: cts
 	$(call stage,5_2_route,$(STAMPS)/5_1_grt flow/detail_route.tcl,FILL_CELLS $(PLACE_SETTINGS), \
 	  $(OPENROAD) flow/detail_route.tcl,$(BUILD)/5_2_route.odb)
 
+# repair on the routed layout's extracted parasitics, in both modes
+eco: route
+	$(call stage,5_3_eco,$(STAMPS)/5_2_route flow/extract.tcl flow/eco.tcl flow/scan_free.tcl $(SDC_FUNC) $(SDC_SHIFT),ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_ROUTE_ROUNDS FILL_CELLS $(PLACE_SETTINGS), \
+	  EXTRACT_STAGE=5_2_route $(OPENROAD) flow/extract.tcl && \
+	  $(OPENROAD) flow/eco.tcl,$(BUILD)/5_3_eco.odb)
+
 # final database, views and layout
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
-final: route
-	$(call stage,6_final,$(STAMPS)/5_2_route flow/final.tcl flow/report.tcl flow/gds.py flow/layout_picture.py,GDS_FILES, \
+final: eco
+	$(call stage,6_final,$(STAMPS)/5_3_eco flow/final.tcl flow/report.tcl flow/gds.py flow/layout_picture.py,GDS_FILES, \
 	  STAGE=6_final $(OPENROAD) flow/final.tcl && \
 	  KLAYOUT_TECH=$(KLAYOUT_TECH) GDS_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" GDS_DEF=$(BUILD)/6_final.def \
 	    GDS_OUT=$(BUILD)/6_final.gds klayout -zz -r flow/gds.py && \

@@ -23,9 +23,11 @@ F2    global rt. -124.7       -4.24        +7.0      0        not run   15,942  
 F2    final      -88.1        -1.98        -7.6      0        0, pass   15,942     f2_fixes.rst
 S1    placement  +7.7         0            +34.7     n/a      n/a       14,369     s1_scan_stitch.rst
 S1    clock tree -159.8       -10.33       +8.4      n/a      n/a       15,951     s1_scan_stitch.rst
+E1    eco repair -41.5        -0.17        +5.0      n/a      not run   15,949     e1_post_route_repair.rst
 ===== ========== ============ ============ ========= ======== ========= ========== ==========================
 
 The final rows' timing is the sign-off command's, with extracted
-parasitics. F1's DRC column counts the router's markers, since no GDS was
+parasitics. E1's is the repair stage's own before the detailed route, with
+extracted parasitics on the nets that it left alone. F1's DRC column counts the router's markers, since no GDS was
 written for the deck. F2's deck run passed. Run G1 (g1_gate_level.rst) is the sign-off tool's gate-level simulation of
 the P5 netlists, 24 of 24 items passing.

@@ -104,10 +104,10 @@ Three tool traps were met on the way, and the stage works round each:
 * ``estimate_parasitics -global_routing`` aborts on this database, so
   changed nets are estimated from placement.
 
-The detailed route was stopped by hand 3 min 18 s into its first
-iteration, at 10% (17.3 GB by the router's count, 18.4 GB resident),
-because it was over this trial's 12 GB budget. It works through the whole die in that iteration as a full route
-does (F2's took 13.6 GB at 10% with twelve threads), so at four threads the
-iteration alone would take about 33 minutes. The routed result, the second
-extraction, the after-route figures and the DRT-1231 retry were therefore
-not seen, nor was the stage run as one session under make.
+The detailed route was stopped 3 min 18 s into its first iteration, at 10%
+(17.3 GB by the router's count, 18.4 GB resident), because it was over this
+trial's 12 GB budget. It works through the whole die in that iteration as a
+full route does (F2's took 13.6 GB at 10% with twelve threads), so at four
+threads the iteration alone would take about 33 minutes. The routed result,
+the second extraction, the after-route figures and the DRT-1231 retry were
+therefore not seen, nor was the stage run as one session under make.

@@ -109,5 +109,8 @@ The detailed route was stopped 3 min 18 s into its first iteration, at 10%
 trial's 12 GB budget. It works through the whole die in that iteration as a
 full route does (F2's took 13.6 GB at 10% with twelve threads), so at four
 threads the iteration alone would take about 33 minutes. The routed result,
-the second extraction, the after-route figures and the DRT-1231 retry were
-therefore not seen, nor was the stage run as one session under make.
+the after-route figures and the DRT-1231 retry were therefore not seen, nor
+was the stage run as one session under make. The script's last part (fill,
+supplies, placement check, database, second extraction and figures) ran on
+the repaired database without the route, in 291 s. Its figures are no
+result, since the 465 changed nets had no wires.

@@ -225,6 +225,12 @@ unit benches (``make unit``)         every run passes (run of 2026-12-22,
                                      build/unit)
 ==================================== ==========================================
 
+On the RTL of commit fe186e8 (the first line of ``make ci`` in a clean
+clone, 2026-12-23) the same checks gave: bench 16 of 16 items, workload
+figure 1000 and the slowest slot of any run 769 (case coding, slot 12);
+coverage 36 of 36 items, lines 99.18%, branches 98.07%; mutants as in the
+Mutants section below.
+
 The same checks run together as the first line of ``make ci``
 (``--only lock,design,bench,mutants,coverage``) gave the same figures in
 10 min 43 s with ``-j 4`` (run of 2026-12-22, build/cov/ci), of which the
@@ -270,6 +276,26 @@ never allows that.
 
 Mutants
 ~~~~~~~
+
+The mutants run on the RTL of commit fe186e8 (the first line of ``make
+ci`` in a clean clone, 2026-12-23) passes with 30 of 30 mutants caught over
+all modules and 16 of 20 in control logic (80%, at least 70%), 2 more proved
+equivalent. Its survivors are 93, 98, 99 and 111:
+
+* 98 and 99 are the mutations that the run of 2026-12-22 numbered 96 and 97
+  (below). The RTL changes of review rows R13 to R15 renumbered them.
+* 111 holds the term ``open & m_valid`` of the fetched beat's gate enable
+  (rtl/re_fetch.sv line 376) at 1. It adds clock edges to the fetched-beat
+  registers in cycles that load nothing they read, so it costs power and
+  changes no output. Only a count of gated clock edges, as ``make gating``
+  makes for the encoder, could catch it, and the mutants check runs only the
+  top-level bench.
+* 93 holds bit 5 of ``u_ldpc_encoder.stage_entry[60]`` at 1 in the
+  encoder's rewind index (rtl/ldpc_encoder.sv line 410). It has not been
+  analysed, and no test for it has been added.
+
+Survivor 112 of the earlier run is no longer drawn. The analysis below is
+that of the run of 2026-12-22, with its numbers.
 
 The mutation check leaves three control mutants as survivors: the tool's
 proof did not decide them in its time, so they are neither caught nor

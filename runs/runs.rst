@@ -27,6 +27,10 @@ T1    global rt. -44.4        -0.25        +10.0     0        not run   n/a     
 S1    placement  +7.7         0            +34.7     n/a      n/a       14,369     s1_scan_stitch.rst
 S1    clock tree -159.8       -10.33       +8.4      n/a      n/a       15,951     s1_scan_stitch.rst
 E1    eco repair -41.5        -0.17        +5.0      n/a      not run   15,949     e1_post_route_repair.rst
+C3    clock tree -1,326.5     -2,857       -1,747.7  n/a      n/a       n/a        c3_flat_gates.rst
+F3    placement  +8.2         0            +27.0     n/a      n/a       14,988     f3_closure.rst
+F3    clock tree -53.1        -1.14        +6.9      n/a      n/a       16,191     f3_closure.rst
+F3    global rt. -55.5        -0.71        +10.0     0        not run   16,228     f3_closure.rst
 ===== ========== ============ ============ ========= ======== ========= ========== ==========================
 
 The final rows' timing is the sign-off command's, with extracted

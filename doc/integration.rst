@@ -6,9 +6,11 @@ Havant-SLTX integration
 placed cells. Its views for the SoC are built by ``make handoff`` from the
 final database of a run (see Hand-off views in README.rst).
 
-Every measured figure names its run. The figures below are from run F2
-(commit d2ccf7f) and are replaced when a later run is handed off. A figure
-marked *F2* in a table is such a figure; the others are design values.
+Every measured figure names its run. The figures below are from run F3
+(the flow of commit 6d0c88e) and are replaced when a later run is handed
+off. A figure marked *F3* in a table is such a figure. A figure marked *F2*
+is from the earlier run F2 (commit d2ccf7f) and stands where run F3 does not
+yet give its own. The others are design values.
 
 Views
 -----
@@ -69,7 +71,7 @@ Supply straps                    M8 (horizontal) and M9 (vertical)
 The pins run west to east in the order frozen with the RTL:
 
 =========================== ======= =================
-Group                       Pins    x (um), *F2*
+Group                       Pins    x (um), *F3*
 =========================== ======= =================
 ``tb_``                     211     3.408 to 102.768
 ``lim_``                    66      104.192 to 134.976
@@ -127,10 +129,12 @@ SRAM power assumed                                4 mW each ``fakeram_256x128``,
 Standard-cell power assumed                       the sign-off workload's
 ================================================= ===============================
 
-The block's figure holds only with the bumps directly above it at the
-positions above. If the SoC feeds the block through its own M9 or a coarser
-bump pattern, the lateral drop in the SoC's metal comes out of the 0.39%,
-and the block's share must be analysed again with the SoC's feed points.
+The block's own drop is the figure of run F2, because the sign-off grid
+analysis of run F3 is not yet available. The block's figure holds only with
+the bumps directly above it at the positions above. If the SoC feeds the
+block through its own M9 or a coarser bump pattern, the lateral drop in the
+SoC's metal comes out of the 0.39%, and the block's share must be analysed
+again with the SoC's feed points.
 
 Clocks
 ------
@@ -154,8 +158,8 @@ BUFx4 on the clock pin and the 5% derates (late, early, in ps):
 ========= ============ ============ ======
 Clock     SS           FF           Run
 ========= ============ ============ ======
-``clk``   672.6, 575.9 396.1, 341.4 *F2*
-``hclk``  73.1, 61.1   43.3, 36.7   *F2*
+``clk``   466.8, 400.1 279.0, 240.8 *F3*
+``hclk``  72.2, 60.5   42.7, 36.2   *F3*
 ========= ============ ============ ======
 
 The clock trees are built inside the block and are propagated in every view.
@@ -265,26 +269,27 @@ delays (max, min, in ps) are:
 =================== ====== ================ =============== =============== ===============
 Budget              Clock  Input, SS        Output, SS      Input, FF       Output, FF
 =================== ====== ================ =============== =============== ===============
-405 (``tb_``,       clk    1077.6, 575.9    -267.6, -575.9  801.1, 341.4    8.9, -341.4
+405 (``tb_``,       clk    871.8, 400.1     -61.8, -400.1   684.0, 240.8    126.0, -240.8
 ``sci_``)
-450 (``rssi_``,     clk    1122.6, 575.9    -222.6, -575.9  846.1, 341.4    53.9, -341.4
+450 (``rssi_``,     clk    916.8, 400.1     -16.8, -400.1   729.0, 240.8    171.0, -240.8
 ``lim_``, scan)
-360 (``re_``)       clk    1032.6, 575.9    -312.6, -575.9  756.1, 341.4    -36.1, -341.4
-450                 hclk   523.1, 61.1      -               493.3, 36.7     -
+360 (``re_``)       clk    826.8, 400.1     -106.8, -400.1  639.0, 240.8    81.0, -240.8
+450                 hclk   522.2, 60.5      -               492.7, 36.2     -
 (``scan_in[11]``)
-1250 (``ahb_``)     hclk   1323.1, 61.1     1176.9, -61.1   1293.3, 36.7    1206.7, -36.7
-3000 (shift)        clk    3672.6, 575.9    2327.4, -575.9  3396.1, 341.4   2603.9, -341.4
-3000 (shift)        hclk   3073.1, 61.1     2926.9, -61.1   3043.3, 36.7    2956.7, -36.7
+1250 (``ahb_``)     hclk   1322.2, 60.5     1177.8, -60.5   1292.7, 36.2    1207.3, -36.2
+3000 (shift)        clk    3466.8, 400.1    2533.2, -400.1  3279.0, 240.8   2721.0, -240.8
+3000 (shift)        hclk   3072.2, 60.5     2927.8, -60.5   3042.7, 36.2    2957.3, -36.2
 =================== ====== ================ =============== =============== ===============
 
-These are figures of run F2 (*F2*), and each SDC states its mean arrivals in
+These are figures of run F3 (*F3*), and each SDC states its mean arrivals in
 its first lines.
 
 Sign-off times the same budgets against the clock pin of a flip-flop that
 lies near the mean (``-reference_pin``). On run F2 that pin's arrival was
 3.5 ps later than the mean at SS, and the worst slack of each interface with
 the hand-off SDC differed from that with the reference pin by the same
-3.5 ps (*F2*).
+3.5 ps (*F2*). These two figures are from run F2, because the sign-off of
+run F3 has not yet reported them.
 
 The block's own share of each interface, from the timing models (worst pin
 of each group, output at 11.5 fF, ps from the edge at the clock pin):
@@ -293,23 +298,23 @@ of each group, output at 11.5 fF, ps from the edge at the clock pin):
 Ports               Clock  Setup, SS  Hold, FF   Clock to      Clock to
                                                  output, SS    output, FF
 =================== ====== ========== ========== ============= =============
-``tb_``             clk    -176.3     296.5      975.6         584.1
-``sci_``            clk    -235.1     287.3      908.3         543.3
-``rssi_``           clk    -282.5     285.7      870.2         523.9
-``re_``             clk    -172.2     284.6      898.5         448.6
-``lim_``            clk    -287.8     281.6      906.1         483.4
-``ahb_``            hclk   158.6      11.9       254.1         99.4
-``rst_n``           clk    -619.5     -          -             -
-``hresetn``         hclk   54.3       -          -             -
+``tb_``             clk    2.7        189.5      762.6         470.5
+``sci_``            clk    -4.6       185.6      726.9         417.4
+``rssi_``           clk    -130.8     184.2      700.1         398.9
+``re_``             clk    21.2       181.6      631.2         356.3
+``lim_``            clk    -180.5     180.7      685.2         385.8
+``ahb_``            hclk   140.7      11.4       244.1         130.5
+``rst_n``           clk    -362.3     -          -             -
+``hresetn``         hclk   59.0       -          -             -
 =================== ====== ========== ========== ============= =============
 
-These are figures of run F2 (*F2*). Setup is the latest arrival before the
+These are figures of run F3 (*F3*). Setup is the latest arrival before the
 edge at the clock pin (a negative value lies after the edge, because the
-flip-flops are clocked some 670 ps later at SS), hold the earliest change
-after it, and clock to output includes the insertion delay. The models give
-the insertion delay of ``clk`` as 502.7 to 707.0 ps at SS and 280.2 to
-454.3 ps at FF, and of ``hclk`` as 50.0 to 55.9 ps and 31.6 to 36.0 ps
-(rising edge, no driver, *F2*).
+flip-flops are clocked 466.8 ps later on average at SS), hold the earliest
+change after it, and clock to output includes the insertion delay. The
+models give the insertion delay of ``clk`` as 272.6 to 455.7 ps at SS and
+175.4 to 293.0 ps at FF, and of ``hclk`` as 49.1 to 55.3 ps and 30.9 to
+36.0 ps (rising edge, no driver, *F3*).
 
 Functionally, ``lim_valid`` rises no later than the seventh ``clk`` edge
 after the descriptor's beat is taken, and the limits words leave in
@@ -320,8 +325,9 @@ Scan
 
 Scan replaces every flip-flop except the reset synchronisers with SDFHx1 and
 stitches them into 12 chains, ``scan_in[k]`` to ``scan_out[k]``. Each chain
-is ordered by clock branch and then by location. Run F2 has 18,585 scan
-flip-flops (*F2*).
+is ordered by clock branch and then by location, and every synchroniser's
+first stage comes ahead of its own second stage. Run F3 has 19,640 scan
+flip-flops (*F3*).
 
 =============== ============================================================
 Input           Shift mode
@@ -338,8 +344,8 @@ Input           Shift mode
 
 In the functional mode both ``scan_en`` and ``test_mode`` are held at 0 by
 case analysis, and the SoC must tie or drive them low. ``scan_en`` reaches
-the SE pins through a buffer tree of its own, and its slew at the pins is an
-open item.
+the SE pins through a buffer tree of its own, and on run F3 its slew at the
+pins meets the limit.
 
 Chain 11 starts with the ``hclk`` flip-flops of the AHB bridge and continues
 into ``clk`` flip-flops through a lockup latch (``scan_lockup_11``, DLLx1),
@@ -353,7 +359,7 @@ OpenSTA passes no rising edge through an ICG whose test enable is held at 1,
 so with the shift SDC as written every flip-flop behind a clock gate is
 untimed in OpenSTA. The hand-off's shift-mode reports therefore hold the
 scan flip-flops' SE pins at 1 in place of the ``scan_en`` port. They then
-find the same worst shift hold as sign-off, -7.6 ps at FF (*F2*). An
+find the same worst shift hold as sign-off, -0.9 ps at FF (*F3*). An
 integrator who times shift mode in OpenSTA needs the same change.
 
 SRAMs
@@ -391,8 +397,11 @@ power-up both resets are applied, and then:
 1. Read ``ID`` (0x000), which returns 0x534C5458.
 2. Wait until ``STATUS[0]`` (history clear done) reads 1, about 260 ``clk``
    cycles after ``rst_n`` rises.
-3. Write ``SL_CONFIG``, ``DMRS_ID``, ``CBR_CONFIG``, ``CR_CONFIG``,
-   ``POWER_CONFIG`` and ``PATHLOSS`` where the reset values do not fit.
+3. Write ``SL_CONFIG``, ``DMRS_ID``, ``POOL_PRB``, ``CBR_CONFIG``,
+   ``CR_CONFIG``, ``POWER_CONFIG`` and ``PATHLOSS`` where the reset values
+   do not fit. ``POOL_PRB`` (0x03C, bits 11:0) is the pool's first PRB
+   counted from common resource block 0, and it sets where both DMRS
+   sequences of a TB start (interface.rst, Registers).
 4. Write every limit-table entry that a priority and a CBR range can select,
    which is all 128 at start-up, because the table is an SRAM without a
    reset. For each entry write ``LIMIT_INDEX`` (0x01C), then ``LIMIT_LO``
@@ -430,30 +439,61 @@ The block is not signed off. The sign-off misses, from signoff/pending:
 ================ ============================================================ =====
 Check            Figure                                                       Run
 ================ ============================================================ =====
-rtl              ``sci_tready`` and 15,481 of 18,623 registers' next states   F2
-                 differ from the RTL, while equivalence with the synthesised
-                 netlist and gate-level simulation pass; cause not found
-crossings        the ``hclk`` part of chain 11 ends on                        F2
-                 ``u_ahb_bridge.u_core_reset_sync.meta_reg``, a
-                 synchroniser's first stage, which feeds the lockup latch
-slack            setup -88.1 ps at SS (141 of 38,326 endpoints, 1.98 ns in    F2
-                 all), worst at the enable of ``u_rate_matcher.u_gate_unit``;
-                 hold -7.6 ps at FF on 17 scan shift endpoints
-clocks           port registers 78.8 ps from the mean at SS against 45.2 ps   F2
-                 (400 of 646); clock slew 76.2 ps against 60 ps at TT on 13
-                 read registers of ``u_coded_2``
-electrical       slew 0.440 ns against 0.32 ns on 271 scan enable pins at SS  F2
-power            partial load 22.31 mW, 64.2% of the full load's 34.76 mW,    F2
-                 against at most 40%
-placed cells     105,515 against about 50,000                                 F2
+rtl              On the global-route netlist, ``sci_tready``, 28 SRAM         *F3*
+                 address inputs and 4,006 of 19,791 registers' next states
+                 differ from the RTL. Synthesis merges equal registers, so
+                 224 registers of the RTL and 100 of the netlist have no
+                 partner and the cones that they feed are not compared.
+                 Equivalence with the synthesised netlist and gate-level
+                 simulation pass.
+slack            Setup -30.6 ps at SS on 8 of 40,496 endpoints (81 ps in      *F3*
+                 all), worst at ``u_csr.tb_count[31]``, a 32-bit counter
+                 whose increment synthesis maps as a chain of 15 OR gates.
+                 Hold -0.9 ps at FF on one SRAM write-data input in both
+                 modes. The repair stage, which these views do not include,
+                 takes the hold to +5.3 ps, while the setup stays at
+                 -30.6 ps on that counter.
+clocks           2 of 654 port registers lie more than 45.2 ps from the       *F3*
+                 mean (worst -49.7 ps after the tree and -46.2 ps on the
+                 routed database), and every SRAM is on a leaf of its own.
+                 The sign-off check on the routed database was stopped for
+                 lack of memory, so its own figures come with the release
+                 run.
+electrical       Slew up to 0.352 ns against 0.32 ns at SS on 4 data pins,    *F3*
+                 worst the SI pin of ``u_rate_matcher.u_coded_2.rdata[112]``.
+                 The scan enable pins meet the limit.
+power, partial   Partial load 9.79 mW is 47.7% of the full load's 20.51 mW    *F3*
+                 against at most 40%, an estimate from the global-route
+                 netlist. The symbol builder keeps 70% of its full-load
+                 power, and the ungated clock trunk draws 3.36 mW at every
+                 load.
+power, idle      Idle load 5.77 mW is 28.0% of the full load against at       *F3*
+                 most 15%, an estimate from the global-route netlist. The
+                 ungated trunk to 243 gates draws 3.36 mW. The ``tb_`` port
+                 registers are gated on ``tb_tready``, which is high at
+                 idle (1.27 mW), and the limiter and bridge registers run
+                 free (0.72 mW).
+placed cells     104,900 against about 50,000, with ``PARITY_ROWS`` at its    *F3*
+                 smallest setting
+RE port rate     769 RE beats a thousand cycles against at least 1,000 in     RTL
+(goal)           the slowest slot of the bench (case coding, slot 12, TBS
+                 40, MCS 21, Zc 10, Qm 8, base graph 2). One coded word
+                 holds one column of Zc bits and the port gives one refill
+                 a cycle, so two 256QAM symbols a cycle need a Zc of 16 or
+                 more.
 ================ ============================================================ =====
 
-Because the port registers sit up to 78.8 ps away from the mean arrival,
-some port paths miss their budget. With the hand-off views at SS the worst
-``tb_`` input misses setup by 53.6 ps and ``re_tready`` by 10.1 ps, while
-every other interface meets its budget and every port meets hold at FF
-(*F2*, reports/timing/). Until a later run closes them, the SoC must give
-those inputs that much more than their budget.
+The power figures are estimates from run F3's global-route netlist with
+placement parasitics, because its final power figures are not yet
+available. The RE port rate comes from the RTL bench rather than from a
+run.
+
+Some port paths miss their budget. With the hand-off views at SS the worst
+``tb_`` input (``tb_tuser[6]``) misses setup by 8.9 ps and the worst
+``sci_`` input (``sci_tvalid``) by 0.7 ps. Every other interface meets its
+budget, and every port meets hold at FF (*F3*, reports/timing/). Until a
+later run closes them, the SoC must give those inputs that much more than
+their budget.
 
 The hand-off views have these limitations of their own:
 
@@ -471,6 +511,5 @@ The hand-off views have these limitations of their own:
 * The SRAM figures are estimates (see SRAMs), and the GDS holds the SRAMs
   as abstracts.
 * ASAP7 has no antenna rules, and the abstract carries no antenna data.
-* Run F2's power reports give each load by group (sequential,
-  combinational, clock, macro) only. Tables by unit come with a later
-  ``make power``.
+* Run F3's hand-off holds no power reports, because the build holds no
+  ``make power`` output yet.

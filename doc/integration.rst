@@ -122,18 +122,17 @@ metal between the bump and the block's M9 straps, and the block's own grid.
 ================================================= ===============================
 Item                                              Value
 ================================================= ===============================
-Block's own drop, fed at the points above         2.61% (18.28 mV), *F2*
-Share left for the package, bumps and SoC metal   0.39% (2.7 mV) on each rail
+Block's own drop, fed at the points above         2.48% (17.39 mV), *F3*
+Share left for the package, bumps and SoC metal   0.52% (3.6 mV) on each rail
 SRAM power assumed                                4 mW each ``fakeram_256x128``,
                                                   2 mW each other SRAM
 Standard-cell power assumed                       the sign-off workload's
 ================================================= ===============================
 
-The block's own drop is the figure of run F2, because the sign-off grid
-analysis of run F3 is not yet available. The block's figure holds only with
+The block's figure holds only with
 the bumps directly above it at the positions above. If the SoC feeds the
 block through its own M9 or a coarser bump pattern, the lateral drop in the
-SoC's metal comes out of the 0.39%, and the block's share must be analysed
+SoC's metal comes out of the 0.52%, and the block's share must be analysed
 again with the SoC's feed points.
 
 Clocks

@@ -414,6 +414,36 @@ Changes after the freeze, each with its reason:
      - symbol, ingress and limiter unit benches, bench runs with
        ``stall=1`` and ``ready_one_in``, ``make gating``
 
+
+Size
+----
+
+The requirements estimate about 50,000 placed cells. ``PARITY_ROWS`` is at
+its smallest setting, 1, and the block is still about twice that size,
+because every unit stores and moves 128 to 384 bits a cycle. The planned
+size is therefore the measured one: 96,662 cells at flat synthesis and
+104,900 placed with the clock tree, scan, repair and port buffers (run F3).
+The design is neither padded nor cut to meet the estimate. The units
+synthesised with their hierarchy kept (run F3):
+
+======================== ======== ========== ======== ======
+Unit                     Cells    Area (um2) Flops    Macros
+======================== ======== ========== ======== ======
+``ldpc_encoder``         31,175   4,235.6    5,639    2
+``rate_matcher``         23,140   3,144.5    5,117    3
+``tb_ingress``           19,903   2,469.5    2,510    0
+``symbol_builder``       19,274   2,603.6    3,843    0
+``congestion_limiter``   8,450    1,092.1    1,659    3
+``tb_planner``           4,991    604.1      748      0
+``csr``                  1,654    220.1      372      0
+``ahb_bridge``           746      100.6      190      0
+reset synchronisers      14       1.8        4        0
+total by unit            109,362  14,473.1   20,082   8
+======================== ======== ========== ======== ======
+
+The flat netlist, optimised across unit boundaries, has 96,662 cells and
+13,539.5 um2.
+
 Floorplan
 ---------
 

@@ -31,6 +31,7 @@ C3    clock tree -1,326.5     -2,857       -1,747.7  n/a      n/a       n/a     
 F3    placement  +8.2         0            +27.0     n/a      n/a       14,988     f3_closure.rst
 F3    clock tree -53.1        -1.14        +6.9      n/a      n/a       16,191     f3_closure.rst
 F3    global rt. -55.5        -0.71        +10.0     0        not run   16,228     f3_closure.rst
+F3    final      -30.6        -0.08        -0.9      0        0, pass   16,228     f3_closure.rst
 ===== ========== ============ ============ ========= ======== ========= ========== ==========================
 
 The final rows' timing is the sign-off command's, with extracted

@@ -32,6 +32,7 @@ F3    placement  +8.2         0            +27.0     n/a      n/a       14,988  
 F3    clock tree -53.1        -1.14        +6.9      n/a      n/a       16,191     f3_closure.rst
 F3    global rt. -55.5        -0.71        +10.0     0        not run   16,228     f3_closure.rst
 F3    final      -30.6        -0.08        -0.9      0        0, pass   16,228     f3_closure.rst
+H1    hand-off   -30.6        n/a          -0.9      n/a      n/a       n/a        h1_handoff.rst
 ===== ========== ============ ============ ========= ======== ========= ========== ==========================
 
 The final rows' timing is the sign-off command's, with extracted

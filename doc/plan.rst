@@ -413,6 +413,12 @@ Changes after the freeze, each with its reason:
      - Review rows R13 and R14
      - symbol, ingress and limiter unit benches, bench runs with
        ``stall=1`` and ``ready_one_in``, ``make gating``
+   * - ``csr``: ``TB_COUNT`` and ``DROP_COUNT`` step their upper 16 bits on
+       a registered carry, set while the lower half is all ones
+     - Run F3 setup at SS, -30.6 ps at ``u_csr.tb_count[31]``, whose 32-bit
+       increment was mapped as a chain of 15 OR gates
+     - bench runs (counter reads), a bounded proof that the split counter
+       equals the 32-bit one at every count
 
 
 Size

@@ -200,15 +200,30 @@ module csr (
     .gated_clk   (count_clk)
   );
 
+  // each counter steps its upper half on a registered carry, which is set
+  // while the lower half is all ones, to keep the increment to 16 bits a cycle
+  logic tb_low_full;
+  logic drop_low_full;
+
   always_ff @(posedge count_clk) begin
     if (!rst_n) begin
-      tb_count   <= '0;
-      drop_count <= '0;
+      tb_count      <= '0;
+      drop_count    <= '0;
+      tb_low_full   <= 1'b0;
+      drop_low_full <= 1'b0;
     end else begin
-      if (tb_seen)
-        tb_count <= tb_count + 32'd1;
-      if (drop_seen)
-        drop_count <= drop_count + 32'd1;
+      if (tb_seen) begin
+        tb_count[15:0] <= tb_count[15:0] + 16'd1;
+        tb_low_full    <= tb_count[15:0] == 16'hfffe;
+        if (tb_low_full)
+          tb_count[31:16] <= tb_count[31:16] + 16'd1;
+      end
+      if (drop_seen) begin
+        drop_count[15:0] <= drop_count[15:0] + 16'd1;
+        drop_low_full    <= drop_count[15:0] == 16'hfffe;
+        if (drop_low_full)
+          drop_count[31:16] <= drop_count[31:16] + 16'd1;
+      end
     end
   end
 

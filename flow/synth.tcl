@@ -25,6 +25,12 @@ if {$hierarchical} {
 read_slang -D SYNTHESIS --top $top {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# Equal registers stay apart. The RTL copies some on purpose (the address of
+# each coded SRAM, the encoder's lane controls) to keep its nets short, and
+# the netlist then holds every register of the RTL under its own name.
+yosys proc
+setattr -set keep 1 {t:$*dff*}
+
 # the wrappers own every clock gate, so the ICG cells are kept as instantiated
 setattr -set keep 1 t:ICGx*
 

@@ -417,8 +417,7 @@ Changes after the freeze, each with its reason:
        a registered carry, set while the lower half is all ones
      - Run F3 setup at SS, -30.6 ps at ``u_csr.tb_count[31]``, whose 32-bit
        increment was mapped as a chain of 15 OR gates
-     - bench runs (counter reads), a bounded proof that the split counter
-       equals the 32-bit one at every count
+     - bench runs (counter reads), ``equiv`` and ``rtl`` on the next run
 
 
 Size

@@ -413,6 +413,16 @@ Changes after the freeze, each with its reason:
      - Review rows R13 and R14
      - symbol, ingress and limiter unit benches, bench runs with
        ``stall=1`` and ``ready_one_in``, ``make gating``
+   * - ``tb_ingress``: the head and spare entries of the ``tb_`` port clock
+       only on a beat taken at the pin (``tb_tvalid`` with ``tready_q``) or,
+       for the head, on a pop; the descriptor registers only on a beat taken
+       while a start is expected
+     - ``make power`` of run F3 fails on idle power, 27.6% of full load
+       against 15%: the three gates followed ``tready_q``, which is high
+       whenever the port is idle, and drew 1.26 mW at idle
+     - bench runs (``FIGURE`` lines unchanged), ingress unit bench; at RTL the
+       clocked register-cycles of the idle window fall from 1,126 to 750 a
+       cycle
 
 
 Size

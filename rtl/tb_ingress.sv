@@ -157,7 +157,9 @@ module tb_ingress (
   // the wide registers load on every beat that could be taken, from registers
   // alone: desc_open is tready_q with expect_start, so nothing is pending then
   // and the descriptor is not read, and tready_q implies an empty spare entry.
-  // Their gates follow the same registers, so that a stalled port stops them.
+  // The gates open only on a beat taken at the pin (tb_tvalid with tready_q,
+  // and desc_open for the descriptor) or, for the head, on a pop, so that an
+  // idle port with tready_q high does not clock them.
   logic desc_clk;
   logic head_clk;
   logic spare_clk;
@@ -165,7 +167,7 @@ module tb_ingress (
   clock_gate u_desc_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (desc_open),
+    .enable      (desc_open && tb_tvalid),
     .test_enable (test_enable),
     .gated_clk   (desc_clk)
   );
@@ -173,7 +175,7 @@ module tb_ingress (
   clock_gate u_head_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (tready_q || head_pop),
+    .enable      (pin_handshake || head_pop),
     .test_enable (test_enable),
     .gated_clk   (head_clk)
   );
@@ -181,7 +183,7 @@ module tb_ingress (
   clock_gate u_spare_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (tready_q),
+    .enable      (pin_handshake),
     .test_enable (test_enable),
     .gated_clk   (spare_clk)
   );

@@ -423,6 +423,16 @@ Changes after the freeze, each with its reason:
      - bench runs (``FIGURE`` lines unchanged), ingress unit bench; at RTL the
        clocked register-cycles of the idle window fall from 1,126 to 750 a
        cycle
+   * - ``sram_256x32``, ``sram_256x64``, ``sram_128x64``,
+       ``congestion_limiter``, ``limiter_slot_path``: the address and data
+       registers beside each limiter memory clock only with a request and
+       the read capture only in the cycle after a read; the S-RSSI pin
+       registers only on a beat taken at the pin
+     - ``make power`` of run F3 fails on idle power (27.6% against 15%); the
+       limiter's slot path and the bridge ran free and drew 0.72 mW at idle
+     - bench runs (``FIGURE`` lines unchanged), limiter unit benches and
+       their four-state check; at RTL 328 fewer registers run free, and the
+       idle window's clocked register-cycles fall from 750 to 424 a cycle
 
 
 Size

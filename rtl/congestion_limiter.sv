@@ -146,30 +146,36 @@ module congestion_limiter (
   );
 
   sram_256x32 u_cbr_hist (
-    .clk   (clk),
-    .req   (cbr_req),
-    .write (cbr_write),
-    .addr  (cbr_addr),
-    .wdata (cbr_wdata),
-    .rdata (cbr_rdata)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .req         (cbr_req),
+    .write       (cbr_write),
+    .addr        (cbr_addr),
+    .wdata       (cbr_wdata),
+    .rdata       (cbr_rdata)
   );
 
   sram_256x64 u_cr_hist (
-    .clk   (clk),
-    .req   (cr_req),
-    .write (cr_write),
-    .addr  (cr_addr),
-    .wdata (cr_wdata),
-    .rdata (cr_rdata)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .req         (cr_req),
+    .write       (cr_write),
+    .addr        (cr_addr),
+    .wdata       (cr_wdata),
+    .rdata       (cr_rdata)
   );
 
   sram_128x64 u_limit_table (
-    .clk   (clk),
-    .req   (table_req),
-    .write (table_write),
-    .addr  (table_addr),
-    .wdata (table_wdata),
-    .rdata (table_rdata)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .req         (table_req),
+    .write       (table_write),
+    .addr        (table_addr),
+    .wdata       (table_wdata),
+    .rdata       (table_rdata)
   );
 
 endmodule

@@ -164,8 +164,19 @@ module limiter_slot_path (
     end
   end
 
-  // the pins go straight into flops; beat_valid says whether they hold a beat
-  always_ff @(posedge clk) begin
+  // the pins go straight into flops, clocked only on a beat taken at the pin;
+  // beat_valid says whether they hold a beat
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (rssi_tvalid & rssi_tready),
+    .test_enable (test_enable),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     beat_rssi <= rssi_tdata;
     beat_last <= rssi_tlast;
   end

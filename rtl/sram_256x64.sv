@@ -1,5 +1,7 @@
 module sram_256x64 (
   input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             req,
   input  logic             write,
   input  logic [7:0]       addr,
@@ -15,13 +17,25 @@ module sram_256x64 (
   logic [63:0]     ram_rdata;
   logic             read_done;
 
+  // address and data are clocked only with a request
+  logic clk_input;
+
   always_ff @(posedge clk) begin
     ram_ce <= req;
     ram_we <= req & write;
-    if (req) begin
-      ram_addr  <= addr;
-      ram_wdata <= wdata;
-    end
+  end
+
+  clock_gate u_gate_input (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (req),
+    .test_enable (test_enable),
+    .gated_clk   (clk_input)
+  );
+
+  always_ff @(posedge clk_input) begin
+    ram_addr  <= addr;
+    ram_wdata <= wdata;
   end
 
   fakeram_256x64 u_ram (
@@ -33,11 +47,23 @@ module sram_256x64 (
     .rd_out  (ram_rdata)
  );
 
-  // output capture register beside the macro
+  // output capture register beside the macro, clocked only in the cycle after a read
+  logic clk_capture;
+
   always_ff @(posedge clk) begin
     read_done <= ram_ce & ~ram_we;
-    if (read_done)
-      rdata <= ram_rdata;
+  end
+
+  clock_gate u_gate_capture (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (read_done),
+    .test_enable (test_enable),
+    .gated_clk   (clk_capture)
+  );
+
+  always_ff @(posedge clk_capture) begin
+    rdata <= ram_rdata;
   end
 
 endmodule

@@ -311,6 +311,23 @@ is therefore flat:
   logic and wire at SS against 710 ps for a register path. Every select of the
   rotator levels is copied into each lane.
 
+Coarse gates after run F3. Run F3 found the ungated trunk, from the root to
+243 fine gates and about 800 free-running registers all over the die, drawing
+3.26 mW at every load, so a transmit unit that has nothing to do now hangs
+off the trunk behind one coarse gate (``u_coarse_gate``), with its fine gates
+below it, two gates deep. Its enable register ``coarse_enable`` is clocked by
+the ungated ``clk`` beside the gate, and is set from the next values of the
+unit's fine enables (for the encoder: the unit's condition, which already
+holds every input request, and the fetch, stage and rotate enables; every
+other enable of the encoder is ANDed with the unit's condition). The coarse
+enable is therefore high in every cycle in which any fine enable is, each
+fine gate pulses exactly as it did on the root clock, and there is no
+wake-up cycle beyond the one the unit's condition already had: a request
+raised in cycle t opens the unit in cycle t+1, as before. The fine enable
+registers stay on the ungated ``clk``. The clock tree stage must place each
+coarse gate near its unit and tap the coarse enable register from the gate's
+own input branch; that early tap is timed like any register path.
+
 The clock tree stage builds a trunk from each clock port, places every gate
 at the centroid of the registers that it clocks, and builds a short tree
 below each gate. An enable then loses only the one or two buffer levels
@@ -433,6 +450,18 @@ Changes after the freeze, each with its reason:
      - bench runs (``FIGURE`` lines unchanged), limiter unit benches and
        their four-state check; at RTL 328 fewer registers run free, and the
        idle window's clocked register-cycles fall from 750 to 424 a cycle
+   * - ``ldpc_encoder``, ``ldpc_lane``: a coarse gate whose enable register
+       is the OR of the next values of the unit's condition and the fetch,
+       stage and rotate enables; every fine gate of the unit takes its clock
+       (lane gates through a new ``gate_clk`` input), fine enable registers
+       stay on ``clk``
+     - ``make power`` of run F3 fails on idle power (27.6% against 15%) and
+       partial power (47.3% against 40%); 3.26 mW of the idle power is the
+       ungated trunk to 243 fine gates and the free-running registers
+     - bench runs (``FIGURE`` lines unchanged), a count that every fine gate
+       of the bench gives as many pulses as its enable on the root clock
+       would, encoder unit bench, ``make gating`` and ``make gating-faults``;
+       at RTL 74 fewer gate clock pins hang on the trunk
 
 
 Size

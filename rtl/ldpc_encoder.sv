@@ -61,6 +61,9 @@ module ldpc_encoder #(
   logic unit_next;
   logic unit_clk;
 
+  // every gate of the unit hangs below the coarse gate at the end of this file
+  logic coarse_clk;
+
   assign unit_next = (state_next != IDLE) | enc_valid | cb_ready_valid | info_wr_valid;
 
   always_ff @(posedge clk) begin
@@ -71,7 +74,7 @@ module ldpc_encoder #(
   end
 
   clock_gate u_unit_gate (
-    .clk         (clk),
+    .clk         (coarse_clk),
     .rst_n       (rst_n),
     .enable      (unit_enable),
     .test_enable (test_enable),
@@ -108,7 +111,7 @@ module ldpc_encoder #(
   end
 
   clock_gate u_parameter_gate (
-    .clk         (clk),
+    .clk         (coarse_clk),
     .rst_n       (rst_n),
     .enable      (parameter_enable),
     .test_enable (test_enable),
@@ -430,16 +433,19 @@ module ldpc_encoder #(
   // and once after each change of state. a freeze rewinds and refetches one
   // entry in its first two cycles, after which they hold until it ends.
   logic fetch_enable;
+  logic fetch_enable_next;
+
+  assign fetch_enable_next = ((state_next == RUN) & ~(frozen_next & freeze & freeze_before)) | (state_next != state);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       fetch_enable <= 1'b0;
     else
-      fetch_enable <= ((state_next == RUN) & ~(frozen_next & freeze & freeze_before)) | (state_next != state);
+      fetch_enable <= fetch_enable_next;
   end
 
   clock_gate u_fetch_gate (
-    .clk         (clk),
+    .clk         (coarse_clk),
     .rst_n       (rst_n),
     .enable      (fetch_enable),
     .test_enable (test_enable),
@@ -542,12 +548,15 @@ module ldpc_encoder #(
   // after each fetch, so it holds that entry by the time it is issued. every
   // later stage is clocked only when it takes a valid entry.
   logic [Stages-1:0] stage_enable;
+  logic [Stages-1:0] stage_enable_next;
+
+  assign stage_enable_next = {stage_valid_next[Stages-2:0] & {(Stages-1){~frozen_next}}, fetch_load};
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       stage_enable <= '0;
     else
-      stage_enable <= {stage_valid_next[Stages-2:0] & {(Stages-1){~frozen_next}}, fetch_load};
+      stage_enable <= stage_enable_next;
   end
 
   for (genvar stage = 0; stage < Stages; stage++) begin : g_stage
@@ -556,7 +565,7 @@ module ldpc_encoder #(
     stage_entry_t entry_held;
 
     clock_gate u_stage_gate (
-      .clk         (clk),
+      .clk         (coarse_clk),
       .rst_n       (rst_n),
       .enable      (stage_enable[stage]),
       .test_enable (test_enable),
@@ -765,17 +774,20 @@ module ldpc_encoder #(
 
   // rotate and accumulate stage gate, open as either stage takes a valid entry
   logic rotate_enable;
+  logic rotate_enable_next;
   logic rotate_clk;
+
+  assign rotate_enable_next = (stage_valid_next[Stages-1] | rotate_valid_next) & ~frozen_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       rotate_enable <= 1'b0;
     else
-      rotate_enable <= (stage_valid_next[Stages-1] | rotate_valid_next) & ~frozen_next;
+      rotate_enable <= rotate_enable_next;
   end
 
   clock_gate u_rotate_gate (
-    .clk         (clk),
+    .clk         (coarse_clk),
     .rst_n       (rst_n),
     .enable      (rotate_enable),
     .test_enable (test_enable),
@@ -894,7 +906,7 @@ module ldpc_encoder #(
     assign circulant_next[slice*SliceBits +: SliceBits] = chosen & slice_mask[slice*SliceBits +: SliceBits];
 
     clock_gate u_circulant_gate (
-      .clk         (clk),
+      .clk         (coarse_clk),
       .rst_n       (rst_n),
       .enable      (circulant_enable[slice]),
       .test_enable (test_enable),
@@ -921,6 +933,7 @@ module ldpc_encoder #(
 
     ldpc_lane u_lane (
       .clk              (clk),
+      .gate_clk         (coarse_clk),
       .rst_n            (rst_n),
       .test_enable      (test_enable),
       .slice_on         (slice_on),
@@ -973,7 +986,7 @@ module ldpc_encoder #(
       logic [SliceBits-1:0] parity_slice;
 
       clock_gate u_parity_gate (
-        .clk         (clk),
+        .clk         (coarse_clk),
         .rst_n       (rst_n),
         .enable      (parity_enable[k][slice]),
         .test_enable (test_enable),
@@ -1000,7 +1013,7 @@ module ldpc_encoder #(
   end
 
   clock_gate u_coded_gate (
-    .clk         (clk),
+    .clk         (coarse_clk),
     .rst_n       (rst_n),
     .enable      (coded_enable),
     .test_enable (test_enable),
@@ -1010,5 +1023,29 @@ module ldpc_encoder #(
   always_ff @(posedge coded_clk) begin
     cw_data <= coded_from_result ? result : circulant;
   end
+
+  // coarse gate of the unit. Every fine enable is a register on clk whose next
+  // value is the unit's condition or one of the fetch, stage and rotate
+  // enables, or is ANDed with the unit's condition (parameter, circulant, lane,
+  // parity and coded enables). The coarse enable is the OR of those next
+  // values, registered on clk beside the gate, so it is high in every cycle in
+  // which any fine enable is, and each fine gate pulses exactly as it did on
+  // the root clock. At idle the whole unit hangs off the trunk behind one gate.
+  logic coarse_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      coarse_enable <= 1'b0;
+    else
+      coarse_enable <= unit_next | fetch_enable_next | (|stage_enable_next) | rotate_enable_next;
+  end
+
+  clock_gate u_coarse_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (coarse_enable),
+    .test_enable (test_enable),
+    .gated_clk   (coarse_clk)
+  );
 
 endmodule

@@ -1,5 +1,6 @@
 module ldpc_lane (
   input  logic         clk,
+  input  logic         gate_clk,
   input  logic         rst_n,
   input  logic         test_enable,
   input  logic [7:0]   slice_on,
@@ -103,7 +104,7 @@ module ldpc_lane (
 
   for (genvar slice = 0; slice < Slices; slice++) begin : g_slice
     clock_gate u_select_gate (
-      .clk         (clk),
+      .clk         (gate_clk),
       .rst_n       (rst_n),
       .enable      (select_enable[slice]),
       .test_enable (test_enable),
@@ -111,7 +112,7 @@ module ldpc_lane (
     );
 
     clock_gate u_mid_gate (
-      .clk         (clk),
+      .clk         (gate_clk),
       .rst_n       (rst_n),
       .enable      (mid_enable[slice]),
       .test_enable (test_enable),
@@ -119,7 +120,7 @@ module ldpc_lane (
     );
 
     clock_gate u_sum_gate (
-      .clk         (clk),
+      .clk         (gate_clk),
       .rst_n       (rst_n),
       .enable      (sum_enable[slice]),
       .test_enable (test_enable),

@@ -319,7 +319,9 @@ below it, two gates deep. Its enable register ``coarse_enable`` is clocked by
 the ungated ``clk`` beside the gate, and is set from the next values of the
 unit's fine enables (for the encoder: the unit's condition, which already
 holds every input request, and the fetch, stage and rotate enables; every
-other enable of the encoder is ANDed with the unit's condition). The coarse
+other enable of the encoder is ANDed with the unit's condition; for the rate
+matcher: the unit's condition and the memory port's, which hold every
+request, refill and read in flight). The coarse
 enable is therefore high in every cycle in which any fine enable is, each
 fine gate pulses exactly as it did on the root clock, and there is no
 wake-up cycle beyond the one the unit's condition already had: a request
@@ -462,6 +464,14 @@ Changes after the freeze, each with its reason:
        of the bench gives as many pulses as its enable on the root clock
        would, encoder unit bench, ``make gating`` and ``make gating-faults``;
        at RTL 74 fewer gate clock pins hang on the trunk
+   * - ``rate_matcher``, ``rate_match_setup``: a coarse gate whose enable
+       register takes the next values of the unit's condition and the memory
+       port's; every gate of the unit and of its setup, fetch, extract,
+       reader and memory wrappers takes its clock, enable registers stay on
+       ``clk``
+     - as the row above
+     - bench runs (``FIGURE`` lines unchanged) with the pulse count above,
+       rate matcher unit bench; at RTL 85 fewer gate clock pins on the trunk
 
 
 Size

@@ -1,5 +1,6 @@
 module rate_match_setup (
   input  logic         clk,
+  input  logic         gate_clk,
   input  logic         clk_unit,
   input  logic         rst_n,
   input  logic         test_enable,
@@ -121,7 +122,7 @@ module rate_match_setup (
   end
 
   clock_gate u_gate_setup (
-    .clk         (clk),
+    .clk         (gate_clk),
     .rst_n       (rst_n),
     .enable      (setup_open),
     .test_enable (test_enable),
@@ -364,7 +365,7 @@ module rate_match_setup (
     logic [15:0] entry;
 
     clock_gate u_gate_entry (
-      .clk         (clk),
+      .clk         (gate_clk),
       .rst_n       (rst_n),
       .enable      (entry_load[e]),
       .test_enable (test_enable),

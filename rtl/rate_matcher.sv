@@ -47,7 +47,7 @@ module rate_matcher #(
   output logic [383:0] cb_rsp_data
 );
 
-  // coarse gate
+  // unit gate
   logic unit_enable;
   logic unit_busy;
   logic clk_unit;
@@ -60,8 +60,24 @@ module rate_matcher #(
       unit_enable <= rm_valid || cw_valid || cw_done_valid || cb_req_valid || unit_busy;
   end
 
-  clock_gate u_gate_unit (
+  // Coarse gate above every gate of the unit. Its enable register, on clk beside
+  // the gate, is set by the next values of the unit's condition and of the
+  // memory port's: every fine enable of the unit follows a request that one of
+  // them holds or work that unit_busy counts, so each fine gate pulses as it
+  // did on the root clock. The enable registers of the fine gates stay on clk.
+  logic coarse_enable;
+  logic coarse_clk;
+
+  clock_gate u_coarse_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (coarse_enable),
+    .test_enable (test_enable),
+    .gated_clk   (coarse_clk)
+  );
+
+  clock_gate u_gate_unit (
+    .clk         (coarse_clk),
     .rst_n       (rst_n),
     .enable      (unit_enable),
     .test_enable (test_enable),
@@ -105,8 +121,17 @@ module rate_matcher #(
     end
   end
 
+  // the coarse enable register of the unit (see the coarse gate above)
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      coarse_enable <= 1'b0;
+    else
+      coarse_enable <= rm_valid || cw_valid || cw_done_valid || cb_req_valid || unit_busy
+                       || refill_soon || mem_req || port_seen;
+  end
+
   clock_gate u_gate_port (
-    .clk         (clk),
+    .clk         (coarse_clk),
     .rst_n       (rst_n),
     .enable      (port_open),
     .test_enable (test_enable),
@@ -136,7 +161,7 @@ module rate_matcher #(
   end
 
   sram_256x128 u_coded_0 (
-    .clk         (clk),
+    .clk         (coarse_clk),
     .clk_port    (clk_port),
     .rst_n       (rst_n),
     .test_enable (test_enable),
@@ -148,7 +173,7 @@ module rate_matcher #(
   );
 
   sram_256x128 u_coded_1 (
-    .clk         (clk),
+    .clk         (coarse_clk),
     .clk_port    (clk_port),
     .rst_n       (rst_n),
     .test_enable (test_enable),
@@ -160,7 +185,7 @@ module rate_matcher #(
   );
 
   sram_256x128 u_coded_2 (
-    .clk         (clk),
+    .clk         (coarse_clk),
     .clk_port    (clk_port),
     .rst_n       (rst_n),
     .test_enable (test_enable),
@@ -214,7 +239,7 @@ module rate_matcher #(
   rate_match_extract #(
     .CHUNK (CHUNK)
   ) u_extract (
-    .clk         (clk),
+    .clk         (coarse_clk),
     .clk_unit    (clk_unit),
     .rst_n       (rst_n),
     .test_enable (test_enable),
@@ -259,6 +284,7 @@ module rate_matcher #(
 
   rate_match_setup u_setup (
     .clk             (clk),
+    .gate_clk        (coarse_clk),
     .clk_unit        (clk_unit),
     .rst_n           (rst_n),
     .test_enable     (test_enable),
@@ -421,7 +447,7 @@ module rate_matcher #(
     logic reader_open;
 
     clock_gate u_gate_state (
-      .clk         (clk),
+      .clk         (coarse_clk),
       .rst_n       (rst_n),
       .enable      (state_load[i]),
       .test_enable (test_enable),
@@ -440,7 +466,7 @@ module rate_matcher #(
     end
 
     clock_gate u_gate_reader (
-      .clk         (clk),
+      .clk         (coarse_clk),
       .rst_n       (rst_n),
       .enable      (reader_open),
       .test_enable (test_enable),
@@ -450,7 +476,7 @@ module rate_matcher #(
     rate_match_reader #(
       .CHUNK (CHUNK)
     ) u_reader (
-      .clk         (clk),
+      .clk         (coarse_clk),
       .clk_reader  (clk_reader),
       .clk_state   (clk_state),
       .rst_n       (rst_n),
@@ -497,7 +523,7 @@ module rate_matcher #(
   rate_match_fetch #(
     .CHUNK (CHUNK)
   ) u_fetch (
-    .clk          (clk),
+    .clk          (coarse_clk),
     .clk_unit     (clk_unit),
     .rst_n        (rst_n),
     .test_enable  (test_enable),
@@ -613,7 +639,7 @@ module rate_matcher #(
   end
 
   clock_gate u_gate_sequence (
-    .clk         (clk),
+    .clk         (coarse_clk),
     .rst_n       (rst_n),
     .enable      (sequence_open),
     .test_enable (test_enable),
@@ -704,7 +730,7 @@ module rate_matcher #(
   end
 
   clock_gate u_gate_output (
-    .clk         (clk),
+    .clk         (coarse_clk),
     .rst_n       (rst_n),
     .enable      (output_open),
     .test_enable (test_enable),

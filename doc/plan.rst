@@ -321,7 +321,11 @@ unit's fine enables (for the encoder: the unit's condition, which already
 holds every input request, and the fetch, stage and rotate enables; every
 other enable of the encoder is ANDed with the unit's condition; for the rate
 matcher: the unit's condition and the memory port's, which hold every
-request, refill and read in flight). The coarse
+request, refill and read in flight). In the symbol builder and the ingress
+datapath the unit gate (``u_clock_gate``, ``u_gate``) already was such a
+gate, with its condition ANDed into every fine enable of the unit, and now
+also clocks those fine gates; the ``tb_`` port gates of the ingress stay on
+``clk``, since the port takes beats while the datapath sleeps. The coarse
 enable is therefore high in every cycle in which any fine enable is, each
 fine gate pulses exactly as it did on the root clock, and there is no
 wake-up cycle beyond the one the unit's condition already had: a request
@@ -472,6 +476,14 @@ Changes after the freeze, each with its reason:
      - as the row above
      - bench runs (``FIGURE`` lines unchanged) with the pulse count above,
        rate matcher unit bench; at RTL 85 fewer gate clock pins on the trunk
+   * - ``symbol_builder``, ``replay_store``, ``sci_stream``: the unit gate
+       ``u_clock_gate`` clocks every fine gate of the unit, whose enables all
+       take ``gate_open``; the replay store and SCI streams take the gate
+       clock on a new ``gate_clk`` input, and their enable registers stay on
+       ``root_clk``
+     - as the row above
+     - bench runs (``FIGURE`` lines unchanged) with the pulse count above,
+       symbol builder unit bench; at RTL 54 fewer gate clock pins on the trunk
 
 
 Size

@@ -1,6 +1,7 @@
 module replay_store (
   input  logic         clk,
   input  logic         root_clk,
+  input  logic         gate_clk,
   input  logic         rst_n,
   input  logic         test_enable,
   input  logic         open,
@@ -101,7 +102,7 @@ module replay_store (
   logic data_clk;
 
   clock_gate u_data_gate (
-    .clk         (root_clk),
+    .clk         (gate_clk),
     .rst_n       (rst_n),
     .enable      (open & (beat_valid | chunk_valid)),
     .test_enable (test_enable),
@@ -130,7 +131,7 @@ module replay_store (
     logic lane_clk;
 
     clock_gate u_lane_gate (
-      .clk         (root_clk),
+      .clk         (gate_clk),
       .rst_n       (rst_n),
       .enable      (lane_enable[lane] & open),
       .test_enable (test_enable),
@@ -158,7 +159,7 @@ module replay_store (
   end
 
   clock_gate u_request_gate (
-    .clk         (root_clk),
+    .clk         (gate_clk),
     .rst_n       (rst_n),
     .enable      (load_request & open),
     .test_enable (test_enable),
@@ -278,7 +279,7 @@ module replay_store (
     logic [127:0] data;
 
     clock_gate u_entry_gate (
-      .clk         (root_clk),
+      .clk         (gate_clk),
       .rst_n       (rst_n),
       .enable      (capture[index] & open),
       .test_enable (test_enable),

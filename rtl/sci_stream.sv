@@ -1,6 +1,7 @@
 module sci_stream (
   input  logic        clk,
   input  logic        root_clk,
+  input  logic        gate_clk,
   input  logic        rst_n,
   input  logic        test_enable,
   input  logic        open,
@@ -71,7 +72,7 @@ module sci_stream (
     logic entry_clk;
 
     clock_gate u_entry_gate (
-      .clk         (root_clk),
+      .clk         (gate_clk),
       .rst_n       (rst_n),
       .enable      (capture[index] & open),
       .test_enable (test_enable),
@@ -159,7 +160,7 @@ module sci_stream (
   logic window_clk;
 
   clock_gate u_window_gate (
-    .clk         (root_clk),
+    .clk         (gate_clk),
     .rst_n       (rst_n),
     .enable      (open & (~aligned | rsp_valid | (lag_pairs != 2'd0))),
     .test_enable (test_enable),

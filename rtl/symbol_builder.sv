@@ -118,7 +118,7 @@ module symbol_builder (
   logic setup_clk;
 
   clock_gate u_slot_gate (
-    .clk         (clk),
+    .clk         (gated_clk),
     .rst_n       (rst_n),
     .enable      (slot_take),
     .test_enable (test_enable),
@@ -126,7 +126,7 @@ module symbol_builder (
   );
 
   clock_gate u_setup_gate (
-    .clk         (clk),
+    .clk         (gated_clk),
     .rst_n       (rst_n),
     .enable      (gate_open & (slot_state == STAGE)),
     .test_enable (test_enable),
@@ -543,6 +543,7 @@ module symbol_builder (
   replay_store u_replay_store (
     .clk            (gated_clk),
     .root_clk       (clk),
+    .gate_clk       (gated_clk),
     .rst_n          (rst_n),
     .test_enable    (test_enable),
     .open           (gate_open),
@@ -588,6 +589,7 @@ module symbol_builder (
   sci_stream u_sci1_stream (
     .clk           (gated_clk),
     .root_clk      (clk),
+    .gate_clk      (gated_clk),
     .rst_n         (rst_n),
     .test_enable   (test_enable),
     .open          (gate_open),
@@ -608,6 +610,7 @@ module symbol_builder (
   sci_stream u_sci2_stream (
     .clk           (gated_clk),
     .root_clk      (clk),
+    .gate_clk      (gated_clk),
     .rst_n         (rst_n),
     .test_enable   (test_enable),
     .open          (gate_open),
@@ -663,7 +666,7 @@ module symbol_builder (
   // the sl-sch fifo clocks for a push or a pop, and a pop needs a take, which
   // needs an empty skid buffer
   clock_gate u_fifo_gate (
-    .clk         (clk),
+    .clk         (gated_clk),
     .rst_n       (rst_n),
     .enable      (gate_open & ((sl_valid & sl_ready) | (m_valid & ~skid_valid & (m_sl_symbols != 2'd0)))),
     .test_enable (test_enable),
@@ -672,7 +675,7 @@ module symbol_builder (
 
   re_map u_re_map (
     .clk            (gated_clk),
-    .root_clk       (clk),
+    .root_clk       (gated_clk),
     .rst_n          (rst_n),
     .test_enable    (test_enable),
     .open           (gate_open),
@@ -708,7 +711,7 @@ module symbol_builder (
 
   re_fetch u_re_fetch (
     .clk            (gated_clk),
-    .root_clk       (clk),
+    .root_clk       (gated_clk),
     .rst_n          (rst_n),
     .test_enable    (test_enable),
     .open           (gate_open),
@@ -791,7 +794,7 @@ module symbol_builder (
 
   re_output u_re_output (
     .clk         (gated_clk),
-    .root_clk    (clk),
+    .root_clk    (gated_clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .open        (gate_open),

@@ -484,6 +484,12 @@ Changes after the freeze, each with its reason:
      - as the row above
      - bench runs (``FIGURE`` lines unchanged) with the pulse count above,
        symbol builder unit bench; at RTL 54 fewer gate clock pins on the trunk
+   * - ``tb_ingress``: the datapath gate ``u_gate`` clocks the seven
+       datapath gates, whose enables all take ``gate_enable``; the ``tb_``
+       port gates stay on ``clk``
+     - as the row above
+     - bench runs (``FIGURE`` lines unchanged) with the pulse count above,
+       ingress unit bench; at RTL 7 fewer gate clock pins on the trunk
 
 
 Size

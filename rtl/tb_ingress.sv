@@ -277,7 +277,7 @@ module tb_ingress (
   logic start_clk;
 
   clock_gate u_start_gate (
-    .clk         (clk),
+    .clk         (gated_clk),
     .rst_n       (rst_n),
     .enable      (gate_enable & (seg_take || setup)),
     .test_enable (test_enable),
@@ -373,7 +373,7 @@ module tb_ingress (
   logic feed_clk;
 
   clock_gate u_feed_gate (
-    .clk         (clk),
+    .clk         (gated_clk),
     .rst_n       (rst_n),
     .enable      (gate_enable & (seg_take || feed_write)),
     .test_enable (test_enable),
@@ -600,7 +600,7 @@ module tb_ingress (
   assign rewind_out = rewind_bits[2][0] ? rewind_1 : rewind_f;
 
   clock_gate u_check_gate (
-    .clk         (clk),
+    .clk         (gated_clk),
     .rst_n       (rst_n),
     .enable      (gate_enable & (seg_take || setup || check_valid || second_pass || (rewind_valid != 3'b000))),
     .test_enable (test_enable),
@@ -921,7 +921,7 @@ module tb_ingress (
   logic merge_clk;
 
   clock_gate u_rotate_gate (
-    .clk         (clk),
+    .clk         (gated_clk),
     .rst_n       (rst_n),
     .enable      (gate_enable & issue),
     .test_enable (test_enable),
@@ -929,7 +929,7 @@ module tb_ingress (
   );
 
   clock_gate u_merge_gate (
-    .clk         (clk),
+    .clk         (gated_clk),
     .rst_n       (rst_n),
     .enable      (gate_enable & rotate_valid),
     .test_enable (test_enable),
@@ -1019,7 +1019,7 @@ module tb_ingress (
   logic out_clk;
 
   clock_gate u_circulant_gate (
-    .clk         (clk),
+    .clk         (gated_clk),
     .rst_n       (rst_n),
     .enable      (gate_enable & (block_begin || merge_valid)),
     .test_enable (test_enable),
@@ -1027,7 +1027,7 @@ module tb_ingress (
   );
 
   clock_gate u_out_gate (
-    .clk         (clk),
+    .clk         (gated_clk),
     .rst_n       (rst_n),
     .enable      (gate_enable & merge_valid & merge_completes),
     .test_enable (test_enable),
@@ -1071,7 +1071,9 @@ module tb_ingress (
                           && !(out_valid && (out_block == ready_block));
   assign cb_ready_block = ready_block;
 
-  // coarse gate for the datapath
+  // coarse gate for the datapath: the seven datapath gates take its clock,
+  // two gates deep, and each of their enables is ANDed with gate_enable, so
+  // they pulse as they did on the root clock; the port gates stay on clk
 
   always_ff @(posedge clk) begin
     if (!rst_n)

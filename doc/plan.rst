@@ -490,6 +490,19 @@ Changes after the freeze, each with its reason:
      - as the row above
      - bench runs (``FIGURE`` lines unchanged) with the pulse count above,
        ingress unit bench; at RTL 7 fewer gate clock pins on the trunk
+   * - ``re_fetch``, ``symbol_builder``: the DMRS jump registers (counts,
+       powers, coefficients and the four sequence starts) clock only in
+       set-up, in the power, load, X1 and X2 states and in the last cycle of
+       the wait; the sequence starts ``init_pscch`` and ``init_dmrs`` only
+       as they load; the two products only while they clear or count
+     - ``make power`` of run F3 fails on partial power (47.3% against 40%):
+       the symbol builder keeps 70% of its full-load power at partial load,
+       mostly its unit gate's 513 registers, clocked while a slot is in
+       flight
+     - bench runs (``FIGURE`` lines unchanged) with the pulse count above,
+       symbol builder unit bench; at RTL the unit gate keeps 312 of 667
+       registers, and the symbol builder's clocked register-cycles at partial
+       load fall from 765 to 452 a cycle
 
 
 Size

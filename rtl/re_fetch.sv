@@ -190,7 +190,26 @@ module re_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The jump registers change only in set-up and in the power, load, X1 and X2
+  // states. In WAIT they take the same values each cycle and nothing reads them
+  // until X2, so they are clocked only in WAIT's last cycle; in READY and IDLE
+  // they hold.
+  logic jump_enable;
+  logic jump_clk;
+
+  assign jump_enable = open & (setup_load | (jump_state == JUMP_POWER) | (jump_state == JUMP_LOAD)
+                               | (jump_state == JUMP_X1) | (jump_state == JUMP_X2)
+                               | ((jump_state == JUMP_WAIT) & init_ready));
+
+  clock_gate u_jump_gate (
+    .clk         (root_clk),
+    .rst_n       (rst_n),
+    .enable      (jump_enable),
+    .test_enable (test_enable),
+    .gated_clk   (jump_clk)
+  );
+
+  always_ff @(posedge jump_clk) begin
     if (setup_load) begin
       jump_count <= 5'd11;
       prb_bits   <= dmrs_prb;

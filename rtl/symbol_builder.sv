@@ -258,7 +258,18 @@ module symbol_builder (
     .x2     (offset_out)
   );
 
-  always_ff @(posedge gated_clk) begin
+  // the sequence starts are clocked only as they load
+  logic init_clk;
+
+  clock_gate u_init_gate (
+    .clk         (gated_clk),
+    .rst_n       (rst_n),
+    .enable      (gate_open & (scramble_strobe | (init_state == INIT_PSCCH) | (init_state == INIT_DMRS))),
+    .test_enable (test_enable),
+    .gated_clk   (init_clk)
+  );
+
+  always_ff @(posedge init_clk) begin
     if (scramble_strobe | (init_state == INIT_PSCCH))
       init_pscch <= offset_out;
     if (init_state == INIT_DMRS)
@@ -293,7 +304,18 @@ module symbol_builder (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  // the products are clocked only while they clear or count
+  logic product_clk;
+
+  clock_gate u_product_gate (
+    .clk         (gated_clk),
+    .rst_n       (rst_n),
+    .enable      (gate_open & (((slot_state == STAGE) & (setup_count == 4'd1)) | (product_count != 9'd0))),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     if ((slot_state == STAGE) & (setup_count == 4'd1)) begin
       pscch_product <= 14'd0;
       dmrs_product  <= 14'd0;

@@ -311,6 +311,29 @@ is therefore flat:
   logic and wire at SS against 710 ps for a register path. Every select of the
   rotator levels is copied into each lane.
 
+Coarse gates after run F3. Run F3 found the ungated trunk, from the root to
+243 fine gates and about 800 free-running registers all over the die, drawing
+3.26 mW at every load, so a transmit unit that has nothing to do now hangs
+off the trunk behind one coarse gate (``u_coarse_gate``), with its fine gates
+below it, two gates deep. Its enable register ``coarse_enable`` is clocked by
+the ungated ``clk`` beside the gate, and is set from the next values of the
+unit's fine enables (for the encoder: the unit's condition, which already
+holds every input request, and the fetch, stage and rotate enables; every
+other enable of the encoder is ANDed with the unit's condition; for the rate
+matcher: the unit's condition and the memory port's, which hold every
+request, refill and read in flight). In the symbol builder and the ingress
+datapath the unit gate (``u_clock_gate``, ``u_gate``) already was such a
+gate, with its condition ANDed into every fine enable of the unit, and now
+also clocks those fine gates; the ``tb_`` port gates of the ingress stay on
+``clk``, since the port takes beats while the datapath sleeps. The coarse
+enable is therefore high in every cycle in which any fine enable is, each
+fine gate pulses exactly as it did on the root clock, and there is no
+wake-up cycle beyond the one the unit's condition already had: a request
+raised in cycle t opens the unit in cycle t+1, as before. The fine enable
+registers stay on the ungated ``clk``. The clock tree stage must place each
+coarse gate near its unit and tap the coarse enable register from the gate's
+own input branch; that early tap is timed like any register path.
+
 The clock tree stage builds a trunk from each clock port, places every gate
 at the centroid of the registers that it clocks, and builds a short tree
 below each gate. An enable then loses only the one or two buffer levels
@@ -418,6 +441,73 @@ Changes after the freeze, each with its reason:
      - Run F3 setup at SS, -30.6 ps at ``u_csr.tb_count[31]``, whose 32-bit
        increment was mapped as a chain of 15 OR gates
      - bench runs (counter reads), ``equiv`` and ``rtl`` on the next run
+   * - ``tb_ingress``: the head and spare entries of the ``tb_`` port clock
+       only on a beat taken at the pin (``tb_tvalid`` with ``tready_q``) or,
+       for the head, on a pop; the descriptor registers only on a beat taken
+       while a start is expected
+     - ``make power`` of run F3 fails on idle power, 27.6% of full load
+       against 15%: the three gates followed ``tready_q``, which is high
+       whenever the port is idle, and drew 1.26 mW at idle
+     - bench runs (``FIGURE`` lines unchanged), ingress unit bench; at RTL the
+       clocked register-cycles of the idle window fall from 1,126 to 750 a
+       cycle
+   * - ``sram_256x32``, ``sram_256x64``, ``sram_128x64``,
+       ``congestion_limiter``, ``limiter_slot_path``: the address and data
+       registers beside each limiter memory clock only with a request and
+       the read capture only in the cycle after a read; the S-RSSI pin
+       registers only on a beat taken at the pin
+     - ``make power`` of run F3 fails on idle power (27.6% against 15%); the
+       limiter's slot path and the bridge ran free and drew 0.72 mW at idle
+     - bench runs (``FIGURE`` lines unchanged), limiter unit benches and
+       their four-state check; at RTL 328 fewer registers run free, and the
+       idle window's clocked register-cycles fall from 750 to 424 a cycle
+   * - ``ldpc_encoder``, ``ldpc_lane``: a coarse gate whose enable register
+       is the OR of the next values of the unit's condition and the fetch,
+       stage and rotate enables; every fine gate of the unit takes its clock
+       (lane gates through a new ``gate_clk`` input), fine enable registers
+       stay on ``clk``
+     - ``make power`` of run F3 fails on idle power (27.6% against 15%) and
+       partial power (47.3% against 40%); 3.26 mW of the idle power is the
+       ungated trunk to 243 fine gates and the free-running registers
+     - bench runs (``FIGURE`` lines unchanged), a count that every fine gate
+       of the bench gives as many pulses as its enable on the root clock
+       would, encoder unit bench, ``make gating`` and ``make gating-faults``;
+       at RTL 74 fewer gate clock pins hang on the trunk
+   * - ``rate_matcher``, ``rate_match_setup``: a coarse gate whose enable
+       register takes the next values of the unit's condition and the memory
+       port's; every gate of the unit and of its setup, fetch, extract,
+       reader and memory wrappers takes its clock, enable registers stay on
+       ``clk``
+     - as the row above
+     - bench runs (``FIGURE`` lines unchanged) with the pulse count above,
+       rate matcher unit bench; at RTL 85 fewer gate clock pins on the trunk
+   * - ``symbol_builder``, ``replay_store``, ``sci_stream``: the unit gate
+       ``u_clock_gate`` clocks every fine gate of the unit, whose enables all
+       take ``gate_open``; the replay store and SCI streams take the gate
+       clock on a new ``gate_clk`` input, and their enable registers stay on
+       ``root_clk``
+     - as the row above
+     - bench runs (``FIGURE`` lines unchanged) with the pulse count above,
+       symbol builder unit bench; at RTL 54 fewer gate clock pins on the trunk
+   * - ``tb_ingress``: the datapath gate ``u_gate`` clocks the seven
+       datapath gates, whose enables all take ``gate_enable``; the ``tb_``
+       port gates stay on ``clk``
+     - as the row above
+     - bench runs (``FIGURE`` lines unchanged) with the pulse count above,
+       ingress unit bench; at RTL 7 fewer gate clock pins on the trunk
+   * - ``re_fetch``, ``symbol_builder``: the DMRS jump registers (counts,
+       powers, coefficients and the four sequence starts) clock only in
+       set-up, in the power, load, X1 and X2 states and in the last cycle of
+       the wait; the sequence starts ``init_pscch`` and ``init_dmrs`` only
+       as they load; the two products only while they clear or count
+     - ``make power`` of run F3 fails on partial power (47.3% against 40%):
+       the symbol builder keeps 70% of its full-load power at partial load,
+       mostly its unit gate's 513 registers, clocked while a slot is in
+       flight
+     - bench runs (``FIGURE`` lines unchanged) with the pulse count above,
+       symbol builder unit bench; at RTL the unit gate keeps 312 of 667
+       registers, and the symbol builder's clocked register-cycles at partial
+       load fall from 765 to 452 a cycle
 
 
 Size

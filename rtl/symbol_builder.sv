@@ -118,7 +118,7 @@ module symbol_builder (
   logic setup_clk;
 
   clock_gate u_slot_gate (
-    .clk         (clk),
+    .clk         (gated_clk),
     .rst_n       (rst_n),
     .enable      (slot_take),
     .test_enable (test_enable),
@@ -126,7 +126,7 @@ module symbol_builder (
   );
 
   clock_gate u_setup_gate (
-    .clk         (clk),
+    .clk         (gated_clk),
     .rst_n       (rst_n),
     .enable      (gate_open & (slot_state == STAGE)),
     .test_enable (test_enable),
@@ -258,7 +258,18 @@ module symbol_builder (
     .x2     (offset_out)
   );
 
-  always_ff @(posedge gated_clk) begin
+  // the sequence starts are clocked only as they load
+  logic init_clk;
+
+  clock_gate u_init_gate (
+    .clk         (gated_clk),
+    .rst_n       (rst_n),
+    .enable      (gate_open & (scramble_strobe | (init_state == INIT_PSCCH) | (init_state == INIT_DMRS))),
+    .test_enable (test_enable),
+    .gated_clk   (init_clk)
+  );
+
+  always_ff @(posedge init_clk) begin
     if (scramble_strobe | (init_state == INIT_PSCCH))
       init_pscch <= offset_out;
     if (init_state == INIT_DMRS)
@@ -293,7 +304,18 @@ module symbol_builder (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  // the products are clocked only while they clear or count
+  logic product_clk;
+
+  clock_gate u_product_gate (
+    .clk         (gated_clk),
+    .rst_n       (rst_n),
+    .enable      (gate_open & (((slot_state == STAGE) & (setup_count == 4'd1)) | (product_count != 9'd0))),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     if ((slot_state == STAGE) & (setup_count == 4'd1)) begin
       pscch_product <= 14'd0;
       dmrs_product  <= 14'd0;
@@ -543,6 +565,7 @@ module symbol_builder (
   replay_store u_replay_store (
     .clk            (gated_clk),
     .root_clk       (clk),
+    .gate_clk       (gated_clk),
     .rst_n          (rst_n),
     .test_enable    (test_enable),
     .open           (gate_open),
@@ -588,6 +611,7 @@ module symbol_builder (
   sci_stream u_sci1_stream (
     .clk           (gated_clk),
     .root_clk      (clk),
+    .gate_clk      (gated_clk),
     .rst_n         (rst_n),
     .test_enable   (test_enable),
     .open          (gate_open),
@@ -608,6 +632,7 @@ module symbol_builder (
   sci_stream u_sci2_stream (
     .clk           (gated_clk),
     .root_clk      (clk),
+    .gate_clk      (gated_clk),
     .rst_n         (rst_n),
     .test_enable   (test_enable),
     .open          (gate_open),
@@ -663,7 +688,7 @@ module symbol_builder (
   // the sl-sch fifo clocks for a push or a pop, and a pop needs a take, which
   // needs an empty skid buffer
   clock_gate u_fifo_gate (
-    .clk         (clk),
+    .clk         (gated_clk),
     .rst_n       (rst_n),
     .enable      (gate_open & ((sl_valid & sl_ready) | (m_valid & ~skid_valid & (m_sl_symbols != 2'd0)))),
     .test_enable (test_enable),
@@ -672,7 +697,7 @@ module symbol_builder (
 
   re_map u_re_map (
     .clk            (gated_clk),
-    .root_clk       (clk),
+    .root_clk       (gated_clk),
     .rst_n          (rst_n),
     .test_enable    (test_enable),
     .open           (gate_open),
@@ -708,7 +733,7 @@ module symbol_builder (
 
   re_fetch u_re_fetch (
     .clk            (gated_clk),
-    .root_clk       (clk),
+    .root_clk       (gated_clk),
     .rst_n          (rst_n),
     .test_enable    (test_enable),
     .open           (gate_open),
@@ -791,7 +816,7 @@ module symbol_builder (
 
   re_output u_re_output (
     .clk         (gated_clk),
-    .root_clk    (clk),
+    .root_clk    (gated_clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .open        (gate_open),

@@ -157,7 +157,9 @@ module tb_ingress (
   // the wide registers load on every beat that could be taken, from registers
   // alone: desc_open is tready_q with expect_start, so nothing is pending then
   // and the descriptor is not read, and tready_q implies an empty spare entry.
-  // Their gates follow the same registers, so that a stalled port stops them.
+  // The gates open only on a beat taken at the pin (tb_tvalid with tready_q,
+  // and desc_open for the descriptor) or, for the head, on a pop, so that an
+  // idle port with tready_q high does not clock them.
   logic desc_clk;
   logic head_clk;
   logic spare_clk;
@@ -165,7 +167,7 @@ module tb_ingress (
   clock_gate u_desc_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (desc_open),
+    .enable      (desc_open && tb_tvalid),
     .test_enable (test_enable),
     .gated_clk   (desc_clk)
   );
@@ -173,7 +175,7 @@ module tb_ingress (
   clock_gate u_head_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (tready_q || head_pop),
+    .enable      (pin_handshake || head_pop),
     .test_enable (test_enable),
     .gated_clk   (head_clk)
   );
@@ -181,7 +183,7 @@ module tb_ingress (
   clock_gate u_spare_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (tready_q),
+    .enable      (pin_handshake),
     .test_enable (test_enable),
     .gated_clk   (spare_clk)
   );
@@ -275,7 +277,7 @@ module tb_ingress (
   logic start_clk;
 
   clock_gate u_start_gate (
-    .clk         (clk),
+    .clk         (gated_clk),
     .rst_n       (rst_n),
     .enable      (gate_enable & (seg_take || setup)),
     .test_enable (test_enable),
@@ -371,7 +373,7 @@ module tb_ingress (
   logic feed_clk;
 
   clock_gate u_feed_gate (
-    .clk         (clk),
+    .clk         (gated_clk),
     .rst_n       (rst_n),
     .enable      (gate_enable & (seg_take || feed_write)),
     .test_enable (test_enable),
@@ -598,7 +600,7 @@ module tb_ingress (
   assign rewind_out = rewind_bits[2][0] ? rewind_1 : rewind_f;
 
   clock_gate u_check_gate (
-    .clk         (clk),
+    .clk         (gated_clk),
     .rst_n       (rst_n),
     .enable      (gate_enable & (seg_take || setup || check_valid || second_pass || (rewind_valid != 3'b000))),
     .test_enable (test_enable),
@@ -919,7 +921,7 @@ module tb_ingress (
   logic merge_clk;
 
   clock_gate u_rotate_gate (
-    .clk         (clk),
+    .clk         (gated_clk),
     .rst_n       (rst_n),
     .enable      (gate_enable & issue),
     .test_enable (test_enable),
@@ -927,7 +929,7 @@ module tb_ingress (
   );
 
   clock_gate u_merge_gate (
-    .clk         (clk),
+    .clk         (gated_clk),
     .rst_n       (rst_n),
     .enable      (gate_enable & rotate_valid),
     .test_enable (test_enable),
@@ -1017,7 +1019,7 @@ module tb_ingress (
   logic out_clk;
 
   clock_gate u_circulant_gate (
-    .clk         (clk),
+    .clk         (gated_clk),
     .rst_n       (rst_n),
     .enable      (gate_enable & (block_begin || merge_valid)),
     .test_enable (test_enable),
@@ -1025,7 +1027,7 @@ module tb_ingress (
   );
 
   clock_gate u_out_gate (
-    .clk         (clk),
+    .clk         (gated_clk),
     .rst_n       (rst_n),
     .enable      (gate_enable & merge_valid & merge_completes),
     .test_enable (test_enable),
@@ -1069,7 +1071,9 @@ module tb_ingress (
                           && !(out_valid && (out_block == ready_block));
   assign cb_ready_block = ready_block;
 
-  // coarse gate for the datapath
+  // coarse gate for the datapath: the seven datapath gates take its clock,
+  // two gates deep, and each of their enables is ANDed with gate_enable, so
+  // they pulse as they did on the root clock; the port gates stay on clk
 
   always_ff @(posedge clk) begin
     if (!rst_n)

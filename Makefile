@@ -125,7 +125,7 @@ cts: place
 
 # routing
 route: cts
-	$(call stage,5_1_grt,$(STAMPS)/4_cts flow/global_route.tcl flow/report.tcl,$(CTS_SETTINGS) $(PLACE_SETTINGS), \
+	$(call stage,5_1_grt,$(STAMPS)/4_cts flow/global_route.tcl flow/report.tcl,GRT_SLEW_MARGIN_PCT $(CTS_SETTINGS) $(PLACE_SETTINGS), \
 	  STAGE=5_grt $(OPENROAD) flow/global_route.tcl,$(BUILD)/5_1_grt.odb)
 	$(call stage,5_2_route,$(STAMPS)/5_1_grt flow/detail_route.tcl,FILL_CELLS $(PLACE_SETTINGS), \
 	  $(OPENROAD) flow/detail_route.tcl,$(BUILD)/5_2_route.odb)

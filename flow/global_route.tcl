@@ -17,7 +17,10 @@ global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS)/5
 repair_antennas
 check_antennas
 
+# Routing lengthens the long scan and SRAM read nets, so slew is repaired
+# here with a margin (run F3: 0.352 ns against 0.32 ns on 4 pins after route).
 estimate_parasitics -global_routing
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN_PCT) -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 10 -max_passes 4 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement

@@ -379,6 +379,7 @@ module havant_sltx #(
   logic         cw_slot;
   logic [6:0]   cw_column;
   logic [383:0] cw_data;
+  logic [8:0]   cw_zc;
   logic         cw_done_valid;
   logic         cw_done_ready;
   logic         cw_done_slot;
@@ -411,6 +412,7 @@ module havant_sltx #(
     .cw_slot         (cw_slot),
     .cw_column       (cw_column),
     .cw_data         (cw_data),
+    .cw_zc           (cw_zc),
     .cw_done_valid   (cw_done_valid),
     .cw_done_ready   (cw_done_ready),
     .cw_done_slot    (cw_done_slot),
@@ -439,6 +441,7 @@ module havant_sltx #(
     .cw_slot         (cw_slot),
     .cw_column       (cw_column),
     .cw_data         (cw_data),
+    .cw_zc           (cw_zc),
     .cw_done_valid   (cw_done_valid),
     .cw_done_ready   (cw_done_ready),
     .cw_done_slot    (cw_done_slot),

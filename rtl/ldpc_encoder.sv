@@ -31,6 +31,7 @@ module ldpc_encoder #(
   output logic         cw_slot,
   output logic [6:0]   cw_column,
   output logic [383:0] cw_data,
+  output logic [8:0]   cw_zc,
   output logic         cw_done_valid,
   input  logic         cw_done_ready,
   output logic         cw_done_slot,
@@ -181,6 +182,7 @@ module ldpc_encoder #(
   assign cw_done_slot    = slot;
   assign done_take       = cw_done_valid & cw_done_ready;
   assign cw_slot         = slot;
+  assign cw_zc           = zc;
   assign info_block_free = block_free;
 
   always_comb begin

@@ -10,6 +10,8 @@ module rate_match_extract #(
   input  logic [8:0]       in_off,
   input  logic [6:0]       in_len,
   input  logic [2:0]       in_id,
+  input  logic             narrow,
+  input  logic [5:0]       zc,
   output logic             out_valid,
   output logic [CHUNK-1:0] out_data,
   output logic [6:0]       out_len,
@@ -37,6 +39,23 @@ module rate_match_extract #(
   assign shift128 = in_off[7] ? shift256[CHUNK+254:128] : shift256[CHUNK+126:0];
   assign shift64 = in_off[6] ? shift128[CHUNK+126:64] : shift128[CHUNK+62:0];
   assign shift32 = in_off[5] ? shift64[CHUNK+62:32] : shift64[CHUNK+30:0];
+
+  // three short columns side by side, each SRAM holding one of them in its low bits
+  logic [31:0]       zc_mask;
+  logic [CHUNK+30:0] column0;
+  logic [CHUNK+30:0] column1;
+  logic [CHUNK+30:0] column2;
+  logic [CHUNK+30:0] joined;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++)
+      zc_mask[i] = 6'(i) < zc;
+  end
+
+  assign column0 = (CHUNK + 31)'(in_word[31:0] & zc_mask);
+  assign column1 = (CHUNK + 31)'(in_word[159:128] & zc_mask) << zc;
+  assign column2 = (CHUNK + 31)'(in_word[287:256]) << {zc, 1'b0};
+  assign joined = column0 | column1 | column2;
 
   always_ff @(posedge clk_unit) begin
     if (!rst_n)
@@ -66,7 +85,7 @@ module rate_match_extract #(
   );
 
   always_ff @(posedge clk_coarse) begin
-    coarse     <= shift32;
+    coarse     <= narrow ? joined : shift32;
     fine_off   <= in_off[4:0];
     coarse_len <= in_len;
     coarse_id  <= in_id;

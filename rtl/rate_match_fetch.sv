@@ -24,6 +24,14 @@ module rate_match_fetch #(
 
   // transport block geometry
   input  logic [8:0]   zc,
+  input  logic         narrow,
+  input  logic [6:0]   pack_zc,
+  input  logic [6:0]   pack_zc2,
+  input  logic [6:0]   pack_window,
+  input  logic [6:0]   pack_fill1,
+  input  logic [6:0]   pack_wrap1,
+  input  logic [6:0]   pack_fill2,
+  input  logic [6:0]   pack_wrap2,
   input  logic         fill_on,
   input  logic [6:0]   fill_col,
   input  logic [8:0]   fill_end,
@@ -80,6 +88,10 @@ module rate_match_fetch #(
   logic        slot2;
   logic        is_fill2;
   logic        is_wrap2;
+  logic        fill_next2;
+  logic        wrap_next2;
+  logic        fill_third2;
+  logic        wrap_third2;
   logic        valid3;
   logic [2:0]  id3;
   logic [6:0]  col3;
@@ -98,6 +110,8 @@ module rate_match_fetch #(
   logic [5:0]  block4;
   logic [6:0]  len4;
   logic        col_end4;
+  logic [9:0]  off_less4;
+  logic [9:0]  off_less24;
   logic        block_end4;
   logic [6:0]  col_after4;
   logic [9:0]  rem_high4;
@@ -200,6 +214,10 @@ module rate_match_fetch #(
     slot2    <= fetch_block[id1 * 6 +: 6] == head_block ? head_slot : next_slot;
     is_fill2 <= fill_on && fetch_col[id1 * 7 +: 7] == fill_col;
     is_wrap2 <= fetch_col[id1 * 7 +: 7] == wrap_col;
+    fill_next2  <= fill_on && fetch_col[id1 * 7 +: 7] == fill_col - 7'd1;
+    wrap_next2  <= fetch_col[id1 * 7 +: 7] == wrap_col - 7'd1;
+    fill_third2 <= fill_on && fetch_col[id1 * 7 +: 7] == fill_col - 7'd2;
+    wrap_third2 <= fetch_col[id1 * 7 +: 7] == wrap_col - 7'd2;
   end
 
   // stage 2: end of the run in this column, word address
@@ -216,15 +234,31 @@ module rate_match_fetch #(
       avail3 <= fill_end - off2;
     else if (is_wrap2)
       avail3 <= wrap_end - off2;
-    else
+    else if (!narrow)
       avail3 <= zc - off2;
+    else if (fill_next2)
+      avail3 <= {2'd0, pack_fill1} - off2;
+    else if (wrap_next2)
+      avail3 <= {2'd0, pack_wrap1} - off2;
+    else if (fill_third2)
+      avail3 <= {2'd0, pack_fill2} - off2;
+    else if (wrap_third2)
+      avail3 <= {2'd0, pack_wrap2} - off2;
+    else
+      avail3 <= {2'd0, pack_window} - off2;
 
     if (is_wrap2)
       col_after3 <= '0;
     else if (is_fill2)
       col_after3 <= resume_col;
-    else
+    else if (!narrow)
       col_after3 <= col2 + 7'd1;
+    else if (fill_next2 || fill_third2)
+      col_after3 <= resume_col;
+    else if (wrap_next2 || wrap_third2)
+      col_after3 <= '0;
+    else
+      col_after3 <= col2 + 7'd3;
   end
 
   // stage 3: chunk length
@@ -245,6 +279,8 @@ module rate_match_fetch #(
     block4          <= block3;
     len4            <= len3;
     col_end4        <= {2'd0, len3} == avail3;
+    off_less4       <= {1'b0, off3} - {3'd0, pack_zc};
+    off_less24      <= {1'b0, off3} - {3'd0, pack_zc2};
     block_end4      <= block_end3;
     col_after4      <= col_after3;
     rem_high4       <= rem3[16:7];
@@ -262,6 +298,17 @@ module rate_match_fetch #(
   assign start_entry = start_table[{group_next4, id4, 4'd0} +: 16];
   assign rem_low = {1'b0, rem4} - {1'b0, len4};
   assign rem_left = {rem_low[7] ? rem_low_borrow4 : rem_high4, rem_low[6:0]};
+
+  // a three-column refill that stops short of its end leaves the reader in a later column
+  logic [9:0] off_next1;
+  logic [9:0] off_next2;
+  logic       cross1;
+  logic       cross2;
+
+  assign off_next1 = off_less4 + {3'd0, len4};
+  assign off_next2 = off_less24 + {3'd0, len4};
+  assign cross1 = narrow && !off_next1[9];
+  assign cross2 = narrow && !off_next2[9];
 
   always_comb begin
     wb_soon = '0;
@@ -293,6 +340,14 @@ module rate_match_fetch #(
     end else if (col_end4) begin
       wb_col = col_after4;
       wb_off = '0;
+      wb_rem = rem_left;
+    end else if (cross2) begin
+      wb_col = col4 + 7'd2;
+      wb_off = off_next2[8:0];
+      wb_rem = rem_left;
+    end else if (cross1) begin
+      wb_col = col4 + 7'd1;
+      wb_off = off_next1[8:0];
       wb_rem = rem_left;
     end else begin
       wb_col = col4;

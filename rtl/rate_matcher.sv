@@ -11,6 +11,7 @@ module rate_matcher #(
   input  logic         cw_slot,
   input  logic [6:0]   cw_column,
   input  logic [383:0] cw_data,
+  input  logic [8:0]   cw_zc,
   input  logic         cw_done_valid,
   output logic         cw_done_ready,
   input  logic         cw_done_slot,
@@ -80,6 +81,18 @@ module rate_matcher #(
   logic [383:0] mem_wdata;
   logic [383:0] mem_rdata;
   logic [7:0]   cw_addr;
+  logic [7:0]   mem_addr_1;
+  logic [7:0]   mem_addr_2;
+  logic [383:0] ram_wdata;
+  logic         cw_narrow;
+  logic         narrow;
+  logic [6:0]   pack_zc;
+  logic [6:0]   pack_zc2;
+  logic [6:0]   pack_window;
+  logic [6:0]   pack_fill1;
+  logic [6:0]   pack_wrap1;
+  logic [6:0]   pack_fill2;
+  logic [6:0]   pack_wrap2;
 
   logic         refill_valid;
   logic         refill_soon;
@@ -135,6 +148,21 @@ module rate_matcher #(
       mem_addr = refill_addr;
   end
 
+  // Up to Zc 32 every SRAM also holds the low 32 bits of each column, and a refill reads
+  // three columns in a row, one from each SRAM, so one refill can return up to 64 bits.
+  assign cw_narrow = cw_zc <= 9'd32;
+
+  always_comb begin
+    ram_wdata = mem_wdata;
+    if (port_cw && cw_narrow) begin
+      ram_wdata[159:128] = cw_data[31:0];
+      ram_wdata[287:256] = cw_data[31:0];
+    end
+  end
+
+  assign mem_addr_1 = port_cw || port_cb ? mem_addr : refill_addr + {7'd0, narrow};
+  assign mem_addr_2 = port_cw || port_cb ? mem_addr : refill_addr + {6'd0, narrow, 1'b0};
+
   sram_256x128 u_coded_0 (
     .clk         (clk),
     .clk_port    (clk_port),
@@ -143,7 +171,7 @@ module rate_matcher #(
     .req         (mem_req),
     .write       (mem_write),
     .addr        (mem_addr),
-    .wdata       (mem_wdata[127:0]),
+    .wdata       (ram_wdata[127:0]),
     .rdata       (mem_rdata[127:0])
   );
 
@@ -154,8 +182,8 @@ module rate_matcher #(
     .test_enable (test_enable),
     .req         (mem_req),
     .write       (mem_write),
-    .addr        (mem_addr),
-    .wdata       (mem_wdata[255:128]),
+    .addr        (mem_addr_1),
+    .wdata       (ram_wdata[255:128]),
     .rdata       (mem_rdata[255:128])
   );
 
@@ -166,8 +194,8 @@ module rate_matcher #(
     .test_enable (test_enable),
     .req         (mem_req),
     .write       (mem_write),
-    .addr        (mem_addr),
-    .wdata       (mem_wdata[383:256]),
+    .addr        (mem_addr_2),
+    .wdata       (ram_wdata[383:256]),
     .rdata       (mem_rdata[383:256])
   );
 
@@ -223,6 +251,8 @@ module rate_matcher #(
     .in_off      (fill_off[2]),
     .in_len      (fill_len[2]),
     .in_id       (fill_id[2]),
+    .narrow      (narrow),
+    .zc          (pack_zc[5:0]),
     .out_valid   (chunk_valid),
     .out_data    (chunk_data),
     .out_len     (chunk_len),
@@ -516,6 +546,14 @@ module rate_matcher #(
     .wb_block     (wb_block),
     .wb_last      (wb_last),
     .zc           (zc),
+    .narrow       (narrow),
+    .pack_zc      (pack_zc),
+    .pack_zc2     (pack_zc2),
+    .pack_window  (pack_window),
+    .pack_fill1   (pack_fill1),
+    .pack_wrap1   (pack_wrap1),
+    .pack_fill2   (pack_fill2),
+    .pack_wrap2   (pack_wrap2),
     .fill_on      (fill_on),
     .fill_col     (fill_col),
     .fill_end     (fill_end),
@@ -645,6 +683,26 @@ module rate_matcher #(
         next_last  <= out_block + 6'd2 == out_last_block;
         next_first <= out_block + 6'd2 < out_e0_blocks;
       end
+    end
+  end
+
+  // ends of a three-column refill, relative to the start of its first column
+  always_ff @(posedge clk_sequence) begin
+    if (!rst_n)
+      narrow <= 1'b0;
+    else if (run_state == RUN_INIT)
+      narrow <= zc <= 9'd32;
+  end
+
+  always_ff @(posedge clk_sequence) begin
+    if (run_state == RUN_INIT) begin
+      pack_zc     <= zc[6:0];
+      pack_zc2    <= {zc[5:0], 1'b0};
+      pack_window <= zc[6:0] + {zc[5:0], 1'b0};
+      pack_fill1  <= zc[6:0] + fill_end[6:0];
+      pack_wrap1  <= zc[6:0] + wrap_end[6:0];
+      pack_fill2  <= {zc[5:0], 1'b0} + fill_end[6:0];
+      pack_wrap2  <= {zc[5:0], 1'b0} + wrap_end[6:0];
     end
   end
 

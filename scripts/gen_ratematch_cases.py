@@ -227,6 +227,19 @@ def main():
     # every column of a code block in one burst of encoder writes
     write_case(args.out, "rate_burst", rate[:2], 0x8, rng)
 
+    # 256QAM at the small lifting sizes, where a refill spans three columns
+    rate_small = [
+        Block(1, 8, 7, True, 350, 0, 7200, 7200, 1, 26, 30),
+        Block(1, 8, 7, True, 350, 91, 7200, 7200, 1, 26, 30),
+        Block(1, 8, 8, True, 400, 200, 7200, 7200, 1, 32, 32),
+        Block(1, 8, 8, True, 400, 344, 6400, 6400, 1, 32, 32),
+        Block(1, 8, 10, True, 500, 130, 6624, 6624, 1, 36, 44),
+        Block(2, 8, 10, True, 500, 430, 3600, 3608, 1, 36, 44),
+        Block(1, 8, 12, True, 600, 300, 6480, 6480, 1, 48, 48),
+        Block(1, 8, 15, False, 990, 840, 6856, 6856, 1, 282, 18),
+    ]
+    write_case(args.out, "rate_small", rate_small, 0x8, rng)
+
 
 if __name__ == "__main__":
     main()

@@ -15,6 +15,7 @@ module rate_matcher_tb;
   logic         cw_slot = 1'b0;
   logic [6:0]   cw_column = '0;
   logic [383:0] cw_data = '0;
+  logic [8:0]   cw_zc = '0;
   logic         cw_done_valid = 1'b0;
   logic         cw_done_ready;
   logic         cw_done_slot = 1'b0;
@@ -53,6 +54,7 @@ module rate_matcher_tb;
     .cw_slot         (cw_slot),
     .cw_column       (cw_column),
     .cw_data         (cw_data),
+    .cw_zc           (cw_zc),
     .cw_done_valid   (cw_done_valid),
     .cw_done_ready   (cw_done_ready),
     .cw_done_slot    (cw_done_slot),
@@ -194,6 +196,7 @@ module rate_matcher_tb;
           cw_slot   = 1'(slot);
           cw_column = 7'(col + 2);
           cw_data   = cw_lines[line];
+          cw_zc     = 9'(tb_zc(t));
           line++;
           do begin
             #0.3 accepted = cw_ready;

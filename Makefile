@@ -298,7 +298,7 @@ unit:
 	$(UNIT_BUILD)/planner/planner_sim | grep -E "^PASS"
 	$(VERILATOR_UNIT) --timescale 1ns/1ps --top-module rate_matcher_tb -Mdir $(UNIT_BUILD)/ratematch -o ratematch_sim \
 	  tests/unit/rate_matcher_tb.sv rtl/rate_match*.sv rtl/sram_256x128.sv rtl/clock_gate.sv tb/macros/fakeram_256x128.sv tb/macros/ICGx1_ASAP7_75t_R.sv > $(UNIT_BUILD)/ratematch.log
-	for test in mixed edge stress blocks reset rate rate_traffic rate_burst; do $(UNIT_BUILD)/ratematch/ratematch_sim +case=tests/cases/ratematch/$$test | grep -E "^PASS" || exit 1; done
+	for test in mixed edge stress blocks reset rate rate_traffic rate_burst rate_small; do $(UNIT_BUILD)/ratematch/ratematch_sim +case=tests/cases/ratematch/$$test | grep -E "^PASS" || exit 1; done
 
 # encoder clock gates above the active Zc, on the RTL with the top-level bench
 .PHONY: gating gating-faults

@@ -12,7 +12,8 @@ Each case folder holds, one hexadecimal value a line:
 Bench flags: bit 0 random sl_ready, bit 1 symbol builder traffic, bit 2 gaps
 in the encoder writes, bit 3 report the output rate, bit 4 encoder writes
 systematic columns back to back and parity columns every fourth cycle, bit 5
-reset a third into the first transport block and go on with the second.
+reset a third into the first transport block and go on with the second, bit 6
+fail a transport block whose output falls below 1.8 symbols a cycle.
 """
 
 import argparse
@@ -238,7 +239,7 @@ def main():
         Block(1, 8, 12, True, 600, 300, 6480, 6480, 1, 48, 48),
         Block(1, 8, 15, False, 990, 840, 6856, 6856, 1, 282, 18),
     ]
-    write_case(args.out, "rate_small", rate_small, 0x8, rng)
+    write_case(args.out, "rate_small", rate_small, 0x48, rng)
 
 
 if __name__ == "__main__":

@@ -100,6 +100,7 @@ module rate_matcher_tb;
   bit           report_rate;
   bit           paced;
   bit           reset_case;
+  bit           rate_floor;
 
   initial begin
     if (!$value$plusargs("case=%s", case_dir))
@@ -114,6 +115,7 @@ module rate_matcher_tb;
     report_rate = counts[3][3];
     paced = counts[3][4];
     reset_case = counts[3][5];
+    rate_floor = counts[3][6];
     if (tb_total == 0 || beat_total == 0)
       $fatal(1, "no transport blocks in %s", case_dir);
     $readmemh({case_dir, "/tb.hex"}, tb_lines, 0, tb_total - 1);
@@ -373,6 +375,10 @@ module rate_matcher_tb;
           $display("RATE tb %0d: zc %0d qm %0d c %0d k0 %0d: %0d symbols in %0d cycles, %0.3f symbols a cycle, %0d stalls",
                    tb_index, tb_zc(tb_index), tb_qm(tb_index), tb_c(tb_index), tb_k0(tb_index), tb_symbols,
                    cycle - tb_first + 1, real'(tb_symbols) / real'(cycle - tb_first + 1), tb_stall);
+        if (rate_floor && tb_symbols * 10 < 18 * (cycle - tb_first + 1)) begin
+          $display("ERROR cycle %0d: tb %0d below 1.8 symbols a cycle", cycle, tb_index);
+          errors++;
+        end
         tb_index++;
         tb_beat = 0;
         tb_symbols = 0;

@@ -221,6 +221,27 @@ module rate_match_fetch #(
   end
 
   // stage 2: end of the run in this column, word address
+  logic [8:0] reach2;
+
+  always_comb begin
+    if (is_fill2)
+      reach2 = fill_end;
+    else if (is_wrap2)
+      reach2 = wrap_end;
+    else if (!narrow)
+      reach2 = zc;
+    else if (fill_next2)
+      reach2 = {2'd0, pack_fill1};
+    else if (wrap_next2)
+      reach2 = {2'd0, pack_wrap1};
+    else if (fill_third2)
+      reach2 = {2'd0, pack_fill2};
+    else if (wrap_third2)
+      reach2 = {2'd0, pack_wrap2};
+    else
+      reach2 = {2'd0, pack_window};
+  end
+
   always_ff @(posedge clk_stage3) begin
     id3    <= id2;
     col3   <= col2;
@@ -230,22 +251,7 @@ module rate_match_fetch #(
     small3 <= rem2[16:7] == 10'd0;
     addr3  <= (slot2 ? 8'd70 : 8'd2) + {1'b0, col2};
 
-    if (is_fill2)
-      avail3 <= fill_end - off2;
-    else if (is_wrap2)
-      avail3 <= wrap_end - off2;
-    else if (!narrow)
-      avail3 <= zc - off2;
-    else if (fill_next2)
-      avail3 <= {2'd0, pack_fill1} - off2;
-    else if (wrap_next2)
-      avail3 <= {2'd0, pack_wrap1} - off2;
-    else if (fill_third2)
-      avail3 <= {2'd0, pack_fill2} - off2;
-    else if (wrap_third2)
-      avail3 <= {2'd0, pack_wrap2} - off2;
-    else
-      avail3 <= {2'd0, pack_window} - off2;
+    avail3 <= reach2 - off2;
 
     if (is_wrap2)
       col_after3 <= '0;

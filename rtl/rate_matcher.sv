@@ -686,24 +686,41 @@ module rate_matcher #(
     end
   end
 
+  // refill geometry, clocked once a transport block as it starts
+  logic pack_open;
+  logic clk_pack;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pack_open <= 1'b0;
+    else
+      pack_open <= start;
+  end
+
+  clock_gate u_gate_pack (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (pack_open),
+    .test_enable (test_enable),
+    .gated_clk   (clk_pack)
+  );
+
   // ends of a three-column refill, relative to the start of its first column
-  always_ff @(posedge clk_sequence) begin
+  always_ff @(posedge clk_pack) begin
     if (!rst_n)
       narrow <= 1'b0;
-    else if (run_state == RUN_INIT)
+    else
       narrow <= zc <= 9'd32;
   end
 
-  always_ff @(posedge clk_sequence) begin
-    if (run_state == RUN_INIT) begin
-      pack_zc     <= zc[6:0];
-      pack_zc2    <= {zc[5:0], 1'b0};
-      pack_window <= zc[6:0] + {zc[5:0], 1'b0};
-      pack_fill1  <= zc[6:0] + fill_end[6:0];
-      pack_wrap1  <= zc[6:0] + wrap_end[6:0];
-      pack_fill2  <= {zc[5:0], 1'b0} + fill_end[6:0];
-      pack_wrap2  <= {zc[5:0], 1'b0} + wrap_end[6:0];
-    end
+  always_ff @(posedge clk_pack) begin
+    pack_zc     <= zc[6:0];
+    pack_zc2    <= {zc[5:0], 1'b0};
+    pack_window <= zc[6:0] + {zc[5:0], 1'b0};
+    pack_fill1  <= zc[6:0] + fill_end[6:0];
+    pack_wrap1  <= zc[6:0] + wrap_end[6:0];
+    pack_fill2  <= {zc[5:0], 1'b0} + fill_end[6:0];
+    pack_wrap2  <= {zc[5:0], 1'b0} + wrap_end[6:0];
   end
 
   always_ff @(posedge clk_sequence) begin

@@ -433,6 +433,9 @@ module rate_matcher_tb;
   always @(posedge dut.clk_sequence)
     gated_edges++;
 
+  always @(posedge dut.clk_pack)
+    gated_edges++;
+
   always @(posedge dut.clk_output)
     gated_edges++;
 

@@ -474,18 +474,11 @@ power, idle      Idle load 5.77 mW is 28.0% of the full load against at       *F
                  free (0.72 mW).
 placed cells     104,900 against about 50,000, with ``PARITY_ROWS`` at its    *F3*
                  smallest setting
-RE port rate     769 RE beats a thousand cycles against at least 1,000 in     RTL
-(goal)           the slowest slot of the bench (case coding, slot 12, TBS
-                 40, MCS 21, Zc 10, Qm 8, base graph 2). One coded word
-                 holds one column of Zc bits and the port gives one refill
-                 a cycle, so two 256QAM symbols a cycle need a Zc of 16 or
-                 more.
 ================ ============================================================ =====
 
 The power figures are estimates from run F3's global-route netlist with
 placement parasitics, because its final power figures are not yet
-available. The RE port rate comes from the RTL bench rather than from a
-run.
+available.
 
 Some port paths miss their budget. With the hand-off views at SS the worst
 ``tb_`` input (``tb_tuser[6]``) misses setup by 8.9 ps and the worst

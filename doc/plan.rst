@@ -177,6 +177,7 @@ ldpc_encoder
                                       takes C code blocks with them
   cw_valid/ready                out   cw_slot, cw_column[6:0],
                                       cw_data[383:0], to the rate matcher
+  cw_zc[8:0]                    out   Zc of the code blocks being written
   cw_done_valid/ready           out   cw_done_slot: the code block is written
   coded_slot_free[1:0]          in    coded buffer slots free to write
   ============================= ===== ========================================
@@ -188,6 +189,15 @@ rate_matcher
   refills. Qm readers, one for each interleaver row, each starting at its own
   offset, skipping the filler, wrapping at N_cb. Two modulation symbols a
   cycle. A code block slot is freed when its E bits have been sent.
+
+  A refill returns up to 64 bits to one reader, and the port serves one
+  refill a cycle. Above Zc 32 a refill reads one word and stays within one
+  column. For a code block of Zc 32 or less (``cw_zc``), the low 32 bits of
+  each column are written to all three SRAMs, and a refill reads columns c,
+  c+1 and c+2 from ``u_coded_0``, ``u_coded_1`` and ``u_coded_2`` at
+  consecutive addresses. The extract joins them at Zc spacing. The chunk
+  ends at the filler, at N_cb, after the third column or at 64 bits, so one
+  refill carries the 16 bits of two 256QAM symbols from Zc 6 up.
 
   ============================= ===== ========================================
   Signal                        Dir   Meaning
@@ -402,6 +412,15 @@ Changes after the freeze, each with its reason:
        below 1000 RE beats a thousand cycles in single slots
      - rate matcher unit bench with its gate checks, bench
        ``FIGURE re_beats_per_kcycle_min``
+   * - ``rate_matcher``, ``rate_match_fetch``, ``rate_match_extract``,
+       ``ldpc_encoder`` (output ``cw_zc``), ``havant_sltx``: refills of
+       three columns up to Zc 32
+     - signoff/pending row ``havant_sltx:goals:bench_min_re_beats_per_kcycle_min``,
+       bench case ``coding`` slot 12 (Zc 10, Qm 8) at 769 RE beats a
+       thousand cycles, slots 6, 7, 11 and 13 (Zc 7, 15, 8 and 12) below
+       1000
+     - bench ``FIGURE re_beats_per_kcycle_min`` 1000 in every case, rate
+       matcher unit case ``rate_small``
    * - ``symbol_builder``, ``replay_store``, ``sci_stream``, ``re_map``,
        ``re_fetch``, ``re_output``, ``tb_ingress``, ``limiter_cache``,
        ``limiter_desc_path``: fine gates take ``clk`` with the unit's

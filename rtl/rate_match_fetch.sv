@@ -25,7 +25,6 @@ module rate_match_fetch #(
   // transport block geometry
   input  logic [8:0]   zc,
   input  logic         narrow,
-  input  logic [6:0]   pack_zc,
   input  logic [6:0]   pack_zc2,
   input  logic [6:0]   pack_window,
   input  logic [6:0]   pack_fill1,
@@ -92,6 +91,7 @@ module rate_match_fetch #(
   logic        wrap_next2;
   logic        fill_third2;
   logic        wrap_third2;
+  logic [8:0]  reach2;
   logic        valid3;
   logic [2:0]  id3;
   logic [6:0]  col3;
@@ -110,8 +110,7 @@ module rate_match_fetch #(
   logic [5:0]  block4;
   logic [6:0]  len4;
   logic        col_end4;
-  logic [9:0]  off_less4;
-  logic [9:0]  off_less24;
+  logic [8:0]  off_skip4;
   logic        block_end4;
   logic [6:0]  col_after4;
   logic [9:0]  rem_high4;
@@ -204,44 +203,48 @@ module rate_match_fetch #(
     .gated_clk   (clk_stage4)
   );
 
-  // stage 1: state of the granted reader
+  // stage 1: state of the granted reader and the end of its run
+  logic [6:0] col1;
+  logic [8:0] reach1;
+
+  assign col1 = fetch_col[id1 * 7 +: 7];
+
+  always_comb begin
+    if (fill_on && col1 == fill_col)
+      reach1 = fill_end;
+    else if (col1 == wrap_col)
+      reach1 = wrap_end;
+    else if (!narrow)
+      reach1 = zc;
+    else if (fill_on && col1 == fill_col - 7'd1)
+      reach1 = {2'd0, pack_fill1};
+    else if (col1 == wrap_col - 7'd1)
+      reach1 = {2'd0, pack_wrap1};
+    else if (fill_on && col1 == fill_col - 7'd2)
+      reach1 = {2'd0, pack_fill2};
+    else if (col1 == wrap_col - 7'd2)
+      reach1 = {2'd0, pack_wrap2};
+    else
+      reach1 = {2'd0, pack_window};
+  end
+
   always_ff @(posedge clk_stage2) begin
+    reach2   <= reach1;
     id2      <= id1;
     col2     <= fetch_col[id1 * 7 +: 7];
     off2     <= fetch_off[id1 * 9 +: 9];
     rem2     <= fetch_rem[id1 * 17 +: 17];
     block2   <= fetch_block[id1 * 6 +: 6];
     slot2    <= fetch_block[id1 * 6 +: 6] == head_block ? head_slot : next_slot;
-    is_fill2 <= fill_on && fetch_col[id1 * 7 +: 7] == fill_col;
-    is_wrap2 <= fetch_col[id1 * 7 +: 7] == wrap_col;
-    fill_next2  <= fill_on && fetch_col[id1 * 7 +: 7] == fill_col - 7'd1;
-    wrap_next2  <= fetch_col[id1 * 7 +: 7] == wrap_col - 7'd1;
-    fill_third2 <= fill_on && fetch_col[id1 * 7 +: 7] == fill_col - 7'd2;
-    wrap_third2 <= fetch_col[id1 * 7 +: 7] == wrap_col - 7'd2;
+    is_fill2 <= fill_on && col1 == fill_col;
+    is_wrap2 <= col1 == wrap_col;
+    fill_next2  <= fill_on && col1 == fill_col - 7'd1;
+    wrap_next2  <= col1 == wrap_col - 7'd1;
+    fill_third2 <= fill_on && col1 == fill_col - 7'd2;
+    wrap_third2 <= col1 == wrap_col - 7'd2;
   end
 
-  // stage 2: end of the run in this column, word address
-  logic [8:0] reach2;
-
-  always_comb begin
-    if (is_fill2)
-      reach2 = fill_end;
-    else if (is_wrap2)
-      reach2 = wrap_end;
-    else if (!narrow)
-      reach2 = zc;
-    else if (fill_next2)
-      reach2 = {2'd0, pack_fill1};
-    else if (wrap_next2)
-      reach2 = {2'd0, pack_wrap1};
-    else if (fill_third2)
-      reach2 = {2'd0, pack_fill2};
-    else if (wrap_third2)
-      reach2 = {2'd0, pack_wrap2};
-    else
-      reach2 = {2'd0, pack_window};
-  end
-
+  // stage 2: bits left in the run, word address
   always_ff @(posedge clk_stage3) begin
     id3    <= id2;
     col3   <= col2;
@@ -259,9 +262,13 @@ module rate_match_fetch #(
       col_after3 <= resume_col;
     else if (!narrow)
       col_after3 <= col2 + 7'd1;
-    else if (fill_next2 || fill_third2)
+    else if (fill_next2)
       col_after3 <= resume_col;
-    else if (wrap_next2 || wrap_third2)
+    else if (wrap_next2)
+      col_after3 <= '0;
+    else if (fill_third2)
+      col_after3 <= resume_col;
+    else if (wrap_third2)
       col_after3 <= '0;
     else
       col_after3 <= col2 + 7'd3;
@@ -276,7 +283,8 @@ module rate_match_fetch #(
   assign block_end3 = small3 && rem3[6:0] <= limit3;
   assign len3 = block_end3 ? rem3[6:0] : limit3;
 
-  // the upper remainder bits for both borrows, so stage 4 subtracts seven bits only
+  // The upper remainder bits for both borrows, so stage 4 subtracts seven bits only.
+  // A three-column run cut short by the chunk size ends in its third column, because Zc is 32 or less.
   always_ff @(posedge clk_stage4) begin
     id4             <= id3;
     col4            <= col3;
@@ -285,8 +293,7 @@ module rate_match_fetch #(
     block4          <= block3;
     len4            <= len3;
     col_end4        <= {2'd0, len3} == avail3;
-    off_less4       <= {1'b0, off3} - {3'd0, pack_zc};
-    off_less24      <= {1'b0, off3} - {3'd0, pack_zc2};
+    off_skip4       <= off3 + 9'(CHUNK) - {2'd0, pack_zc2};
     block_end4      <= block_end3;
     col_after4      <= col_after3;
     rem_high4       <= rem3[16:7];
@@ -304,17 +311,6 @@ module rate_match_fetch #(
   assign start_entry = start_table[{group_next4, id4, 4'd0} +: 16];
   assign rem_low = {1'b0, rem4} - {1'b0, len4};
   assign rem_left = {rem_low[7] ? rem_low_borrow4 : rem_high4, rem_low[6:0]};
-
-  // a three-column refill that stops short of its end leaves the reader in a later column
-  logic [9:0] off_next1;
-  logic [9:0] off_next2;
-  logic       cross1;
-  logic       cross2;
-
-  assign off_next1 = off_less4 + {3'd0, len4};
-  assign off_next2 = off_less24 + {3'd0, len4};
-  assign cross1 = narrow && !off_next1[9];
-  assign cross2 = narrow && !off_next2[9];
 
   always_comb begin
     wb_soon = '0;
@@ -347,13 +343,9 @@ module rate_match_fetch #(
       wb_col = col_after4;
       wb_off = '0;
       wb_rem = rem_left;
-    end else if (cross2) begin
+    end else if (narrow) begin
       wb_col = col4 + 7'd2;
-      wb_off = off_next2[8:0];
-      wb_rem = rem_left;
-    end else if (cross1) begin
-      wb_col = col4 + 7'd1;
-      wb_off = off_next1[8:0];
+      wb_off = off_skip4;
       wb_rem = rem_left;
     end else begin
       wb_col = col4;

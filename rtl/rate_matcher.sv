@@ -86,7 +86,7 @@ module rate_matcher #(
   logic [383:0] ram_wdata;
   logic         cw_narrow;
   logic         narrow;
-  logic [6:0]   pack_zc;
+  logic [5:0]   pack_zc;
   logic [6:0]   pack_zc2;
   logic [6:0]   pack_window;
   logic [6:0]   pack_fill1;
@@ -252,7 +252,7 @@ module rate_matcher #(
     .in_len      (fill_len[2]),
     .in_id       (fill_id[2]),
     .narrow      (narrow),
-    .zc          (pack_zc[5:0]),
+    .zc          (pack_zc),
     .out_valid   (chunk_valid),
     .out_data    (chunk_data),
     .out_len     (chunk_len),
@@ -547,7 +547,6 @@ module rate_matcher #(
     .wb_last      (wb_last),
     .zc           (zc),
     .narrow       (narrow),
-    .pack_zc      (pack_zc),
     .pack_zc2     (pack_zc2),
     .pack_window  (pack_window),
     .pack_fill1   (pack_fill1),
@@ -714,7 +713,7 @@ module rate_matcher #(
   end
 
   always_ff @(posedge clk_pack) begin
-    pack_zc     <= zc[6:0];
+    pack_zc     <= zc[5:0];
     pack_zc2    <= {zc[5:0], 1'b0};
     pack_window <= zc[6:0] + {zc[5:0], 1'b0};
     pack_fill1  <= zc[6:0] + fill_end[6:0];

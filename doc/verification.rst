@@ -231,6 +231,13 @@ figure 1000 and the slowest slot of any run 769 (case coding, slot 12);
 coverage 36 of 36 items, lines 99.18%, branches 98.07%; mutants as in the
 Mutants section below.
 
+With the three-column refills of the rate matcher (commit 6e4f02b) the
+bench gave 16 of 16 items, a workload figure of 1000 and 1000 in the
+slowest slot of every run. Coverage passed 36 of 36 items with no
+uncovered point in the fetch engine or the extract, and mutants passed 2
+of 2 items with survivors 93, 98, 99 and 111, none of them in the refill
+logic (runs of 2026-12-23, build/so_bcm2).
+
 The same checks run together as the first line of ``make ci``
 (``--only lock,design,bench,mutants,coverage``) gave the same figures in
 10 min 43 s with ``-j 4`` (run of 2026-12-22, build/cov/ci), of which the
@@ -393,9 +400,9 @@ clock gates on every case. No edge may reach a reader whose ``active`` bit
 is low, and no edge may reach the output queue at the end of a cycle in
 which the queue is full. After the last symbol and 200 idle cycles, no
 gated clock of the rate matcher (unit, memory port, setup, fetch stages,
-extract stages, read capture, sequence, output, readers, fetch positions,
-ring words, start table and refill queue entries) may have an edge for
-100 cycles. Each check was seen to fail on a copy of the RTL with a planted
+extract stages, read capture, sequence, refill geometry, output, readers,
+fetch positions, ring words, start table and refill queue entries) may have
+an edge for 100 cycles. Each check was seen to fail on a copy of the RTL with a planted
 fault:
 
 =========================================== ===================================

@@ -24,6 +24,13 @@ module rate_match_fetch #(
 
   // transport block geometry
   input  logic [8:0]   zc,
+  input  logic         narrow,
+  input  logic [6:0]   pack_zc2,
+  input  logic [6:0]   pack_window,
+  input  logic [6:0]   pack_fill1,
+  input  logic [6:0]   pack_wrap1,
+  input  logic [6:0]   pack_fill2,
+  input  logic [6:0]   pack_wrap2,
   input  logic         fill_on,
   input  logic [6:0]   fill_col,
   input  logic [8:0]   fill_end,
@@ -80,6 +87,11 @@ module rate_match_fetch #(
   logic        slot2;
   logic        is_fill2;
   logic        is_wrap2;
+  logic        fill_next2;
+  logic        wrap_next2;
+  logic        fill_third2;
+  logic        wrap_third2;
+  logic [8:0]  reach2;
   logic        valid3;
   logic [2:0]  id3;
   logic [6:0]  col3;
@@ -98,6 +110,7 @@ module rate_match_fetch #(
   logic [5:0]  block4;
   logic [6:0]  len4;
   logic        col_end4;
+  logic [8:0]  off_skip4;
   logic        block_end4;
   logic [6:0]  col_after4;
   logic [9:0]  rem_high4;
@@ -190,19 +203,48 @@ module rate_match_fetch #(
     .gated_clk   (clk_stage4)
   );
 
-  // stage 1: state of the granted reader
+  // stage 1: state of the granted reader and the end of its run
+  logic [6:0] col1;
+  logic [8:0] reach1;
+
+  assign col1 = fetch_col[id1 * 7 +: 7];
+
+  always_comb begin
+    if (fill_on && col1 == fill_col)
+      reach1 = fill_end;
+    else if (col1 == wrap_col)
+      reach1 = wrap_end;
+    else if (!narrow)
+      reach1 = zc;
+    else if (fill_on && col1 == fill_col - 7'd1)
+      reach1 = {2'd0, pack_fill1};
+    else if (col1 == wrap_col - 7'd1)
+      reach1 = {2'd0, pack_wrap1};
+    else if (fill_on && col1 == fill_col - 7'd2)
+      reach1 = {2'd0, pack_fill2};
+    else if (col1 == wrap_col - 7'd2)
+      reach1 = {2'd0, pack_wrap2};
+    else
+      reach1 = {2'd0, pack_window};
+  end
+
   always_ff @(posedge clk_stage2) begin
+    reach2   <= reach1;
     id2      <= id1;
     col2     <= fetch_col[id1 * 7 +: 7];
     off2     <= fetch_off[id1 * 9 +: 9];
     rem2     <= fetch_rem[id1 * 17 +: 17];
     block2   <= fetch_block[id1 * 6 +: 6];
     slot2    <= fetch_block[id1 * 6 +: 6] == head_block ? head_slot : next_slot;
-    is_fill2 <= fill_on && fetch_col[id1 * 7 +: 7] == fill_col;
-    is_wrap2 <= fetch_col[id1 * 7 +: 7] == wrap_col;
+    is_fill2 <= fill_on && col1 == fill_col;
+    is_wrap2 <= col1 == wrap_col;
+    fill_next2  <= fill_on && col1 == fill_col - 7'd1;
+    wrap_next2  <= col1 == wrap_col - 7'd1;
+    fill_third2 <= fill_on && col1 == fill_col - 7'd2;
+    wrap_third2 <= col1 == wrap_col - 7'd2;
   end
 
-  // stage 2: end of the run in this column, word address
+  // stage 2: bits left in the run, word address
   always_ff @(posedge clk_stage3) begin
     id3    <= id2;
     col3   <= col2;
@@ -212,19 +254,24 @@ module rate_match_fetch #(
     small3 <= rem2[16:7] == 10'd0;
     addr3  <= (slot2 ? 8'd70 : 8'd2) + {1'b0, col2};
 
-    if (is_fill2)
-      avail3 <= fill_end - off2;
-    else if (is_wrap2)
-      avail3 <= wrap_end - off2;
-    else
-      avail3 <= zc - off2;
+    avail3 <= reach2 - off2;
 
     if (is_wrap2)
       col_after3 <= '0;
     else if (is_fill2)
       col_after3 <= resume_col;
-    else
+    else if (!narrow)
       col_after3 <= col2 + 7'd1;
+    else if (fill_next2)
+      col_after3 <= resume_col;
+    else if (wrap_next2)
+      col_after3 <= '0;
+    else if (fill_third2)
+      col_after3 <= resume_col;
+    else if (wrap_third2)
+      col_after3 <= '0;
+    else
+      col_after3 <= col2 + 7'd3;
   end
 
   // stage 3: chunk length
@@ -236,7 +283,8 @@ module rate_match_fetch #(
   assign block_end3 = small3 && rem3[6:0] <= limit3;
   assign len3 = block_end3 ? rem3[6:0] : limit3;
 
-  // the upper remainder bits for both borrows, so stage 4 subtracts seven bits only
+  // The upper remainder bits for both borrows, so stage 4 subtracts seven bits only.
+  // A three-column run cut short by the chunk size ends in its third column, because Zc is 32 or less.
   always_ff @(posedge clk_stage4) begin
     id4             <= id3;
     col4            <= col3;
@@ -245,6 +293,7 @@ module rate_match_fetch #(
     block4          <= block3;
     len4            <= len3;
     col_end4        <= {2'd0, len3} == avail3;
+    off_skip4       <= off3 + 9'(CHUNK) - {2'd0, pack_zc2};
     block_end4      <= block_end3;
     col_after4      <= col_after3;
     rem_high4       <= rem3[16:7];
@@ -293,6 +342,10 @@ module rate_match_fetch #(
     end else if (col_end4) begin
       wb_col = col_after4;
       wb_off = '0;
+      wb_rem = rem_left;
+    end else if (narrow) begin
+      wb_col = col4 + 7'd2;
+      wb_off = off_skip4;
       wb_rem = rem_left;
     end else begin
       wb_col = col4;

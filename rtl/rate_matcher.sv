@@ -11,6 +11,7 @@ module rate_matcher #(
   input  logic         cw_slot,
   input  logic [6:0]   cw_column,
   input  logic [383:0] cw_data,
+  input  logic [8:0]   cw_zc,
   input  logic         cw_done_valid,
   output logic         cw_done_ready,
   input  logic         cw_done_slot,
@@ -96,6 +97,18 @@ module rate_matcher #(
   logic [383:0] mem_wdata;
   logic [383:0] mem_rdata;
   logic [7:0]   cw_addr;
+  logic [7:0]   mem_addr_1;
+  logic [7:0]   mem_addr_2;
+  logic [383:0] ram_wdata;
+  logic         cw_narrow;
+  logic         narrow;
+  logic [5:0]   pack_zc;
+  logic [6:0]   pack_zc2;
+  logic [6:0]   pack_window;
+  logic [6:0]   pack_fill1;
+  logic [6:0]   pack_wrap1;
+  logic [6:0]   pack_fill2;
+  logic [6:0]   pack_wrap2;
 
   logic         refill_valid;
   logic         refill_soon;
@@ -160,6 +173,21 @@ module rate_matcher #(
       mem_addr = refill_addr;
   end
 
+  // Up to Zc 32 every SRAM also holds the low 32 bits of each column, and a refill reads
+  // three columns in a row, one from each SRAM, so one refill can return up to 64 bits.
+  assign cw_narrow = cw_zc <= 9'd32;
+
+  always_comb begin
+    ram_wdata = mem_wdata;
+    if (port_cw && cw_narrow) begin
+      ram_wdata[159:128] = cw_data[31:0];
+      ram_wdata[287:256] = cw_data[31:0];
+    end
+  end
+
+  assign mem_addr_1 = port_cw || port_cb ? mem_addr : refill_addr + {7'd0, narrow};
+  assign mem_addr_2 = port_cw || port_cb ? mem_addr : refill_addr + {6'd0, narrow, 1'b0};
+
   sram_256x128 u_coded_0 (
     .clk         (coarse_clk),
     .clk_port    (clk_port),
@@ -168,7 +196,7 @@ module rate_matcher #(
     .req         (mem_req),
     .write       (mem_write),
     .addr        (mem_addr),
-    .wdata       (mem_wdata[127:0]),
+    .wdata       (ram_wdata[127:0]),
     .rdata       (mem_rdata[127:0])
   );
 
@@ -179,8 +207,8 @@ module rate_matcher #(
     .test_enable (test_enable),
     .req         (mem_req),
     .write       (mem_write),
-    .addr        (mem_addr),
-    .wdata       (mem_wdata[255:128]),
+    .addr        (mem_addr_1),
+    .wdata       (ram_wdata[255:128]),
     .rdata       (mem_rdata[255:128])
   );
 
@@ -191,8 +219,8 @@ module rate_matcher #(
     .test_enable (test_enable),
     .req         (mem_req),
     .write       (mem_write),
-    .addr        (mem_addr),
-    .wdata       (mem_wdata[383:256]),
+    .addr        (mem_addr_2),
+    .wdata       (ram_wdata[383:256]),
     .rdata       (mem_rdata[383:256])
   );
 
@@ -248,6 +276,8 @@ module rate_matcher #(
     .in_off      (fill_off[2]),
     .in_len      (fill_len[2]),
     .in_id       (fill_id[2]),
+    .narrow      (narrow),
+    .zc          (pack_zc),
     .out_valid   (chunk_valid),
     .out_data    (chunk_data),
     .out_len     (chunk_len),
@@ -542,6 +572,13 @@ module rate_matcher #(
     .wb_block     (wb_block),
     .wb_last      (wb_last),
     .zc           (zc),
+    .narrow       (narrow),
+    .pack_zc2     (pack_zc2),
+    .pack_window  (pack_window),
+    .pack_fill1   (pack_fill1),
+    .pack_wrap1   (pack_wrap1),
+    .pack_fill2   (pack_fill2),
+    .pack_wrap2   (pack_wrap2),
     .fill_on      (fill_on),
     .fill_col     (fill_col),
     .fill_end     (fill_end),
@@ -672,6 +709,43 @@ module rate_matcher #(
         next_first <= out_block + 6'd2 < out_e0_blocks;
       end
     end
+  end
+
+  // refill geometry, clocked once a transport block as it starts
+  logic pack_open;
+  logic clk_pack;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pack_open <= 1'b0;
+    else
+      pack_open <= start;
+  end
+
+  clock_gate u_gate_pack (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (pack_open),
+    .test_enable (test_enable),
+    .gated_clk   (clk_pack)
+  );
+
+  // ends of a three-column refill, relative to the start of its first column
+  always_ff @(posedge clk_pack) begin
+    if (!rst_n)
+      narrow <= 1'b0;
+    else
+      narrow <= zc <= 9'd32;
+  end
+
+  always_ff @(posedge clk_pack) begin
+    pack_zc     <= zc[5:0];
+    pack_zc2    <= {zc[5:0], 1'b0};
+    pack_window <= zc[6:0] + {zc[5:0], 1'b0};
+    pack_fill1  <= zc[6:0] + fill_end[6:0];
+    pack_wrap1  <= zc[6:0] + wrap_end[6:0];
+    pack_fill2  <= {zc[5:0], 1'b0} + fill_end[6:0];
+    pack_wrap2  <= {zc[5:0], 1'b0} + wrap_end[6:0];
   end
 
   always_ff @(posedge clk_sequence) begin

@@ -15,6 +15,7 @@ module rate_matcher_tb;
   logic         cw_slot = 1'b0;
   logic [6:0]   cw_column = '0;
   logic [383:0] cw_data = '0;
+  logic [8:0]   cw_zc = '0;
   logic         cw_done_valid = 1'b0;
   logic         cw_done_ready;
   logic         cw_done_slot = 1'b0;
@@ -53,6 +54,7 @@ module rate_matcher_tb;
     .cw_slot         (cw_slot),
     .cw_column       (cw_column),
     .cw_data         (cw_data),
+    .cw_zc           (cw_zc),
     .cw_done_valid   (cw_done_valid),
     .cw_done_ready   (cw_done_ready),
     .cw_done_slot    (cw_done_slot),
@@ -98,6 +100,7 @@ module rate_matcher_tb;
   bit           report_rate;
   bit           paced;
   bit           reset_case;
+  bit           rate_floor;
 
   initial begin
     if (!$value$plusargs("case=%s", case_dir))
@@ -112,6 +115,7 @@ module rate_matcher_tb;
     report_rate = counts[3][3];
     paced = counts[3][4];
     reset_case = counts[3][5];
+    rate_floor = counts[3][6];
     if (tb_total == 0 || beat_total == 0)
       $fatal(1, "no transport blocks in %s", case_dir);
     $readmemh({case_dir, "/tb.hex"}, tb_lines, 0, tb_total - 1);
@@ -194,6 +198,7 @@ module rate_matcher_tb;
           cw_slot   = 1'(slot);
           cw_column = 7'(col + 2);
           cw_data   = cw_lines[line];
+          cw_zc     = 9'(tb_zc(t));
           line++;
           do begin
             #0.3 accepted = cw_ready;
@@ -370,6 +375,10 @@ module rate_matcher_tb;
           $display("RATE tb %0d: zc %0d qm %0d c %0d k0 %0d: %0d symbols in %0d cycles, %0.3f symbols a cycle, %0d stalls",
                    tb_index, tb_zc(tb_index), tb_qm(tb_index), tb_c(tb_index), tb_k0(tb_index), tb_symbols,
                    cycle - tb_first + 1, real'(tb_symbols) / real'(cycle - tb_first + 1), tb_stall);
+        if (rate_floor && tb_symbols * 10 < 18 * (cycle - tb_first + 1)) begin
+          $display("ERROR cycle %0d: tb %0d below 1.8 symbols a cycle", cycle, tb_index);
+          errors++;
+        end
         tb_index++;
         tb_beat = 0;
         tb_symbols = 0;
@@ -422,6 +431,9 @@ module rate_matcher_tb;
     gated_edges++;
 
   always @(posedge dut.clk_sequence)
+    gated_edges++;
+
+  always @(posedge dut.clk_pack)
     gated_edges++;
 
   always @(posedge dut.clk_output)

@@ -61,6 +61,53 @@ proc path_clock {path end} {
   return [expr {$clock eq "" || $clock eq "NULL" ? "" : [get_name $clock]}]
 }
 
+# worst rising or falling slew at a pin in one scene, in ps
+proc pin_slew {pin scene} {
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scene max 0 3])}]
+    }
+  }
+  return $worst
+}
+
+proc load_slew {net scene} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [pin_slew $pin $scene])}]
+  }
+  return $worst
+}
+
+# gates and buffers that drive a clock network
+proc clock_drivers {} {
+  set drivers {}
+  foreach clock [all_clocks] {
+    set network [clock_network $clock]
+    lappend drivers {*}[dict get $network gates] {*}[dict get $network buffers]
+  }
+  return $drivers
+}
+
+proc output_net {cell} {
+  return [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+}
+
+# the next master up the ladder that holds an instance's size, or NULL
+proc next_size {inst ladders} {
+  if {![regexp {^([^_]+)(_.*)$} [[$inst getMaster] getName] -> size flavour]} {
+    return NULL
+  }
+  foreach ladder $ladders {
+    set index [lsearch -exact $ladder $size]
+    if {$index >= 0 && $index < [llength $ladder] - 1} {
+      return [[ord::get_db] findMaster [lindex $ladder $index+1]$flavour]
+    }
+  }
+  return NULL
+}
+
 # The first and last registers of a clock: the ends of paths from input ports
 # and the starts of paths to output ports, where both ends are on that clock.
 proc port_register_pins {clock} {

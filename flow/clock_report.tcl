@@ -13,6 +13,8 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
 # signoff's bar for ASAP7: 5% of the period or 30 ps, whichever is wider
 set bar_fraction 0.05
 set bar_floor_ps 30.0
+# and its clock pin slew limit at tt
+set slew_bar_ps 60.0
 
 set rows {}
 foreach clock [all_clocks] {
@@ -59,12 +61,34 @@ foreach clock [all_clocks] {
   }
 
   set slew -1.0
+  set pin_slew_ss -1.0
+  set pin_slew_tt -1.0
+  set clock_pins 0
+  set slow_pins 0
   foreach pin [dict get $network pins] {
     set value [get_property $pin slew_max]
     if {$value eq ""} {
       error "clock report: no slew at [get_full_name $pin]"
     }
     set slew [expr {max($slew, $value)}]
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} continue
+    incr clock_pins
+    set pin_slew_ss [expr {max($pin_slew_ss, [pin_slew $pin [sta::find_scenes ss]])}]
+    if {"tt" in [get_scenes *]} {
+      set value [pin_slew $pin [sta::find_scenes tt]]
+      set pin_slew_tt [expr {max($pin_slew_tt, $value)}]
+      if {$value > $slew_bar_ps} {
+        incr slow_pins
+      }
+    }
+  }
+  if {"tt" in [get_scenes *]} {
+    set tt_figures [list [format %.1f $pin_slew_tt] $slow_pins]
+    puts [format "clock report: %s clock pin slew worst %.1f ps at tt, %.1f ps at ss, %d of %d pins over %.0f ps at tt" \
+      $name $pin_slew_tt $pin_slew_ss $slow_pins $clock_pins $slew_bar_ps]
+  } else {
+    set tt_figures {n/a n/a}
   }
 
   dict set rows $name [list \
@@ -72,17 +96,21 @@ foreach clock [all_clocks] {
     [format %.1f [tcl::mathfunc::max {*}$arrivals]] [format %.1f [expr {sqrt($squares / $count)}]] \
     [llength $ports] [format %.1f $bar] [format %+.1f $worst] $over $depth \
     [llength [dict get $network gates]] [llength [dict get $network buffers]] \
-    [llength [dict get $network inverters]] [format %.1f $slew]]
+    [llength [dict get $network inverters]] [format %.1f $slew] \
+    [format %.1f $pin_slew_ss] {*}$tt_figures $clock_pins]
 }
 
 set labels {
   "period (ps)" "registers" "insertion mean (ps)" "insertion min (ps)" "insertion max (ps)"
   "insertion std dev (ps)" "port registers" "port bar (ps)" "port worst offset (ps)"
   "port registers over bar" "gate depth" "gates" "clock buffers" "clock inverters" "clock slew worst (ps)"
+  "clock pin slew, ss (ps)" "clock pin slew, tt (ps)" "pins over slew bar, tt" "clock pins"
 }
 set file [open $::env(REPORTS)/$::env(STAGE)_clocks.txt w]
 puts $file "Late rising arrivals and slews at ss, at the clock pins of registers (gates and SRAMs left out)."
-puts $file "Port registers are the first and last registers of ports timed on the clock, offset from the mean.\n"
+puts $file "Port registers are the first and last registers of ports timed on the clock, offset from the mean."
+puts $file "Clock pins are the clock network's loads other than buffers and inverters (registers, gates, SRAMs)."
+puts $file "Slew bar at tt: $slew_bar_ps ps.\n"
 set line [format "%-26s" figure]
 foreach name [dict keys $rows] {
   append line [format " %10s" $name]

@@ -101,6 +101,10 @@ CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_$(VT)
 CLOCK_WIRE_LAYER := M5
 CTS_CLUSTER_SIZE := 20
 CTS_CLUSTER_DIAMETER := 40
+# Gates are sized up this ladder until their loads' slew at tt is within the
+# target, which stays 10 ps inside signoff's 60 ps since routing adds to it.
+CTS_GATE_CELLS := ICGx1 ICGx2 ICGx3 ICGx4 ICGx5
+CTS_SLEW_TARGET_PS := 50
 # Port registers are held to 35 ps of the mean, inside signoff's 45.2 ps (5% of
 # the period), to leave room for the shift that routing brings.
 PORT_SKEW_TARGET_PS := 35

@@ -1,4 +1,4 @@
-set ::env(CORNERS) "ss ff"
+set ::env(CORNERS) "ss ff tt"
 source flow/read_libs.tcl
 source flow/checks.tcl
 source flow/clock_query.tcl
@@ -140,6 +140,50 @@ foreach ram $rams {
   puts "cts: [get_full_name $pin] on $leaf, tree of [$root getName]"
 }
 estimate_parasitics -placement
+
+# Every gate whose loads see more than the target slew at tt steps up the
+# ladder, one size a round. The ICG cells are dont_use for synthesis and
+# placement, so masters are swapped in the database, each within its own
+# threshold flavour. Tree buffers that stay over the target are listed: a
+# larger buffer did not help them, since their slew comes from the wire.
+set tt [sta::find_scenes tt]
+set ladders [list $::env(CTS_GATE_CELLS)]
+set slew_target $::env(CTS_SLEW_TARGET_PS)
+
+set sized [dict create]
+while 1 {
+  set steps 0
+  foreach cell [clock_drivers] {
+    set net [output_net $cell]
+    if {$net eq "" || [load_slew $net $tt] <= $slew_target} continue
+    set inst [sta::sta_to_db_inst $cell]
+    set master [next_size $inst $ladders]
+    if {$master eq "NULL"} continue
+    dict set sized [$inst getName] [$master getName]
+    $inst swapMaster $master
+    incr steps
+  }
+  if {!$steps} break
+  estimate_parasitics -placement
+}
+set sizes [dict create]
+dict for {name master} $sized {
+  dict incr sizes [regsub {_.*} $master ""]
+}
+set weak 0
+set worst 0.0
+foreach cell [clock_drivers] {
+  set net [output_net $cell]
+  if {$net eq ""} continue
+  set slew [load_slew $net $tt]
+  set worst [expr {max($worst, $slew)}]
+  if {$slew > $slew_target} {
+    incr weak
+    puts [format "cts: %s drives %.1f ps at tt and is not sized further" [get_full_name $cell] $slew]
+  }
+}
+puts [format "cts: %d gates sized up (%s), worst clock load slew %.1f ps at tt, %d drivers over %.0f ps" \
+  [dict size $sized] [lsort -stride 2 $sizes] $worst $weak $slew_target]
 
 # Port registers are balanced to the clock's mean arrival, against which
 # signoff judges them. Early ones get delay buffers ahead of their clock

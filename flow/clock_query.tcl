@@ -5,6 +5,97 @@ proc clock_gates {} {
   return [get_cells -quiet -filter "is_clock_gate" *]
 }
 
+proc gate_clock_pin {gate} {
+  set pin [get_pins -quiet -of_objects $gate -filter "direction == input && is_clock == 1"]
+  if {[llength $pin] != 1} {
+    error "gate [get_full_name $gate] has no single clock pin"
+  }
+  return $pin
+}
+
+proc gate_sinks {gate} {
+  set output [get_pins -of_objects $gate -filter "direction == output"]
+  return [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+}
+
+# Level of each gate by name: 0 for a gate that clocks no other gate, else one
+# above the highest gate that it clocks.
+proc clock_gate_levels {} {
+  set children [dict create]
+  foreach gate [clock_gates] {
+    set below {}
+    foreach pin [gate_sinks $gate] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_clock_gate]} {
+        lappend below [get_full_name $cell]
+      }
+    }
+    dict set children [get_full_name $gate] $below
+  }
+  set levels [dict create]
+  set open [dict keys $children]
+  while {[llength $open]} {
+    set waiting {}
+    foreach name $open {
+      set level 0
+      set ready 1
+      foreach child [dict get $children $name] {
+        if {![dict exists $levels $child]} {
+          set ready 0
+          break
+        }
+        set level [expr {max($level, [dict get $levels $child] + 1)}]
+      }
+      if {$ready} {
+        dict set levels $name $level
+      } else {
+        lappend waiting $name
+      }
+    }
+    if {[llength $waiting] == [llength $open]} {
+      error "clock gates clock each other in a loop: [lindex $waiting 0]"
+    }
+    set open $waiting
+  }
+  return $levels
+}
+
+# a gate and every gate under it, by name
+proc gates_below {gate} {
+  set names {}
+  set queue [list $gate]
+  while {[llength $queue]} {
+    set queue [lassign $queue cell]
+    lappend names [get_full_name $cell]
+    foreach pin [gate_sinks $cell] {
+      set sink [get_cells -of_objects $pin]
+      if {[get_property $sink is_clock_gate]} {
+        lappend queue $sink
+      }
+    }
+  }
+  return $names
+}
+
+# registers whose outputs reach a gate's enable, by name
+proc enable_registers {gate} {
+  set clock [gate_clock_pin $gate]
+  set inputs {}
+  foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+    if {$pin ne $clock} {
+      lappend inputs $pin
+    }
+  }
+  set registers {}
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} continue
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_clock_gate] || [get_property $cell is_memory]} continue
+    lappend registers [get_full_name $cell]
+  }
+  return [lsort -unique $registers]
+}
+
 proc memories {} {
   return [get_cells -quiet -filter "is_memory" *]
 }
@@ -145,7 +236,7 @@ proc port_register_pins {clock} {
 }
 
 # Walks a clock's network from its source port through buffers, inverters and
-# gates. Returns a dict: buffers, inverters, gates (cell lists), depth (sink
+# gates. Returns a dict: buffers, inverters, gates (cell lists), depth (load
 # pin name to the number of gates above it) and pins (every load pin).
 proc clock_network {clock} {
   set block [ord::get_db_block]
@@ -163,6 +254,7 @@ proc clock_network {clock} {
     lassign $item net depth
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
       dict lappend found pins $pin
+      dict set found depth [get_full_name $pin] $depth
       set cell [get_cells -of_objects $pin]
       if {[get_property $cell is_clock_gate]} {
         set kind gates
@@ -171,7 +263,6 @@ proc clock_network {clock} {
       } elseif {[get_property $cell is_inverter]} {
         set kind inverters
       } else {
-        dict set found depth [get_full_name $pin] $depth
         continue
       }
       dict lappend found $kind $cell

@@ -83,6 +83,11 @@ foreach clock [all_clocks] {
       }
     }
   }
+  set levels [dict create]
+  foreach gate [dict get $network gates] {
+    dict incr levels [dict get $network depth [get_full_name [gate_clock_pin $gate]]]
+  }
+  set by_depth [join [lmap level [lsort -integer [dict keys $levels]] {dict get $levels $level}] /]
   if {"tt" in [get_scenes *]} {
     set tt_figures [list [format %.1f $pin_slew_tt] $slow_pins]
     puts [format "clock report: %s clock pin slew worst %.1f ps at tt, %.1f ps at ss, %d of %d pins over %.0f ps at tt" \
@@ -97,20 +102,20 @@ foreach clock [all_clocks] {
     [llength $ports] [format %.1f $bar] [format %+.1f $worst] $over $depth \
     [llength [dict get $network gates]] [llength [dict get $network buffers]] \
     [llength [dict get $network inverters]] [format %.1f $slew] \
-    [format %.1f $pin_slew_ss] {*}$tt_figures $clock_pins]
+    [format %.1f $pin_slew_ss] {*}$tt_figures $clock_pins $by_depth]
 }
 
 set labels {
   "period (ps)" "registers" "insertion mean (ps)" "insertion min (ps)" "insertion max (ps)"
   "insertion std dev (ps)" "port registers" "port bar (ps)" "port worst offset (ps)"
   "port registers over bar" "gate depth" "gates" "clock buffers" "clock inverters" "clock slew worst (ps)"
-  "clock pin slew, ss (ps)" "clock pin slew, tt (ps)" "pins over slew bar, tt" "clock pins"
+  "clock pin slew, ss (ps)" "clock pin slew, tt (ps)" "pins over slew bar, tt" "clock pins" "gates by depth"
 }
 set file [open $::env(REPORTS)/$::env(STAGE)_clocks.txt w]
 puts $file "Late rising arrivals and slews at ss, at the clock pins of registers (gates and SRAMs left out)."
 puts $file "Port registers are the first and last registers of ports timed on the clock, offset from the mean."
 puts $file "Clock pins are the clock network's loads other than buffers and inverters (registers, gates, SRAMs)."
-puts $file "Slew bar at tt: $slew_bar_ps ps.\n"
+puts $file "Slew bar at tt: $slew_bar_ps ps. Gates by depth counts gates whose clock passes 0, 1, ... gates above them.\n"
 set line [format "%-26s" figure]
 foreach name [dict keys $rows] {
   append line [format " %10s" $name]

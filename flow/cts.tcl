@@ -19,8 +19,11 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 set block [ord::get_db_block]
 
-# each gate among its registers
-foreach gate [clock_gates] {
+# Gates are placed from the leaves up, each at the centroid of its sinks, so
+# that a gate above other gates sees them where they will stay.
+set levels [clock_gate_levels]
+foreach {name level} [lsort -integer -stride 2 -index 1 $levels] {
+  set gate [get_cells $name]
   set inst [sta::sta_to_db_inst $gate]
   set output [[db_iterm [get_pins -of_objects $gate -filter "direction == output"]] getNet]
   set x 0
@@ -41,10 +44,50 @@ foreach gate [clock_gates] {
   $inst setLocation [expr {$x / $sinks - [$master getWidth] / 2}] [expr {$y / $sinks - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
 }
+
+# An upper gate's enable register stands beside its gate, since the path
+# starts on the gate's own input branch and ends at the gate. A register that
+# also reaches gates outside the upper gate's subtree, such as the reset
+# synchroniser, keeps its place.
+set upper [dict filter $levels script {name level} {expr {$level > 0}}]
+if {[dict size $upper]} {
+  set reached [dict create]
+  foreach gate [clock_gates] {
+    foreach register [enable_registers $gate] {
+      dict lappend reached $register [get_full_name $gate]
+    }
+  }
+  set moved 0
+  foreach name [dict keys $upper] {
+    set gate [get_cells $name]
+    set below [gates_below $gate]
+    set clock_net [[db_iterm [gate_clock_pin $gate]] getNet]
+    set location [[sta::sta_to_db_inst $gate] getLocation]
+    foreach register [enable_registers $gate] {
+      set outside 0
+      foreach other [dict get $reached $register] {
+        if {$other ni $below} {
+          set outside 1
+        }
+      }
+      if {$outside} continue
+      set cell [get_cells $register]
+      if {[[db_iterm [clock_pin_of $cell]] getNet] ne $clock_net} {
+        puts "cts: $register drives the enable of $name from another clock net and stays"
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      $inst setLocation {*}$location
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts "cts: $moved enable registers moved beside [dict size $upper] upper gates"
+}
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
 detailed_placement
 check_placement -verbose
-puts "cts: [llength [clock_gates]] gates moved to their registers' centroid"
+puts "cts: [dict size $levels] gates moved to their sinks' centroid, [llength [lsort -unique [dict values $levels]]] levels"
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well ahead of the flops. Their clock pins leave the net for the build and

@@ -1,4 +1,4 @@
-set ::env(CORNERS) "ss ff"
+set ::env(CORNERS) "ss ff tt"
 source flow/read_libs.tcl
 source flow/checks.tcl
 source flow/clock_query.tcl
@@ -19,8 +19,11 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 set block [ord::get_db_block]
 
-# each gate among its registers
-foreach gate [clock_gates] {
+# Gates are placed from the leaves up, each at the centroid of its sinks, so
+# that a gate above other gates sees them where they will stay.
+set levels [clock_gate_levels]
+foreach {name level} [lsort -integer -stride 2 -index 1 $levels] {
+  set gate [get_cells $name]
   set inst [sta::sta_to_db_inst $gate]
   set output [[db_iterm [get_pins -of_objects $gate -filter "direction == output"]] getNet]
   set x 0
@@ -41,10 +44,50 @@ foreach gate [clock_gates] {
   $inst setLocation [expr {$x / $sinks - [$master getWidth] / 2}] [expr {$y / $sinks - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
 }
+
+# An upper gate's enable register stands beside its gate, since the path
+# starts on the gate's own input branch and ends at the gate. A register that
+# also reaches gates outside the upper gate's subtree, such as the reset
+# synchroniser, keeps its place.
+set upper [dict filter $levels script {name level} {expr {$level > 0}}]
+if {[dict size $upper]} {
+  set reached [dict create]
+  foreach gate [clock_gates] {
+    foreach register [enable_registers $gate] {
+      dict lappend reached $register [get_full_name $gate]
+    }
+  }
+  set moved 0
+  foreach name [dict keys $upper] {
+    set gate [get_cells $name]
+    set below [gates_below $gate]
+    set clock_net [[db_iterm [gate_clock_pin $gate]] getNet]
+    set location [[sta::sta_to_db_inst $gate] getLocation]
+    foreach register [enable_registers $gate] {
+      set outside 0
+      foreach other [dict get $reached $register] {
+        if {$other ni $below} {
+          set outside 1
+        }
+      }
+      if {$outside} continue
+      set cell [get_cells $register]
+      if {[[db_iterm [clock_pin_of $cell]] getNet] ne $clock_net} {
+        puts "cts: $register drives the enable of $name from another clock net and stays"
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      $inst setLocation {*}$location
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts "cts: $moved enable registers moved beside [dict size $upper] upper gates"
+}
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
 detailed_placement
 check_placement -verbose
-puts "cts: [llength [clock_gates]] gates moved to their registers' centroid"
+puts "cts: [dict size $levels] gates moved to their sinks' centroid, [llength [lsort -unique [dict values $levels]]] levels"
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well ahead of the flops. Their clock pins leave the net for the build and
@@ -140,6 +183,50 @@ foreach ram $rams {
   puts "cts: [get_full_name $pin] on $leaf, tree of [$root getName]"
 }
 estimate_parasitics -placement
+
+# Every gate whose loads see more than the target slew at tt steps up the
+# ladder, one size a round. The ICG cells are dont_use for synthesis and
+# placement, so masters are swapped in the database, each within its own
+# threshold flavour. Tree buffers that stay over the target are listed: a
+# larger buffer did not help them, since their slew comes from the wire.
+set tt [sta::find_scenes tt]
+set ladders [list $::env(CTS_GATE_CELLS)]
+set slew_target $::env(CTS_SLEW_TARGET_PS)
+
+set sized [dict create]
+while 1 {
+  set steps 0
+  foreach cell [clock_drivers] {
+    set net [output_net $cell]
+    if {$net eq "" || [load_slew $net $tt] <= $slew_target} continue
+    set inst [sta::sta_to_db_inst $cell]
+    set master [next_size $inst $ladders]
+    if {$master eq "NULL"} continue
+    dict set sized [$inst getName] [$master getName]
+    $inst swapMaster $master
+    incr steps
+  }
+  if {!$steps} break
+  estimate_parasitics -placement
+}
+set sizes [dict create]
+dict for {name master} $sized {
+  dict incr sizes [regsub {_.*} $master ""]
+}
+set weak 0
+set worst 0.0
+foreach cell [clock_drivers] {
+  set net [output_net $cell]
+  if {$net eq ""} continue
+  set slew [load_slew $net $tt]
+  set worst [expr {max($worst, $slew)}]
+  if {$slew > $slew_target} {
+    incr weak
+    puts [format "cts: %s drives %.1f ps at tt and is not sized further" [get_full_name $cell] $slew]
+  }
+}
+puts [format "cts: %d gates sized up (%s), worst clock load slew %.1f ps at tt, %d drivers over %.0f ps" \
+  [dict size $sized] [lsort -stride 2 $sizes] $worst $weak $slew_target]
 
 # Port registers are balanced to the clock's mean arrival, against which
 # signoff judges them. Early ones get delay buffers ahead of their clock

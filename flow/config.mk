@@ -99,8 +99,10 @@ ROUTING_ADJUSTMENT := 0.25
 CTS_BUFFER := BUFx12_ASAP7_75t_$(VT)
 CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_$(VT)
 CLOCK_WIRE_LAYER := M5
-CTS_CLUSTER_SIZE := 20
-CTS_CLUSTER_DIAMETER := 40
+# Leaves of 13 to 16 flops over 40 um gave 62 to 70 ps at tt (run F3's clock
+# slew misses), so leaves are kept smaller.
+CTS_CLUSTER_SIZE := 16
+CTS_CLUSTER_DIAMETER := 30
 # Gates are sized up this ladder until their loads' slew at tt is within the
 # target, which stays 10 ps inside signoff's 60 ps since routing adds to it.
 CTS_GATE_CELLS := ICGx1 ICGx2 ICGx3 ICGx4 ICGx5

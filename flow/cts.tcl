@@ -144,6 +144,46 @@ proc leaf_buffers {net} {
 # The cells are made in the database, since insert_buffer refuses a net that
 # was edited there after the parasitics were estimated.
 set own_leaves 0
+
+# first clock gate above a clock pin, through buffers
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# a gate's clock pin moves to the input of the buffer that drives it
+proc raise_gate {gate} {
+  set clock [$gate findITerm CLK]
+  set driver [[$clock getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return
+  }
+  set buffer [$driver getInst]
+  set lower [$clock getNet]
+  set upper [[$buffer findITerm A] getNet]
+  $clock disconnect
+  $clock connect $upper
+  if {[llength [$lower getITerms]] == 1} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $lower
+  }
+}
+
 proc own_leaf {pin root} {
   global block own_leaves
   set iterm [db_iterm $pin]
@@ -262,12 +302,26 @@ foreach clock [all_clocks] {
           -buffer_name clkdly_$delays -net_name clknet_dly_$delays
       }
     }
+    # A late register behind a gate moves its whole gate one trunk level up.
+    # Leaves of their own would pile onto the gate's first net, which then
+    # slows every register below it (run F4's first tree: 320 loads on one
+    # BUFx16f and port registers up to 323 ps late).
+    set raised {}
     foreach item $late {
       lassign $item pin offset
+      set gate [gate_above [db_iterm $pin]]
+      if {$gate ne ""} {
+        if {[lsearch -exact $raised $gate] < 0} {
+          lappend raised $gate
+          raise_gate $gate
+        }
+        continue
+      }
       set driver [[[db_iterm $pin] getNet] getFirstOutput]
       if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
       own_leaf $pin [[[$driver getInst] findITerm A] getNet]
     }
+    puts "cts: $name round $round, [llength $raised] gates raised a level"
     estimate_parasitics -placement
   }
 }

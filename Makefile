@@ -131,10 +131,13 @@ route: cts
 	  $(OPENROAD) flow/detail_route.tcl,$(BUILD)/5_2_route.odb)
 
 # repair on the routed layout's extracted parasitics, in both modes
+ECO_SETTINGS := ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_HOLD_BUFFER ECO_HOLD_SETUP_ROOM_PS \
+	ECO_ROUTE_REACH_UM ECO_ROUTE_ROUNDS
 eco: route
-	$(call stage,5_3_eco,$(STAMPS)/5_2_route flow/extract.tcl flow/eco.tcl flow/scan_free.tcl $(SDC_FUNC) $(SDC_SHIFT),ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_ROUTE_ROUNDS FILL_CELLS $(PLACE_SETTINGS), \
+	$(call stage,5_3_eco,$(STAMPS)/5_2_route flow/extract.tcl flow/eco.tcl flow/scan_free.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS) FILL_CELLS $(PLACE_SETTINGS), \
 	  EXTRACT_STAGE=5_2_route $(OPENROAD) flow/extract.tcl && \
-	  $(OPENROAD) flow/eco.tcl,$(BUILD)/5_3_eco.odb)
+	  ECO_STEP=repair $(OPENROAD) flow/eco.tcl && \
+	  ECO_STEP=route $(OPENROAD) flow/eco.tcl,$(BUILD)/5_3_eco.odb)
 
 # final database, views and layout
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -116,6 +116,15 @@ SETUP_MARGIN_PS := 0
 # post-route repair
 ECO_SETUP_MARGIN_PS := 5
 ECO_HOLD_MARGIN_PS := 5
+# slew and capacitance margin, in percent of the limit
+ECO_SLEW_MARGIN_PCT := 10
+# a hold miss that repair leaves gets this buffer, if setup has the room
+ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
+ECO_HOLD_SETUP_ROOM_PS := 40
+# Routed nets farther than this from every net to route are held out of the
+# detailed router. It is well over the router's largest work area around a
+# marker (about 9 global-route cells of 1.1 um).
+ECO_ROUTE_REACH_UM := 12
 ECO_ROUTE_ROUNDS := 3
 
 # routing and fill

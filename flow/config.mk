@@ -122,9 +122,9 @@ ECO_SLEW_MARGIN_PCT := 10
 ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 ECO_HOLD_SETUP_ROOM_PS := 40
 # Routed nets farther than this from every net to route are held out of the
-# detailed router. It is well over the router's largest work area around a
-# marker (about 9 global-route cells of 1.1 um).
-ECO_ROUTE_REACH_UM := 12
+# detailed router. It is several times the router's work area around a marker
+# (7 global-route cells of 0.54 um, widened while markers stay).
+ECO_ROUTE_REACH_UM := 15
 ECO_ROUTE_ROUNDS := 3
 
 # routing and fill

@@ -11,7 +11,7 @@ set held $objects/5_3_eco_held.txt
 # functional SDC, whose port references go wrong otherwise, and before the
 # wire parasitics are set up, which the estimator sizes by the scenes.
 set_mode func
-set ::env(CORNERS) [expr {$step eq "repair" ? "ss ff" : "ss ff tt"}]
+set ::env(CORNERS) "ss ff"
 source flow/read_libs.tcl
 source flow/checks.tcl
 read_db [expr {$step eq "repair" ? "$::env(BUILD)/5_2_route.odb" : $placed}]
@@ -182,7 +182,6 @@ check_placement -verbose
 
 # Nets whose pins changed or moved are routed again. The incremental global
 # route has already taken the wires off most of them.
-set open {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set iterms [$net getITerms]
@@ -194,11 +193,14 @@ foreach net [$block getNets] {
   if {$touched && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  if {[$net getWire] eq "NULL" && [llength $iterms] + [llength [$net getBTerms]] > 1} {
+}
+global_route -end_incremental -allow_congestion
+set open {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
     lappend open $net
   }
 }
-global_route -end_incremental -allow_congestion
 puts "eco: [llength $open] nets to route"
 
 # The router reads pin access from the database in the next session, so the
@@ -209,38 +211,20 @@ pin_access
 # router, whose first pass otherwise reads, checks and keeps every wire on
 # the die. The route session takes them out and puts them back.
 set reach [expr {round($::env(ECO_ROUTE_REACH_UM) * $dbu)}]
-set tile [expr {20 * $reach}]
-set near [dict create]
+# the reach of every net to route, on a grid of 4 um
+set cell [expr {round(4 * $dbu)}]
 foreach net $open {
   set boxes [lmap guide [$net getGuides] {$guide getBox}]
   if {![llength $boxes]} {
     set boxes [list [$net getTermBBox]]
   }
   foreach box $boxes {
-    set x0 [expr {[$box xMin] - $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    for {set i [expr {$x0 / $tile}]} {$i <= $x1 / $tile} {incr i} {
-      for {set j [expr {$y0 / $tile}]} {$j <= $y1 / $tile} {incr j} {
-        dict lappend near $i,$j [list $x0 $y0 $x1 $y1]
+    for {set i [expr {([$box xMin] - $reach) / $cell}]} {$i <= ([$box xMax] + $reach) / $cell} {incr i} {
+      for {set j [expr {([$box yMin] - $reach) / $cell}]} {$j <= ([$box yMax] + $reach) / $cell} {incr j} {
+        set near($i,$j) 1
       }
     }
   }
-}
-proc reached {near tile x0 y0 x1 y1} {
-  for {set i [expr {$x0 / $tile}]} {$i <= $x1 / $tile} {incr i} {
-    for {set j [expr {$y0 / $tile}]} {$j <= $y1 / $tile} {incr j} {
-      if {![dict exists $near $i,$j]} continue
-      foreach box [dict get $near $i,$j] {
-        lassign $box a0 b0 a1 b1
-        if {$x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
 }
 set file [open $held w]
 set kept 0
@@ -258,7 +242,16 @@ foreach net [$block getNets] {
     set x1 [expr {max($x1, [$b xMax])}]
     set y1 [expr {max($y1, [$b yMax])}]
   }
-  if {[reached $near $tile $x0 $y0 $x1 $y1]} {
+  set reached 0
+  for {set i [expr {$x0 / $cell}]} {!$reached && $i <= $x1 / $cell} {incr i} {
+    for {set j [expr {$y0 / $cell}]} {$j <= $y1 / $cell} {incr j} {
+      if {[info exists near($i,$j)]} {
+        set reached 1
+        break
+      }
+    }
+  }
+  if {$reached} {
     incr kept
   } else {
     puts $file [$net getName]
@@ -344,7 +337,11 @@ for {set round 1} {1} {incr round} {
     puts "eco: [$net getName] loses its wires for DRT-1231 on $pin"
   }
 }
-puts "eco: detailed route [expr {[clock seconds] - $start}] s, [drt::detailed_route_num_drvs] markers"
+set markers [drt::detailed_route_num_drvs]
+puts "eco: detailed route [expr {[clock seconds] - $start}] s, $markers markers"
+if {$markers} {
+  error "detailed_route left $markers markers, see $::env(REPORTS)/5_3_eco_drc.rpt"
+}
 
 # held nets back
 dict for {name item} $hold {
@@ -382,15 +379,9 @@ write_db $::env(BUILD)/5_3_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD)/objects/5_3_eco.spef
-foreach scene {ss ff tt ss_shift ff_shift} {
+foreach scene {ss ff ss_shift ff_shift} {
   read_spef -corner $scene $::env(BUILD)/objects/5_3_eco.spef
 }
 figures eco
-sta::set_cmd_scene [sta::find_scene tt]
-set worst 0.0
-foreach pin [all_registers -clock_pins] {
-  set worst [expr {max($worst, [get_property $pin slew_max])}]
-}
-puts [format "eco: clock pin slew at TT, worst %.1f ps" $worst]
 
 }

@@ -33,6 +33,9 @@ F3    clock tree -53.1        -1.14        +6.9      n/a      n/a       16,191  
 F3    global rt. -55.5        -0.71        +10.0     0        not run   16,228     f3_closure.rst
 F3    final      -30.6        -0.08        -0.9      0        0, pass   16,228     f3_closure.rst
 H1    hand-off   -30.6        n/a          -0.9      n/a      n/a       n/a        h1_handoff.rst
+F4    placement  +7.8         0            +26.3     n/a      n/a       15,227     f4_coarse_gates.rst
+F4    clock tree -179.5       -24.73       +8.1      n/a      n/a       16,831     f4_coarse_gates.rst
+F4    global rt. -98.5        -34.17       +10.0     0        not run   16,874     f4_coarse_gates.rst
 ===== ========== ============ ============ ========= ======== ========= ========== ==========================
 
 The final rows' timing is the sign-off command's, with extracted
@@ -40,3 +43,8 @@ parasitics. E1's is the repair stage's own before the detailed route, with
 extracted parasitics on the nets that it left alone. F1's DRC column counts the router's markers, since no GDS was
 written for the deck. F2's deck run passed. Run G1 (g1_gate_level.rst) is the sign-off tool's gate-level simulation of
 the P5 netlists, 24 of 24 items passing.
+
+Run F4's detailed route was stopped in its second pass, so it has no final
+row. Run E2 (e2_eco_routing.rst) is the two-session repair stage tried on
+the global-routed database of run F3 and on a small example, not on a
+routed block.

@@ -114,7 +114,7 @@ place: gplace
 # The tree and shift-mode hold repair come first, functional repair and the
 # reports in a second session.
 CTS_SETTINGS := CTS_BUFFER CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DELAY_BUFFER CTS_DELAY_STEP_PS \
-	PORT_SKEW_TARGET_PS SHIFT_HOLD_BUFFER_PCT CLOCK_WIRE_LAYER HOLD_MARGIN_PS SETUP_MARGIN_PS CTS_GATE_CELLS CTS_SLEW_TARGET_PS
+	PORT_SKEW_TARGET_PS SHIFT_HOLD_BUFFER_PCT CLOCK_WIRE_LAYER HOLD_MARGIN_PS SETUP_MARGIN_PS CTS_GATE_CELLS CTS_SLEW_TARGET_PS CTS_SHARED_LEAD_PS CTS_RAISE_SLACK_PS
 CTS_FILES := flow/cts.tcl flow/cts_timing.tcl flow/clock_query.tcl flow/clock_report.tcl flow/clock_picture.py \
 	flow/read_libs.tcl flow/report.tcl flow/scan_free.tcl $(SDC_FUNC) $(SDC_SHIFT)
 cts: place

@@ -107,6 +107,11 @@ CTS_CLUSTER_DIAMETER := 30
 # target, which stays 10 ps inside signoff's 60 ps since routing adds to it.
 CTS_GATE_CELLS := ICGx1 ICGx2 ICGx3 ICGx4 ICGx5
 CTS_SLEW_TARGET_PS := 50
+# clock lead of a register that sets upper gates' enables in several units
+CTS_SHARED_LEAD_PS := 150
+# a gate is raised a tree level for a late port register only if its enable
+# keeps this slack, in ps, at the tree stage's estimate
+CTS_RAISE_SLACK_PS := 20
 # Port registers are held to 35 ps of the mean, inside signoff's 45.2 ps (5% of
 # the period), to leave room for the shift that routing brings.
 PORT_SKEW_TARGET_PS := 35

@@ -49,7 +49,9 @@ foreach {name level} [lsort -integer -stride 2 -index 1 $levels] {
 # starts on the gate's own input branch and ends at the gate. A register that
 # also reaches gates outside the upper gate's subtree, such as the reset
 # synchroniser, keeps its place.
+# The reset synchroniser reaches the enables only with test_mode low.
 set upper [dict filter $levels script {name level} {expr {$level > 0}}]
+set_case_analysis 0 [get_ports test_mode]
 if {[dict size $upper]} {
   set reached [dict create]
   foreach gate [clock_gates] {
@@ -58,6 +60,7 @@ if {[dict size $upper]} {
     }
   }
   set moved 0
+  set shared [dict create]
   foreach name [dict keys $upper] {
     set gate [get_cells $name]
     set below [gates_below $gate]
@@ -70,7 +73,10 @@ if {[dict size $upper]} {
           set outside 1
         }
       }
-      if {$outside} continue
+      if {$outside} {
+        dict set shared $register 1
+        continue
+      }
       set cell [get_cells $register]
       if {[[db_iterm [clock_pin_of $cell]] getNet] ne $clock_net} {
         puts "cts: $register drives the enable of $name from another clock net and stays"
@@ -84,6 +90,8 @@ if {[dict size $upper]} {
   }
   puts "cts: $moved enable registers moved beside [dict size $upper] upper gates"
 }
+set_case_analysis 1 [get_ports test_mode]
+set shared [expr {[info exists shared] ? [dict keys $shared] : {}}]
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
 detailed_placement
 check_placement -verbose
@@ -166,14 +174,26 @@ proc gate_above {iterm} {
   return ""
 }
 
-# a gate's clock pin moves to the input of the buffer that drives it
+# A gate's clock pin moves to the input of the buffer that drives it, unless
+# its enable would then miss: the move takes the buffer's delay off the
+# enable's time (run F4: u_tb_ingress.u_feed_gate, raised, missed by 98.5 ps
+# at global route). Returns 1 for a raised gate.
 proc raise_gate {gate} {
   set clock [$gate findITerm CLK]
   set driver [[$clock getNet] getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    return
+    return 0
   }
   set buffer [$driver getInst]
+  set name [$gate getName]
+  set lead [expr {[get_property [get_pins $name/CLK] arrival_max_rise] \
+    - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+  set slack [get_property [get_pins $name/ENA] slack_max]
+  if {$slack - $lead < $::env(CTS_RAISE_SLACK_PS)} {
+    puts [format "cts: %s stays, its enable slack %.1f ps less %.1f ps is under %s ps" \
+      $name $slack $lead $::env(CTS_RAISE_SLACK_PS)]
+    return 0
+  }
   set lower [$clock getNet]
   set upper [[$buffer findITerm A] getNet]
   $clock disconnect
@@ -182,6 +202,7 @@ proc raise_gate {gate} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $lower
   }
+  return 1
 }
 
 proc own_leaf {pin root} {
@@ -201,11 +222,19 @@ proc own_leaf {pin root} {
   if {$best eq ""} {
     error "no leaf under [$root getName] for [[$iterm getInst] getName]"
   }
+  return [tap_net $pin [[$best findITerm A] getNet]]
+}
+
+# a new buffer beside a clock pin, fed from a net of the tree
+proc tap_net {pin source} {
+  global block own_leaves
+  set iterm [db_iterm $pin]
+  lassign [$iterm getAvgXY] found x y
   incr own_leaves
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUFFER)] clkbuf_own_$own_leaves]
   set net [odb::dbNet_create $block clknet_own_$own_leaves]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
@@ -223,6 +252,43 @@ foreach ram $rams {
   puts "cts: [get_full_name $pin] on $leaf, tree of [$root getName]"
 }
 estimate_parasitics -placement
+
+# A register that sets the enables of upper gates in several units, such as
+# the reset synchroniser, can't stand beside each gate. It takes its clock
+# CTS_SHARED_LEAD_PS earlier, from the first net up its branch that is that far
+# ahead, through a leaf of its own. In run F4 its paths to the upper gates'
+# enables lost the 340 to 510 ps between the gates' clock and the leaves', and
+# missed by up to 80 ps; those to far registers' reset missed by up to 61 ps.
+# Its hold to near loads is left to the functional hold repair.
+set tapped 0
+foreach name $shared {
+  set pin [clock_pin_of [get_cells $name]]
+  set arrival [get_property $pin arrival_max_rise]
+  set target [expr {$arrival - $::env(CTS_SHARED_LEAD_PS)}]
+  set net [[db_iterm $pin] getNet]
+  set source ""
+  while {$source eq ""} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    set input [get_pins [[$driver getInst] getName]/A]
+    if {[get_property $input arrival_max_rise] <= $target} {
+      set source $net
+    }
+  }
+  if {$source eq ""} {
+    error "no net on the clock branch of $name is $::env(CTS_SHARED_LEAD_PS) ps ahead of its [format %.1f $arrival] ps"
+  }
+  tap_net $pin $source
+  incr tapped
+}
+if {$tapped} {
+  estimate_parasitics -placement
+}
+foreach name $shared {
+  puts [format "cts: %s, shared enable register, clock arrival %.1f ps" $name \
+    [get_property [clock_pin_of [get_cells $name]] arrival_max_rise]]
+}
 
 # Every gate whose loads see more than the target slew at tt steps up the
 # ladder, one size a round. The ICG cells are dont_use for synthesis and
@@ -307,13 +373,16 @@ foreach clock [all_clocks] {
     # slows every register below it (run F4's first tree: 320 loads on one
     # BUFx16f and port registers up to 323 ps late).
     set raised {}
+    set tried {}
     foreach item $late {
       lassign $item pin offset
       set gate [gate_above [db_iterm $pin]]
       if {$gate ne ""} {
-        if {[lsearch -exact $raised $gate] < 0} {
-          lappend raised $gate
-          raise_gate $gate
+        if {[lsearch -exact $tried $gate] < 0} {
+          lappend tried $gate
+          if {[raise_gate $gate]} {
+            lappend raised $gate
+          }
         }
         continue
       }

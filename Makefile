@@ -171,6 +171,7 @@ signoff: final
 	signoff run signoff/$(DESIGN).toml -D stage=$(BUILD) --record --out $(BUILD)/signoff/$(DESIGN) > $(BUILD)/signoff/run.log 2>&1 & command=$$!; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) xsim || status=1; \
+	$(MAKE) rtl-equiv || status=1; \
 	$(MAKE) power || status=1; \
 	wait $$command || status=1; \
 	cat $(BUILD)/signoff/run.log; \
@@ -197,6 +198,7 @@ ci:
 	$(MAKE) check-scan-faults
 	$(MAKE) gating
 	$(MAKE) gating-faults
+	$(MAKE) rtl-equiv-faults
 
 check-scan:
 	$(OPENROAD_PYTHON) scripts/check_scan_chains.py $(BUILD)/3_2_scan_stitch.odb
@@ -220,6 +222,22 @@ check-floorplan-faults: gplace
 	  fi; \
 	  grep FAIL $(BUILD)/faults/$$fault.log; \
 	done
+
+# The RTL against the flow's synthesis, unit by unit, from reset. It stands in
+# for the sign-off rtl check, which loses the registers that synthesis renames.
+.PHONY: rtl-equiv rtl-equiv-faults
+RTL_EQUIV_UNITS := limiter_cache rate_matcher sci_ingress sci_stream replay_store re_map re_fetch
+RTL_EQUIV = $(SYNTH_ENV) LIB_COPY=$(LIB_COPY) RTL_EQUIV_BUILD=$(BUILD)/rtl_equiv tests/rtl_equiv/prove.sh
+rtl-equiv: libs
+	@status=0; for unit in $(RTL_EQUIV_UNITS); do $(RTL_EQUIV) $$unit || status=1; done; exit $$status
+
+# the proof must fail on a netlist with two fill selects crossed
+rtl-equiv-faults: libs
+	@$(RTL_EQUIV) limiter_cache > /dev/null || exit 1
+	@python3 tests/faults/netlist_faults.py $(BUILD)/rtl_equiv/limiter_cache/synth.v $(BUILD)/rtl_equiv/crossed.v crossed || exit 1
+	@if $(RTL_EQUIV) limiter_cache $(BUILD)/rtl_equiv/crossed.v; then \
+	  echo "rtl equivalence passed a netlist with fault crossed"; exit 1; \
+	fi
 
 # gate-level checks of the netlist: scan shift and reset X check
 .PHONY: scan-sim xsim scan-sim-faults xsim-faults

@@ -303,12 +303,14 @@ unit:
 	  tests/unit/rate_matcher_tb.sv rtl/rate_match*.sv rtl/sram_256x128.sv rtl/clock_gate.sv tb/macros/fakeram_256x128.sv tb/macros/ICGx1_ASAP7_75t_R.sv > $(UNIT_BUILD)/ratematch.log
 	for test in mixed edge stress blocks reset rate rate_traffic rate_burst rate_small; do $(UNIT_BUILD)/ratematch/ratematch_sim +case=tests/cases/ratematch/$$test | grep -E "^PASS" || exit 1; done
 
-# encoder clock gates above the active Zc, on the RTL with the top-level bench
+# encoder clock gates above the active Zc and the fetched-beat gate of the
+# symbol builder, on the RTL with the top-level bench
 .PHONY: gating gating-faults
 gating:
 	tests/gating/run.sh
 
-# the gate count must fail when every lane above Zc is cleared for each TB
+# the counts must fail when every lane above Zc is cleared for each TB and the
+# fetched beat is clocked at every advance
 gating-faults:
 	tests/gating/run.sh --fault
 

@@ -438,3 +438,29 @@ coding            24    38           0
 reset             8     56           0
 partial, fault    6     12           60
 ================= ===== ============ ================
+
+Fetched-beat clock gate
+-----------------------
+
+The same build of ``make gating`` also binds tests/gating/beat_gating.sv,
+which counts the pulses of the symbol builder's fetched-beat gate
+(``u_symbol_builder.u_re_fetch.u_beat_gate``). The load condition
+(``m_valid`` and ``advance``) is sampled on the falling edge and the gate
+just after the next rising edge. A pulse without a mapped beat taken fails
+the run, and so does a run with no fetched beat loaded. Pulses at the edge
+after a cycle in reset come from the gate's reset term and are not judged.
+
+An extra pulse changes no output, because the fetched-beat fields are read
+only with ``f_valid``, so the top-level bench alone cannot catch an enable
+that is too wide. ``make gating-faults`` clocks the fetched beat at every
+advance in the same copy of the RTL as the slice fault, which is the change
+of mutant 111 (see Mutants), and passes only if the count fails.
+
+================= ============ ===================
+Run               Beat loads   Pulses without beat
+================= ============ ===================
+partial           5,100        0
+coding            31,689       0
+reset             10,095       0
+partial, fault    5,100        1,377
+================= ============ ===================

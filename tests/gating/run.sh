@@ -10,7 +10,8 @@ mkdir -p "$out"
 read -r -a rtl <<< "$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')" ||
   { echo "FAIL no file list in design.json"; exit 1; }
 
-# the fault puts back a flush of every slice for each new tb
+# the faults put back a flush of every slice for each new tb, and clock the
+# fetched beat at every advance
 name=rtl
 if [ $fault = 1 ]; then
   name=fault
@@ -20,19 +21,25 @@ if [ $fault = 1 ]; then
     echo "FAIL the fault found no flush_circulant assignment in rtl/ldpc_encoder.sv"
     exit 1
   fi
+  sed 's/^    \.enable      (open & m_valid & advance),$/    .enable      (advance),/' rtl/re_fetch.sv > "$out/fault_rtl/re_fetch.sv"
+  if cmp -s rtl/re_fetch.sv "$out/fault_rtl/re_fetch.sv"; then
+    echo "FAIL the fault found no fetched-beat gate enable in rtl/re_fetch.sv"
+    exit 1
+  fi
   rtl=("${rtl[@]/rtl\/ldpc_encoder.sv/$out/fault_rtl/ldpc_encoder.sv}")
+  rtl=("${rtl[@]/rtl\/re_fetch.sv/$out/fault_rtl/re_fetch.sv}")
 fi
 
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
     --top-module havant_sltx_tb -Mdir "$out/$name" -o sim \
     "${rtl[@]}" tb/macros/*.sv tb/ahb_master.sv tb/stream_check.sv tb/havant_sltx_tb.sv \
-    tests/gating/slice_gating.sv > "$out/$name.build.log" 2>&1; then
+    tests/gating/slice_gating.sv tests/gating/beat_gating.sv > "$out/$name.build.log" 2>&1; then
   tail -20 "$out/$name.build.log"
   echo "FAIL bench with the gate count did not build, see $out/$name.build.log"
   exit 1
 fi
 
-# one run: the bench must pass and the count must give its verdict
+# one run: the bench must pass and both counts must give their verdicts
 run() {
   local log=$1
   shift
@@ -42,12 +49,12 @@ run() {
     echo "FAIL bench did not pass, see $log"
     return 1
   fi
-  if grep -q "^GATING PASS" "$log"; then
-    return 0
-  fi
-  if ! grep -q "^GATING FAIL" "$log"; then
-    echo "FAIL no gate count in $log"
+  if ! grep -q "^GATING \(PASS\|FAIL\)" "$log" || ! grep -q "^GATING BEAT \(PASS\|FAIL\)" "$log"; then
+    echo "FAIL a gate count gave no verdict in $log"
     return 2
+  fi
+  if grep -q "^GATING PASS" "$log" && grep -q "^GATING BEAT PASS" "$log"; then
+    return 0
   fi
   return 1
 }
@@ -63,7 +70,12 @@ if [ $fault = 1 ]; then
     echo "FAIL gate count failed, but not on pulses above zc"
     exit 1
   fi
+  if ! grep -q "^GATING BEAT FAIL .* fetched-beat pulses with no mapped beat" "$out/fault_partial.log"; then
+    echo "FAIL beat count passed with the fetched beat clocked at every advance"
+    exit 1
+  fi
   echo "PASS gate count fails with every slice above zc flushed for each tb"
+  echo "PASS beat count fails with the fetched beat clocked at every advance"
   exit 0
 fi
 

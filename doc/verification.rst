@@ -284,109 +284,91 @@ never allows that.
 Mutants
 ~~~~~~~
 
-The mutants run on the RTL of commit fe186e8 (the first line of ``make
-ci`` in a clean clone, 2026-12-23) passes with 30 of 30 mutants caught over
-all modules and 16 of 20 in control logic (80%, at least 70%), 2 more proved
-equivalent. Its survivors are 93, 98, 99 and 111:
+The mutants check on the RTL of commit 7bbfb26 (``signoff run
+signoff/havant_sltx.toml --only mutants -j 2``, 2026-12-23, 1,021 s from
+commit 6694fd7) passes with 30 of 30 mutants caught over all modules and 16
+of 20 in control logic (80%, at least 70%). Mutants 95 and 106 are proved
+equivalent. The survivors are 93, 98, 99 and 111, the same four as on the
+RTL of commit fe186e8. The run was repeated at commit ea93537, which adds
+the fetched-beat count to ``make gating`` and leaves the RTL and the
+top-level bench as they were, and gave the same result in 1,184 s.
 
-* 98 and 99 are the mutations that the run of 2026-12-22 numbered 96 and 97
-  (below). The RTL changes of review rows R13 to R15 renumbered them.
-* 111 holds the term ``open & m_valid`` of the fetched beat's gate enable
-  (rtl/re_fetch.sv line 376) at 1. It adds clock edges to the fetched-beat
-  registers in cycles that load nothing they read, so it costs power and
-  changes no output. Only a count of gated clock edges, as ``make gating``
-  makes for the encoder, could catch it, and the mutants check runs only the
-  top-level bench.
-* 93 holds bit 5 of ``u_ldpc_encoder.stage_entry[60]`` at 1 in the
-  encoder's rewind index (rtl/ldpc_encoder.sv line 410). It has not been
-  analysed, and no test for it has been added.
+None of the four can change an output of the block under any input that
+the top-level bench can apply, for the reasons below. This is analysis
+backed by counts, not a proof. Counters were added at each mutated
+condition in a copy of the RTL, and the twelve runs of design.json were
+repeated on it with 45 more: the cases basic, coding, wide, limits, tags,
+reset, partial, workload and origin, each with ``+stall=1`` at seeds 21 and
+22 and with ``+ready_one_in`` of 2, 3 and 9 (seeds 23 to 25). All 57 runs
+passed. The table gives their sums, the cycles in which the mutant's state
+would differ from the design's and those in which that difference would be
+read.
 
-Survivor 112 of the earlier run is no longer drawn. The analysis below is
-that of the run of 2026-12-22, with its numbers.
+======== ============================================ =========== ==== ============================
+Survivor Condition counted                            Differs     Read Caught by
+======== ============================================ =========== ==== ============================
+93       rewind with stage 1 the oldest valid stage   0 of 4,659  0    ``make unit`` (encoder)
+98       schedule address held with the low field at  55          0    none
+         its last position
+99       accepting cycle outside a setup start, with  0 of        0    ``make unit`` (rate matcher)
+         another ``rm_c0``                            147,014
+111      advance without a mapped beat                195,841     0    ``make gating`` (beat count)
+======== ============================================ =========== ==== ============================
 
-The mutation check leaves three control mutants as survivors: the tool's
-proof did not decide them in its time, so they are neither caught nor
-proved equivalent. The reasons below argue that none of them changes an
-output of the block for any input sequence that the interface allows; this
-is analysis, not a proof. The check's own mutant bench
-(build/cov/mutants/mutants/bench0, mutants run of 2026-12-22) was also run
-with each of the three through 57 runs beyond the 12: the cases basic,
-coding, wide, partial, workload, reset, tags and limits each with
-``+stall=1`` at three new seeds, with ``+ready_one_in`` of 2, 3 and 7, and
-with a new seed alone, and partial with ``+test=ahb_reset`` at a new seed.
-None of these 171 runs failed.
-
-If the reasons hold, no top-level run can tell survivors 96 and 97 from
-the design, because the block's own modules never drive the encoder and the
-rate matcher in the way that shows them. The unit benches drive those
-modules directly, and with each mutant made by hand in a copy of the RTL
-they catch both. Since the mutants check runs only the top-level bench,
-both stay survivors there.
-
-* Survivor 96: ``u_ldpc_encoder.u_rom.advance`` stuck at 1 in the logic of
-  the schedule ROM's middle register (rtl/ldpc_schedule_rom.sv line 51).
-  The mutant rotates the middle field when the low field sits at its last
-  position while the issue stalls. Without a freeze, the stalls fall at
-  fixed entries of each schedule (27, 31, 34, 36 and 40 on base graph 2,
-  67, 71, 73 and 76 on base graph 1), whatever the TB, and at none of them
-  is the prefetch address at the last position of the low field. A stall
-  after the last issue is followed by a restart before the next read. In
-  the block the encoder never freezes (see Coverage). The encoder's unit bench
-  catches the mutant once ``cw_ready`` is held back: ``make unit`` runs it
-  a second time with ``+ready=30 +write=50 +hold=20 +seed=1``
-  (scripts/run_ldpc_tb.sh), where 16 of its 84 blocks fail with the mutant,
-  and the unit bench now ends in an error when a block fails.
-* Survivor 97: ``phase == IDLE && rm_valid`` stuck at 1 in the rate
-  matcher's E0 block count (rtl/rate_match_setup.sv line 302). The mutant
-  reloads the count from ``rm_c0`` in every accepting cycle. The planner
-  holds ``rm_c0`` from the start of a setup until the setup has taken it.
-  It moves on only once the symbol builder has taken the slot of that TB,
-  which happens after the previous slot has been sent and so after the
-  previous TB has ended in the rate matcher. By then the TB just set up has
-  started with the count loaded at the start of its setup, and later
-  reloads fall in cycles where its fetch is done and the count is no longer
-  read. The rate matcher's unit bench, which offers the next TB's
-  parameters, ``rm_c0`` among them, as soon as the previous ones are taken
-  and so while a TB is under way, catches it: its cases edge and blocks
-  fail.
-* Survivor 112: ``u_ldpc_encoder.stage_result_lanes[0]`` stuck at 1
-  (rtl/ldpc_encoder.sv line 492). With ``PARITY_ROWS`` = 1 the result
-  drain reads the lane flags only on the last entry of a row, and on every
-  such entry that is issued the lane is on. The only issued entry with its
-  lane off is the first entry of the row past ``enc_rows``, which ends the
-  block. Every extension row has at least three entries, so that entry is
-  never the last of its row. No bench catches it: the encoder's unit bench
-  passes with the mutant at full rate and at five back-pressure settings.
-
-The mutants run of 2026-12-23 leaves the same three survivors. Counters
-were then added at each mutated condition in a copy of the RTL, and the
-twelve bench runs of design.json were repeated on that copy. The table gives,
-summed over the twelve runs, the cycles in which the mutant would differ
-from the design and the cycles in which that difference would be read.
-
-========= ============================================ ======= ======
-Survivor  Condition counted                            Differs Read
-========= ============================================ ======= ======
-96        ``RUN`` with neither restart nor advance,    0       0
-          low field at its last position
-97        accepting cycle other than a setup start,    0       0
-          with a port field that differs from the
-          value held
-112       entry issued with its lane off               216     0
-========= ============================================ ======= ======
-
-Every one of the 216 entries for survivor 112 is the entry that ends a
-block, and none reaches the result drain. For survivor 97 the planner takes
-its next descriptor, and so starts to change the rate matcher's port, no
-sooner than 2 cycles after the rate matcher has taken the previous setup.
-That is the planner's fixed path from the ``rm_ready`` handshake through
-its idle and pairing states. Survivor 96 would differ in a TB whose
-``enc_rows`` is 27 or 44 on base graph 1, or 18 or 35 on base graph 2,
-because the entry that ends the block then leaves the low field at its last
-position. It differs only while the issue waits to end, and the address
-restarts before the next read. No top-level case was added for the three
-survivors, because no input sequence that interface.rst allows lets any of
-them change an output.
+* Survivor 93 holds bit 5 of stage 1's entry index at 1 in the encoder's
+  rewind index (rtl/ldpc_encoder.sv line 415). A freeze rewinds the fetch
+  to the oldest entry in the issue pipeline, so the mutant differs only when
+  a freeze starts two cycles after an issue that followed four cycles
+  without one, and that entry's index has bit 5 clear. In the block,
+  ``cw_ready`` is low only in the first cycle of an output offered to an
+  idle memory port of the rate matcher (``port_open`` in
+  rtl/rate_matcher.sv), because the port's other users can only hold it
+  open. Every freeze then lasts one cycle, and in all 4,659 rewinds of the
+  57 runs stage 5 was valid. The encoder's unit bench was also run with
+  ``cw_ready`` driven by a model of that port rule, on 246 blocks that take
+  every row count of both base graphs at three lifting sizes, with no other
+  traffic on the port and with traffic in 5% to 90% of cycles (21 runs,
+  16,352 rewinds). No rewind ran through stage 1. With ``cw_ready`` random
+  the case does arise (189 of 8,699 rewinds on the same blocks), and the
+  second run of the unit bench in ``make unit`` (``+ready=30 +write=50
+  +hold=20 +seed=1``) fails blocks 53 and 57 with the mutant.
+* Survivor 98 holds ``advance`` at 1 for the middle field of the schedule
+  ROM's address (rtl/ldpc_schedule_rom.sv line 51). The middle field then
+  turns whenever the low field is at its last position and the address
+  neither restarts nor advances. That happens only after the last entry of
+  a block has been issued, when that entry leaves the low field at its last
+  position (the origin case has one such TB). The address restarts as the
+  encoder leaves ``RUN``, before anything is fetched from it. In the 57
+  runs, in the 21 unit runs above and in three unit runs with random
+  ``cw_ready`` down to 10% (647 cycles that differ), no entry was fetched
+  from a changed address. No bench can catch it, and the check's proof did
+  not decide it in its time. The earlier statement that the unit bench
+  catches it with ``cw_ready`` held back no longer holds for this RTL: both
+  runs of the unit bench pass with the mutant.
+* Survivor 99 reloads ``e0_blocks`` from ``rm_c0`` in every accepting
+  cycle, not only at the start of a setup (rtl/rate_match_setup.sv line
+  303). ``rm_ready`` is given at the end of the setup, so the planner holds
+  ``rm_c0`` through it. The planner computes the next TB only after the
+  symbol builder has taken the slot of this one, which happens after the
+  previous slot has been sent, so the rate matcher has already ended the
+  previous TB and taken this setup (``RUN_INIT``). The next ``c0`` is written
+  at step 38 of the planner's program, at least 237 cycles after it takes
+  the next descriptor. From the take of a setup until its fetch is done,
+  ``accept`` is low, and after that the count is not read for that TB. In
+  the 57 runs the earliest change of ``rm_c0`` came 245 cycles after the
+  take of the setup before it. The rate matcher's unit bench offers the next
+  TB's parameters as soon as a setup is taken and catches the mutant in its
+  cases edge (114 output errors) and blocks (11,636).
+* Survivor 111 holds ``open & m_valid`` at 1 in the fetched beat's gate
+  enable (rtl/re_fetch.sv line 395), so the fetched-beat registers are
+  clocked at every advance. The fields are read only with ``f_valid``, and
+  ``f_valid`` is set only at an advance with a mapped beat, where the design
+  loads the fields as well. The extra edges come at advances without a
+  mapped beat, which clear ``f_valid``, so only a count of gated clock edges
+  shows them. The sign-off bench may not read signals inside the design.
+  The beat count of ``make gating`` (see Fetched-beat clock gate) fails on
+  this change with 1,377 pulses without a beat in the partial case, and runs
+  in ``make ci``.
 
 The model's cross-check against an outside implementation
 (tests/model/test_crosscheck.py) runs only where the Python package py3gpp

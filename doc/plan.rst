@@ -343,6 +343,10 @@ raised in cycle t opens the unit in cycle t+1, as before. The fine enable
 registers stay on the ungated ``clk``. The clock tree stage must place each
 coarse gate near its unit and tap the coarse enable register from the gate's
 own input branch; that early tap is timed like any register path.
+The reset synchroniser's output register opens every gate through the
+gate's reset term, so it cannot stand beside each one. The tree stage clocks
+it 150 ps ahead of the leaves (``CTS_SHARED_LEAD_PS``) from a buffer of its
+own on its branch, which leaves its loads' hold to the functional repair.
 
 The clock tree stage builds a trunk from each clock port, places every gate
 at the centroid of the registers that it clocks, and builds a short tree

@@ -36,6 +36,8 @@ H1    hand-off   -30.6        n/a          -0.9      n/a      n/a       n/a     
 F4    placement  +7.8         0            +26.3     n/a      n/a       15,227     f4_coarse_gates.rst
 F4    clock tree -179.5       -24.73       +8.1      n/a      n/a       16,831     f4_coarse_gates.rst
 F4    global rt. -98.5        -34.17       +10.0     0        not run   16,874     f4_coarse_gates.rst
+F5    clock tree -125.9       -18.51       +8.3      n/a      n/a       16,835     f5_shared_tap.rst
+F5    global rt. -104.6       -12.25       +10.0     0        not run   16,869     f5_shared_tap.rst
 ===== ========== ============ ============ ========= ======== ========= ========== ==========================
 
 The final rows' timing is the sign-off command's, with extracted

@@ -36,8 +36,10 @@ clock tree   1,929     setup -125.9 ps, TNS -18.5 ns, 929 endpoints, hold
                        +8.3 ps, 9,833 functional hold buffers, none in shift
 global route 831       no overflow (M2 45.6%), setup -104.6 ps, TNS -12.3 ns,
                        743 endpoints, hold +10.0 ps
-detail route running   45,818 markers after the first pass (58 min, 39 GB),
-                       7,243 after the second (77 min)
+detail route 13,263    0 markers after six passes (3 h 39 min, 43 GB peak),
+                       813,411 um, 1,304,819 vias
+final        890       extracted: setup -74.9 ps, TNS -3.13 ns, 256 endpoints,
+                       hold +1.7 ps, hclk +929.0 ps, 111,203 cells
 ============ ========= =====================================================
 
 Timing
@@ -99,11 +101,39 @@ clock buffers, inverters       3,239, 1,200   3,244, 1,200
 clock pins over 60 ps at TT    10 of 20,049   10 of 20,049
 ============================== ============== ==============
 
+Routed layout
+-------------
+
+.. image:: f5_final.png
+   :width: 480
+
+The final stage's report (flow/report.tcl and flow/clock_report.tcl on the
+extracted parasitics, not the sign-off command) gives setup -74.9 ps at SS
+on 256 endpoints, with the same worst path, the encoder coarse gate's reset
+term, then ``u_ldpc_encoder.ils[1]`` into the stage shift registers
+(-54.4 ps) and ``u_tb_ingress.u_feed_gate`` (-51.4 ps). Hold at FF is
++1.7 ps. The clock report gives a mean insertion of 517.7 ps on ``clk``,
+15 port registers over 45.2 ps (worst +116.4 ps) and one clock pin over
+60 ps at TT.
+
 Detailed route
 --------------
 
-The first pass left 45,818 markers, most of them on M2 (eolKeepOut 14,922,
-Recheck 7,591, Short 4,124, EOL 2,987), the second 7,243. Global route had
+The detailed route ended with no marker, but took 3 hours 39 minutes:
+
+===== ========= =========
+Pass  Time      Markers
+===== ========= =========
+0     58 min    45,818
+1     78 min    7,243
+2     51 min    5,242
+3     27 min    180
+4     4 min     7
+5     1 min     0
+===== ========= =========
+
+The first pass left most markers on M2 (eolKeepOut 14,922, Recheck 7,591,
+Short 4,124, EOL 2,987). Global route had
 left M2 at 45.6% and M5 to M7 at 8.5%, 11.0% and 0.35%, so the router's
 time goes into pin access and spacing on M2 among dense cells, not into
 overflow. Run F3's whole detailed route took 74 minutes. Since then the
@@ -124,6 +154,5 @@ next.
 Not run
 -------
 
-* The final stage, ``make signoff``, ``make power``, the hand-off views and
-  the repair stage 5_3_eco. The detailed route was still in its third pass
-  when this record was written.
+* ``make signoff``, ``make power``, the hand-off views and the repair stage
+  5_3_eco. The routed database came too late in the session for them.

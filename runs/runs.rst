@@ -38,6 +38,7 @@ F4    clock tree -179.5       -24.73       +8.1      n/a      n/a       16,831  
 F4    global rt. -98.5        -34.17       +10.0     0        not run   16,874     f4_coarse_gates.rst
 F5    clock tree -125.9       -18.51       +8.3      n/a      n/a       16,835     f5_shared_tap.rst
 F5    global rt. -104.6       -12.25       +10.0     0        not run   16,869     f5_shared_tap.rst
+F5    routed     -74.9        -3.13        +1.7      0        0 router  16,869     f5_shared_tap.rst
 ===== ========== ============ ============ ========= ======== ========= ========== ==========================
 
 The final rows' timing is the sign-off command's, with extracted
@@ -47,6 +48,7 @@ written for the deck. F2's deck run passed. Run G1 (g1_gate_level.rst) is the si
 the P5 netlists, 24 of 24 items passing.
 
 Run F4's detailed route was stopped in its second pass, so it has no final
-row. Run E2 (e2_eco_routing.rst) is the two-session repair stage tried on
+row. F5's routed row is the final stage's own report on extracted
+parasitics, since sign-off has not been run on it. Run E2 (e2_eco_routing.rst) is the two-session repair stage tried on
 the global-routed database of run F3 and on a small example, not on a
 routed block.

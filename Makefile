@@ -125,7 +125,7 @@ cts: place
 
 # routing
 route: cts
-	$(call stage,5_1_grt,$(STAMPS)/4_cts flow/global_route.tcl flow/report.tcl,GRT_SLEW_MARGIN_PCT $(CTS_SETTINGS) $(PLACE_SETTINGS), \
+	$(call stage,5_1_grt,$(STAMPS)/4_cts flow/global_route.tcl flow/grt_layers.tcl flow/report.tcl,GRT_SLEW_MARGIN_PCT GRT_LAYER_ADJUST $(CTS_SETTINGS) $(PLACE_SETTINGS), \
 	  STAGE=5_grt $(OPENROAD) flow/global_route.tcl,$(BUILD)/5_1_grt.odb)
 	$(call stage,5_2_route,$(STAMPS)/5_1_grt flow/detail_route.tcl,FILL_CELLS $(PLACE_SETTINGS), \
 	  $(OPENROAD) flow/detail_route.tcl,$(BUILD)/5_2_route.odb)
@@ -134,7 +134,7 @@ route: cts
 ECO_SETTINGS := ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_HOLD_BUFFER ECO_HOLD_SETUP_ROOM_PS \
 	ECO_ROUTE_REACH_UM ECO_ROUTE_ROUNDS
 eco: route
-	$(call stage,5_3_eco,$(STAMPS)/5_2_route flow/extract.tcl flow/eco.tcl flow/scan_free.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS) FILL_CELLS $(PLACE_SETTINGS), \
+	$(call stage,5_3_eco,$(STAMPS)/5_2_route flow/extract.tcl flow/eco.tcl flow/grt_layers.tcl flow/scan_free.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS) GRT_LAYER_ADJUST FILL_CELLS $(PLACE_SETTINGS), \
 	  EXTRACT_STAGE=5_2_route $(OPENROAD) flow/extract.tcl && \
 	  ECO_STEP=repair $(OPENROAD) flow/eco.tcl && \
 	  ECO_STEP=route $(OPENROAD) flow/eco.tcl,$(BUILD)/5_3_eco.odb)

@@ -107,8 +107,10 @@ CTS_CLUSTER_DIAMETER := 30
 # target, which stays 10 ps inside signoff's 60 ps since routing adds to it.
 CTS_GATE_CELLS := ICGx1 ICGx2 ICGx3 ICGx4 ICGx5
 CTS_SLEW_TARGET_PS := 50
-# clock lead of a register that sets upper gates' enables in several units
-CTS_SHARED_LEAD_PS := 150
+# clock lead of a register that sets upper gates' enables in several units;
+# run F5 missed the encoder coarse gate's reset term by 104.6 ps at global
+# route with a lead of 150 ps
+CTS_SHARED_LEAD_PS := 250
 # a gate is raised a tree level for a late port register only if its enable
 # keeps this slack, in ps, at the tree stage's estimate
 CTS_RAISE_SLACK_PS := 20
@@ -126,6 +128,10 @@ SETUP_MARGIN_PS := 0
 
 # global route
 GRT_SLEW_MARGIN_PCT := 20
+# Fraction of each layer's capacity that global route keeps free. Placement
+# reads ROUTING_ADJUSTMENT on all layers; routing keeps more of M2 and M3 for
+# pin access and sends long wires to M5 to M7 (flow/grt_layers.tcl).
+GRT_LAYER_ADJUST := M2 0.55 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 
 # post-route repair
 ECO_SETUP_MARGIN_PS := 5

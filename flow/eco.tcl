@@ -83,7 +83,7 @@ remove_fillers
 # The incremental global route starts from the routed wires, which it counts
 # as blockages, and routes only the nets that repair changes. The resizer
 # needs it in the session.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+source flow/grt_layers.tcl
 global_route -start_incremental
 
 # Parasitics are extracted in a session of their own, since extraction drops

@@ -10,7 +10,7 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+source flow/grt_layers.tcl
 global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS)/5_congestion.rpt -verbose
 
 # ASAP7 has no antenna rules, so this only confirms it

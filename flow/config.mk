@@ -128,6 +128,12 @@ SETUP_MARGIN_PS := 0
 
 # global route
 GRT_SLEW_MARGIN_PCT := 20
+# A gate enable under this slack at the placement estimate, behind at least
+# GRT_BYPASS_CHAIN buffers, gets a buffer of its own. Run F6's enables read
+# 30 to 45 ps worse at global route than at the placement estimate.
+GRT_BYPASS_SLACK_PS := 40
+GRT_BYPASS_CHAIN := 2
+GRT_BYPASS_BUFFER := BUFx6f_ASAP7_75t_$(VT)
 # Fraction of each layer's capacity that global route keeps free. Placement
 # reads ROUTING_ADJUSTMENT on all layers; routing keeps more of M2 and M3 for
 # pin access and sends long wires to M5 to M7 (flow/grt_layers.tcl).

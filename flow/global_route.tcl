@@ -1,7 +1,7 @@
 set ::env(CORNERS) "ss ff"
 source flow/read_libs.tcl
 source flow/checks.tcl
-read_db $::env(BUILD)/4_cts.odb
+read_db $::env(BUILD)/objects/5_0_bypass.odb
 source flow/design_setup.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)

@@ -320,6 +320,9 @@ unit:
 	$(VERILATOR_UNIT) --timescale 1ns/1ps --top-module rate_matcher_tb -Mdir $(UNIT_BUILD)/ratematch -o ratematch_sim \
 	  tests/unit/rate_matcher_tb.sv rtl/rate_match*.sv rtl/sram_256x128.sv rtl/clock_gate.sv tb/macros/fakeram_256x128.sv tb/macros/ICGx1_ASAP7_75t_R.sv > $(UNIT_BUILD)/ratematch.log
 	for test in mixed edge stress blocks reset rate rate_traffic rate_burst rate_small; do $(UNIT_BUILD)/ratematch/ratematch_sim +case=tests/cases/ratematch/$$test | grep -E "^PASS" || exit 1; done
+	$(VERILATOR_UNIT) --top-module schedule_rom_tb -Mdir $(UNIT_BUILD)/schedule_rom -o schedule_rom_sim \
+	  tests/unit/schedule_rom_tb.sv rtl/ldpc_schedule_rom.sv > $(UNIT_BUILD)/schedule_rom.log
+	$(UNIT_BUILD)/schedule_rom/schedule_rom_sim | grep -E "^PASS"
 
 # encoder clock gates above the active Zc and the fetched-beat gate of the
 # symbol builder, on the RTL with the top-level bench

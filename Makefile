@@ -198,6 +198,7 @@ ci:
 	$(MAKE) check-scan-faults
 	$(MAKE) gating
 	$(MAKE) gating-faults
+	$(MAKE) unit-faults
 	$(MAKE) rtl-equiv-faults
 
 check-scan:
@@ -323,6 +324,12 @@ unit:
 	$(VERILATOR_UNIT) --top-module schedule_rom_tb -Mdir $(UNIT_BUILD)/schedule_rom -o schedule_rom_sim \
 	  tests/unit/schedule_rom_tb.sv rtl/ldpc_schedule_rom.sv > $(UNIT_BUILD)/schedule_rom.log
 	$(UNIT_BUILD)/schedule_rom/schedule_rom_sim | grep -E "^PASS"
+
+# the schedule rom bench must fail with mutant 98, the middle field of the
+# address turned at the last low position without an advance
+.PHONY: unit-faults
+unit-faults:
+	UNIT_BUILD=$(UNIT_BUILD) tests/faults/schedule_rom_faults.sh
 
 # encoder clock gates above the active Zc and the fetched-beat gate of the
 # symbol builder, on the RTL with the top-level bench

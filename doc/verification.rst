@@ -308,7 +308,7 @@ read.
 Survivor Condition counted                            Differs     Read Caught by
 ======== ============================================ =========== ==== ============================
 93       rewind with stage 1 the oldest valid stage   0 of 4,659  0    ``make unit`` (encoder)
-98       schedule address held with the low field at  55          0    none
+98       schedule address held with the low field at  55          0    ``make unit`` (schedule ROM)
          its last position
 99       accepting cycle outside a setup start, with  0 of        0    ``make unit`` (rate matcher)
          another ``rm_c0``                            147,014
@@ -341,10 +341,48 @@ Survivor Condition counted                            Differs     Read Caught by
   encoder leaves ``RUN``, before anything is fetched from it. In the 57
   runs, in the 21 unit runs above and in three unit runs with random
   ``cw_ready`` down to 10% (647 cycles that differ), no entry was fetched
-  from a changed address. No bench can catch it, and the check's proof did
-  not decide it in its time. The earlier statement that the unit bench
-  catches it with ``cw_ready`` held back no longer holds for this RTL: both
-  runs of the unit bench pass with the mutant.
+  from a changed address. No top-level bench can catch it, and the check's
+  proof did not decide it in its time. The earlier statement that the
+  encoder's unit bench catches it with ``cw_ready`` held back no longer
+  holds for this RTL: both runs of that bench pass with the mutant.
+
+  The ROM's own contract is that its address, and so every word it
+  presents, holds in each cycle without ``restart`` or ``advance``. The
+  schedule ROM bench (tests/unit/schedule_rom_tb.sv, in ``make unit``)
+  checks that on the unit alone. It restarts at random entries of both
+  base graphs (0 to 275 and 0 to 160, a quarter of them at low position
+  15), with random ``set_index``, and drives ``fetched`` at random and
+  ``bg2`` and ``restart_index`` at random between restarts. Runs of
+  advances, of random advances and of holds follow one another. A hold
+  lasts 1 to 8 cycles, or 20 to 200 in one hold of 16, and half of the
+  advances onto low position 15 are followed by a hold. The walk never
+  advances past the entry after a graph's last, where the encoder's
+  prefetch stops. In every cycle all outputs, the shifts included, must
+  equal those of a second instance that is restarted in each cycle at the
+  model's address (the restart's entry plus the advances since) and takes
+  the same ``fetched`` and ``set_index``. The expected word is thus the
+  RTL's own table read through a fresh restart. The table's contents are
+  checked by the encoder's unit bench, whose coded words come from the
+  model (tests/cases/ldpc). In every held cycle the word must also equal
+  that of the cycle before, and the ``last`` flag must mark the graph's
+  last entry, which guards the bench's graph sizes.
+
+  With seed 1 the bench runs 200,000 cycles in about 1 s (2,727 restarts,
+  86,436 advances, 110,836 held cycles, 49,705 of them at low position 15
+  in 3,840 holds) and passes. ``make unit-faults`` builds it against a
+  copy of the ROM with the mutant applied, and passes only if the bench
+  fails on a wrong word. It fails with 142,560 of the 200,000 cycles
+  different from the restarted instance and 42,720 of the held cycles
+  changing the word, the first in cycle 2 (entry 111 of base graph 2,
+  held). The fault run takes 46 s, most of it the build, and is part of
+  ``make ci``. The sign-off mutants check runs only the top-level bench,
+  so it still counts 98 as a survivor. Its run at commit e06c3aa gave 30
+  of 30 and 16 of 20 with survivors 93, 98, 99 and 111 in 665 s, and
+  names the change as ``advance`` stuck at 1 as the condition of ``end
+  else if (advance) begin`` in the logic of ``middle``.
+  ``make unit-faults`` applies the same change in the source, by taking
+  the rotation of ``middle`` out of the advance branch and keeping
+  ``advance`` on ``low`` and ``high``.
 * Survivor 99 reloads ``e0_blocks`` from ``rm_c0`` in every accepting
   cycle, not only at the start of a setup (rtl/rate_match_setup.sv line
   303). ``rm_ready`` is given at the end of the setup, so the planner holds

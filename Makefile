@@ -125,7 +125,7 @@ cts: place
 
 # routing
 route: cts
-	$(call stage,5_1_grt,$(STAMPS)/4_cts flow/enable_bypass.tcl flow/global_route.tcl flow/grt_layers.tcl flow/clock_query.tcl flow/report.tcl,GRT_SLEW_MARGIN_PCT GRT_LAYER_ADJUST GRT_BYPASS_SLACK_PS GRT_BYPASS_CHAIN GRT_BYPASS_BUFFER $(CTS_SETTINGS) $(PLACE_SETTINGS), \
+	$(call stage,5_1_grt,$(STAMPS)/4_cts flow/enable_bypass.tcl flow/checks.tcl flow/global_route.tcl flow/grt_layers.tcl flow/clock_query.tcl flow/report.tcl,GRT_SLEW_MARGIN_PCT GRT_LAYER_ADJUST GRT_BYPASS_SLACK_PS GRT_BYPASS_CHAIN GRT_BYPASS_BUFFER $(CTS_SETTINGS) $(PLACE_SETTINGS), \
 	  $(OPENROAD) flow/enable_bypass.tcl && STAGE=5_grt $(OPENROAD) flow/global_route.tcl,$(BUILD)/5_1_grt.odb)
 	$(call stage,5_2_route,$(STAMPS)/5_1_grt flow/detail_route.tcl,FILL_CELLS $(PLACE_SETTINGS), \
 	  $(OPENROAD) flow/detail_route.tcl,$(BUILD)/5_2_route.odb)

@@ -1,5 +1,6 @@
 set ::env(CORNERS) "ss ff"
 source flow/read_libs.tcl
+source flow/checks.tcl
 read_db $::env(BUILD)/4_cts.odb
 source flow/design_setup.tcl
 set ::clock_tree_built 1

@@ -141,11 +141,10 @@ eco: route
 
 # final database, views and layout
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
-# The repair stage is run on its own (make eco) and is not yet part of final:
-# on run F3 its detailed route had not converged after 35 minutes at 45 GB
-# (1,822 markers, then 1,638), and was stopped.
-final: route
-	$(call stage,6_final,$(STAMPS)/5_2_route flow/final.tcl flow/report.tcl flow/clock_query.tcl flow/clock_report.tcl flow/gds.py flow/layout_picture.py,GDS_FILES, \
+# FINAL_SOURCE (flow/config.mk) names the stage that the final database is
+# written from, the detailed route or the repair stage after it.
+final: $(if $(filter 5_3_eco,$(FINAL_SOURCE)),eco,route)
+	$(call stage,6_final,$(STAMPS)/$(FINAL_SOURCE) flow/final.tcl flow/report.tcl flow/clock_query.tcl flow/clock_report.tcl flow/gds.py flow/layout_picture.py,GDS_FILES FINAL_SOURCE, \
 	  STAGE=6_final $(OPENROAD) flow/final.tcl && \
 	  KLAYOUT_TECH=$(KLAYOUT_TECH) GDS_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" GDS_DEF=$(BUILD)/6_final.def \
 	    GDS_OUT=$(BUILD)/6_final.gds klayout -zz -r flow/gds.py && \

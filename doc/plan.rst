@@ -345,8 +345,13 @@ coarse gate near its unit and tap the coarse enable register from the gate's
 own input branch; that early tap is timed like any register path.
 The reset synchroniser's output register opens every gate through the
 gate's reset term, so it cannot stand beside each one. The tree stage clocks
-it 150 ps ahead of the leaves (``CTS_SHARED_LEAD_PS``) from a buffer of its
+it 250 ps ahead of the leaves (``CTS_SHARED_LEAD_PS``) from a buffer of its
 own on its branch, which leaves its loads' hold to the functional repair.
+Its reset term still reaches far gates through the buffer tree that
+placement builds for all of the reset's loads, five to seven buffers deep.
+Before global route, every gate enable pin within 40 ps of a miss that sits
+behind two or more such buffers therefore gets a buffer of its own beside
+it, fed from the first net of the chain (run F6, runs/f6_enable_bypass.rst).
 
 The clock tree stage builds a trunk from each clock port, places every gate
 at the centroid of the registers that it clocks, and builds a short tree

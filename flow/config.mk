@@ -153,5 +153,8 @@ ECO_HOLD_SETUP_ROOM_PS := 40
 ECO_ROUTE_REACH_UM := 15
 ECO_ROUTE_ROUNDS := 3
 
+# final database from the detailed route (5_2_route) or the repair (5_3_eco)
+FINAL_SOURCE := 5_2_route
+
 # routing and fill
 FILL_CELLS := $(foreach v,$(VT_LIST),FILLERxp5_ASAP7_75t_$(v) FILLER_ASAP7_75t_$(v) DECAPx1_ASAP7_75t_$(v) DECAPx2_ASAP7_75t_$(v) DECAPx4_ASAP7_75t_$(v) DECAPx6_ASAP7_75t_$(v) DECAPx10_ASAP7_75t_$(v))

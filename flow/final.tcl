@@ -1,7 +1,7 @@
 set ::env(CORNERS) "ss ff tt"
 source flow/read_libs.tcl
 source flow/checks.tcl
-read_db $::env(BUILD)/5_2_route.odb
+read_db $::env(BUILD)/$::env(FINAL_SOURCE).odb
 source flow/design_setup.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)

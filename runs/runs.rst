@@ -39,6 +39,11 @@ F4    global rt. -98.5        -34.17       +10.0     0        not run   16,874  
 F5    clock tree -125.9       -18.51       +8.3      n/a      n/a       16,835     f5_shared_tap.rst
 F5    global rt. -104.6       -12.25       +10.0     0        not run   16,869     f5_shared_tap.rst
 F5    routed     -74.9        -3.13        +1.7      0        0 router  16,869     f5_shared_tap.rst
+F6    clock tree -92.2        -15.45       +8.2      n/a      n/a       16,835     f6_enable_bypass.rst
+F6    global rt. -95.2        -7.42        +10.0     0        not run   16,862     f6_enable_bypass.rst
+F6    global rt. -49.0        -8.52        +10.0     0        not run   16,869     f6_enable_bypass.rst
+F6    final      -44.6        -1.54        -4.2      0        0, pass   16,869     f6_enable_bypass.rst
+F6    eco repair +5.2         0            +5.2      n/a      1,595     n/a        f6_enable_bypass.rst
 ===== ========== ============ ============ ========= ======== ========= ========== ==========================
 
 The final rows' timing is the sign-off command's, with extracted
@@ -48,7 +53,9 @@ written for the deck. F2's deck run passed. Run G1 (g1_gate_level.rst) is the si
 the P5 netlists, 24 of 24 items passing.
 
 Run F4's detailed route was stopped in its second pass, so it has no final
-row. F5's routed row is the final stage's own report on extracted
+row. F6's first global-route row is without the enable bypass, the second
+with it. F6's repair row is the repair stage's estimate before its route,
+which was stopped at 1,595 markers. F5's routed row is the final stage's own report on extracted
 parasitics, since sign-off has not been run on it. Run E2 (e2_eco_routing.rst) is the two-session repair stage tried on
 the global-routed database of run F3 and on a small example, not on a
 routed block.

@@ -1,16 +1,16 @@
 name,figure,value
 havant_sltx,bench_re_beats_per_kcycle,1000
 havant_sltx,bench_re_beats_per_kcycle_min,1000
-havant_sltx,cell_area_um2,16227.6
+havant_sltx,cell_area_um2,16869.4
 havant_sltx,core_area_um2,45854.6
 havant_sltx,die_area_um2,47328.9
-havant_sltx,excepted_endpoints,4668
+havant_sltx,excepted_endpoints,4830
 havant_sltx,exceptions,22
-havant_sltx,hold_slack_ns,-0.000884
+havant_sltx,hold_slack_ns,-0.004169
 havant_sltx,max_delays_ns,13.4042
 havant_sltx,period_ns,0.9042
-havant_sltx,power_mw,65.2729
-havant_sltx,setup_slack_ns,-0.030608
-havant_sltx,synth_cells,96662
-havant_sltx,timed_endpoints,81308
-havant_sltx,wire_length_um,774833
+havant_sltx,power_mw,66.1766
+havant_sltx,setup_slack_ns,-0.044572
+havant_sltx,synth_cells,98553
+havant_sltx,timed_endpoints,82306
+havant_sltx,wire_length_um,810967

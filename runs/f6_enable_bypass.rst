@@ -3,8 +3,8 @@ Run F6: enable bypass and a lighter M2
 
 Run F6 is the flow of commit 8126305 in build/flow at twelve threads, from
 synthesis to GDS on a machine with an empty build folder. Synthesis to
-placement were rebuilt from the inputs of runs F4 and F5, unchanged. It changes three
-things after run F5, each aimed at a line of F5's record.
+placement were rebuilt from the inputs of runs F4 and F5, unchanged. It
+changes three things after run F5, each aimed at a line of F5's record.
 
 * The reset synchroniser's output register leads the leaves by
   ``CTS_SHARED_LEAD_PS`` of 250 ps (F5: 150 ps). At the tree stage it is

@@ -36,7 +36,7 @@ else \
 fi
 endef
 
-.PHONY: signoff run-tcl run-python all libs synth floorplan pdn gplace place cts route eco final check-floorplan check-floorplan-faults check-scan check-scan-faults power-sources ci-flow ci unit
+.PHONY: signoff run-tcl run-python all libs synth floorplan pdn gplace place cts grt route eco final check-floorplan check-floorplan-faults check-scan check-scan-faults power-sources ci-flow ci unit
 
 all: final
 
@@ -60,7 +60,7 @@ $(LIB_COPY)/%_tt.lib: $(LIB_DIR)/%.lib
 	@mkdir -p $(LIB_COPY)
 	sed 's/^library(\([^)]*\))/library(\1_tt)/' $< > $@
 
-libs: $(SS_LIBS) $(FF_LIBS) $(TT_LIBS) $(MACRO_FF_LIBS) $(MACRO_TT_LIBS)
+libs: $(SS_LIBS) $(FF_LIBS) $(TT_LIBS) $(MACRO_FF_LIBS) $(MACRO_TT_LIBS) $(ECO_SS_LIBS) $(ECO_FF_LIBS) $(ECO_TT_LIBS)
 
 # synthesis
 SYNTH_SETTINGS := VT_LIST DONT_USE CLOCK_PERIOD_PS ABC_DELAY_PS ABC_DRIVER ABC_LOAD_FF TIE_HI TIE_LO
@@ -123,30 +123,31 @@ cts: place
 	  STAGE=4_cts $(OPENROAD) flow/cts_timing.tcl && \
 	  $(OPENROAD_PYTHON) flow/clock_picture.py $(BUILD)/4_cts.odb $(REPORTS)/4_cts_clocks.png 'ICG*' clk hclk,$(BUILD)/4_cts.odb)
 
-# routing
-route: cts
+# routing; make grt stops after global route
+grt: cts
 	$(call stage,5_1_grt,$(STAMPS)/4_cts flow/enable_bypass.tcl flow/checks.tcl flow/global_route.tcl flow/grt_layers.tcl flow/clock_query.tcl flow/report.tcl,GRT_SLEW_MARGIN_PCT GRT_LAYER_ADJUST GRT_BYPASS_SLACK_PS GRT_BYPASS_CHAIN GRT_BYPASS_BUFFER $(CTS_SETTINGS) $(PLACE_SETTINGS), \
 	  $(OPENROAD) flow/enable_bypass.tcl && STAGE=5_grt $(OPENROAD) flow/global_route.tcl,$(BUILD)/5_1_grt.odb)
+
+route: grt
 	$(call stage,5_2_route,$(STAMPS)/5_1_grt flow/detail_route.tcl,FILL_CELLS $(PLACE_SETTINGS), \
 	  $(OPENROAD) flow/detail_route.tcl,$(BUILD)/5_2_route.odb)
 
-# repair on the routed layout's extracted parasitics, in both modes
-ECO_SETTINGS := ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_HOLD_BUFFER ECO_HOLD_SETUP_ROOM_PS \
-	ECO_ROUTE_REACH_UM ECO_ROUTE_ROUNDS
-eco: route
-	$(call stage,5_3_eco,$(STAMPS)/5_2_route flow/extract.tcl flow/eco.tcl flow/grt_layers.tcl flow/scan_free.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS) GRT_LAYER_ADJUST FILL_CELLS $(PLACE_SETTINGS), \
+# repair on the routed layout's extracted parasitics, in both modes, by
+# threshold flavour alone
+ECO_SETTINGS := ECO_VT ECO_LEFS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SLEW_LIMIT_PS ECO_SLEW_MARGIN_PCT
+eco: route libs
+	$(call stage,5_3_eco,$(STAMPS)/5_2_route flow/extract.tcl flow/eco.tcl flow/grt_layers.tcl flow/scan_free.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS) GRT_LAYER_ADJUST $(PLACE_SETTINGS), \
 	  EXTRACT_STAGE=5_2_route $(OPENROAD) flow/extract.tcl && \
-	  ECO_STEP=repair $(OPENROAD) flow/eco.tcl && \
-	  ECO_STEP=route $(OPENROAD) flow/eco.tcl,$(BUILD)/5_3_eco.odb)
+	  SS_LIBS="$(SS_LIBS) $(ECO_SS_LIBS)" FF_LIBS="$(FF_LIBS) $(ECO_FF_LIBS)" $(OPENROAD) flow/eco.tcl,$(BUILD)/5_3_eco.odb)
 
 # final database, views and layout
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 # FINAL_SOURCE (flow/config.mk) names the stage that the final database is
 # written from, the detailed route or the repair stage after it.
 final: $(if $(filter 5_3_eco,$(FINAL_SOURCE)),eco,route)
-	$(call stage,6_final,$(STAMPS)/$(FINAL_SOURCE) flow/final.tcl flow/report.tcl flow/clock_query.tcl flow/clock_report.tcl flow/gds.py flow/layout_picture.py,GDS_FILES FINAL_SOURCE, \
-	  STAGE=6_final $(OPENROAD) flow/final.tcl && \
-	  KLAYOUT_TECH=$(KLAYOUT_TECH) GDS_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" GDS_DEF=$(BUILD)/6_final.def \
+	$(call stage,6_final,$(STAMPS)/$(FINAL_SOURCE) flow/final.tcl flow/report.tcl flow/clock_query.tcl flow/clock_report.tcl flow/gds.py flow/layout_picture.py,FINAL_GDS_FILES FINAL_SC_LEFS FINAL_SOURCE, \
+	  STAGE=6_final $(FINAL_LIBS_ENV) $(OPENROAD) flow/final.tcl && \
+	  KLAYOUT_TECH=$(KLAYOUT_TECH) GDS_FILES="$(FINAL_GDS_FILES)" GDS_LEFS="$(TECH_LEF) $(FINAL_SC_LEFS) $(MACRO_LEFS)" GDS_DEF=$(BUILD)/6_final.def \
 	    GDS_OUT=$(BUILD)/6_final.gds klayout -zz -r flow/gds.py && \
 	  $(OPENROAD_PYTHON) flow/layout_picture.py $(BUILD)/6_final.odb $(REPORTS)/6_final.png,$(BUILD)/6_final.gds)
 
@@ -287,10 +288,10 @@ export POWER_FINAL POWER_CORNER
 .PHONY: power power-sim power-analyse power-faults
 
 power-sim:
-	POWER_STAGE=$(BUILD) POWER_BUILD=$(POWER_BUILD)/activity scripts/power_sim.sh
+	VT_LIST="$(FINAL_VT_LIST)" POWER_STAGE=$(BUILD) POWER_BUILD=$(POWER_BUILD)/activity scripts/power_sim.sh
 
 power-analyse:
-	POWER_STAGE=$(BUILD) scripts/power_analyse.sh $(POWER_BUILD)/activity $(POWER_BUILD)/report
+	VT_LIST="$(FINAL_VT_LIST)" POWER_STAGE=$(BUILD) scripts/power_analyse.sh $(POWER_BUILD)/activity $(POWER_BUILD)/report
 
 power: power-sim
 	$(MAKE) power-analyse

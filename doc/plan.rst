@@ -362,6 +362,21 @@ most 300 ps on ``clk``, port registers within 45.2 ps of the mean (the
 interface budgets count from the mean arrival), and no gate enable path
 short of its budget. Clock slew must stay within 60 ps at TT.
 
+The repair stage after detailed route (``make eco``, flow/eco.tcl) changes
+only the threshold flavour of cells. The kit's flavours of a cell share one
+layout abstract (size, pins and blockages; only the implant layers differ),
+so a swap moves no cell and no wire, and the routed database needs no new
+route. On the routed layout's extracted parasitics, in both modes, setup
+misses take faster flavours (R to L by the resizer, then L to SL cell by
+cell along the paths that still miss), the drivers of pins over the slew
+limit take the next faster flavour, and hold misses at FF take slower ones
+along their worst path. Each swap is kept only where it gains and the other
+check keeps its margin (``ECO_SETUP_MARGIN_PS``, ``ECO_HOLD_MARGIN_PS``). The
+final database is written from this stage (``FINAL_SOURCE``), with the SL
+views added to the final stage, the GDS and ``make power``. Run F6's
+repair by new and resized cells needed a new detailed route, which did not
+converge (runs/f6_enable_bypass.rst).
+
 Scan replaces every flip-flop except the reset synchronisers with SDFHx1
 in 12 chains. Each chain is ordered by clock branch (the gate, or the root,
 that clocks a flop) and then by location, so that neighbours in a chain

@@ -18,7 +18,7 @@ MACRO_TT_LIBS := $(foreach m,$(MACROS),$(LIB_COPY)/$(m)_tt.lib)
 GDS_FILES := $(foreach v,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(v)_220121a.gds)
 
 # the kit ships the combinational views gzipped; build/ gets plain copies
-lib_names = $(foreach v,$(VT_LIST),$(foreach g,AO_$(v)VT_$(1)_nldm_211120 INVBUF_$(v)VT_$(1)_nldm_220122 OA_$(v)VT_$(1)_nldm_211120 SIMPLE_$(v)VT_$(1)_nldm_211120 SEQ_$(v)VT_$(1)_nldm_220123,asap7sc7p5t_$(g).lib))
+lib_names = $(foreach v,$(or $(2),$(VT_LIST)),$(foreach g,AO_$(v)VT_$(1)_nldm_211120 INVBUF_$(v)VT_$(1)_nldm_220122 OA_$(v)VT_$(1)_nldm_211120 SIMPLE_$(v)VT_$(1)_nldm_211120 SEQ_$(v)VT_$(1)_nldm_220123,asap7sc7p5t_$(g).lib))
 SS_LIBS := $(addprefix $(LIB_COPY)/,$(call lib_names,SS))
 FF_LIBS := $(addprefix $(LIB_COPY)/,$(call lib_names,FF))
 TT_LIBS := $(addprefix $(LIB_COPY)/,$(call lib_names,TT))
@@ -139,22 +139,30 @@ GRT_BYPASS_BUFFER := BUFx6f_ASAP7_75t_$(VT)
 # pin access and sends long wires to M5 to M7 (flow/grt_layers.tcl).
 GRT_LAYER_ADJUST := M2 0.55 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 
-# post-route repair
+# post-route repair, by threshold flavour alone (flow/eco.tcl): the flavours
+# share one layout abstract, so a swap leaves placement and routing as they
+# are. ECO_VT is the flavour beyond VT_LIST that the repair may take.
+ECO_VT := SL
+ECO_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(ECO_VT)_1x_220121a.lef
+ECO_SS_LIBS := $(addprefix $(LIB_COPY)/,$(call lib_names,SS,$(ECO_VT)))
+ECO_FF_LIBS := $(addprefix $(LIB_COPY)/,$(call lib_names,FF,$(ECO_VT)))
+ECO_TT_LIBS := $(addprefix $(LIB_COPY)/,$(call lib_names,TT,$(ECO_VT)))
 ECO_SETUP_MARGIN_PS := 5
-ECO_HOLD_MARGIN_PS := 5
-# slew and capacitance margin, in percent of the limit
-ECO_SLEW_MARGIN_PCT := 10
-# a hold miss that repair leaves gets this buffer, if setup has the room
-ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
-ECO_HOLD_SETUP_ROOM_PS := 40
-# Routed nets farther than this from every net to route are held out of the
-# detailed router. It is several times the router's work area around a marker
-# (7 global-route cells of 0.54 um, widened while markers stay).
-ECO_ROUTE_REACH_UM := 15
-ECO_ROUTE_ROUNDS := 3
+# Sign-off read the hold of F6's scan_in[1] path 4.8 ps worse than the flow.
+ECO_HOLD_MARGIN_PS := 8
+# the slow corner's Liberty limit, which sign-off applies, and a margin on it
+ECO_SLEW_LIMIT_PS := 320
+ECO_SLEW_MARGIN_PCT := 3
 
 # final database from the detailed route (5_2_route) or the repair (5_3_eco)
-FINAL_SOURCE := 5_2_route
+FINAL_SOURCE := 5_3_eco
+# flavours, views and layouts of the final database
+FINAL_VT_LIST := $(VT_LIST) $(if $(filter 5_3_eco,$(FINAL_SOURCE)),$(ECO_VT))
+FINAL_SC_LEFS := $(foreach v,$(FINAL_VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(v)_1x_220121a.lef)
+FINAL_GDS_FILES := $(foreach v,$(FINAL_VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(v)_220121a.gds)
+FINAL_LIBS_ENV := SS_LIBS="$(SS_LIBS) $(if $(filter 5_3_eco,$(FINAL_SOURCE)),$(ECO_SS_LIBS))" \
+	FF_LIBS="$(FF_LIBS) $(if $(filter 5_3_eco,$(FINAL_SOURCE)),$(ECO_FF_LIBS))" \
+	TT_LIBS="$(TT_LIBS) $(if $(filter 5_3_eco,$(FINAL_SOURCE)),$(ECO_TT_LIBS))"
 
 # routing and fill
 FILL_CELLS := $(foreach v,$(VT_LIST),FILLERxp5_ASAP7_75t_$(v) FILLER_ASAP7_75t_$(v) DECAPx1_ASAP7_75t_$(v) DECAPx2_ASAP7_75t_$(v) DECAPx4_ASAP7_75t_$(v) DECAPx6_ASAP7_75t_$(v) DECAPx10_ASAP7_75t_$(v))

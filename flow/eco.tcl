@@ -1,11 +1,10 @@
-# The stage runs in two sessions (ECO_STEP repair, then route). The first
-# repairs, places and prepares the routing, and the second routes, fills and
-# extracts. The router reads the design afresh at the start of the second.
-set step $::env(ECO_STEP)
-set objects $::env(BUILD)/objects
-set placed $objects/5_3_eco_placed.odb
-set held $objects/5_3_eco_held.txt
-
+# Repair on the routed database by threshold flavour alone. The kit's
+# flavours of a cell share one abstract (size, pins and blockages; only the
+# implant layers differ), so a swap moves no cell and leaves every wire as it
+# is. Setup misses and slew misses get faster flavours (R to L, then L to
+# ECO_VT), hold misses slower ones (ECO_VT to L, L to R), each kept only where
+# the other check keeps its margin. Timing uses the routed layout's extracted
+# parasitics, which a swap does not change.
 # The modes are named before the corners are made, so that each mode keeps
 # constraints and scenes of its own. The shift scenes must come after the
 # functional SDC, whose port references go wrong otherwise, and before the
@@ -14,7 +13,10 @@ set_mode func
 set ::env(CORNERS) "ss ff"
 source flow/read_libs.tcl
 source flow/checks.tcl
-read_db [expr {$step eq "repair" ? "$::env(BUILD)/5_2_route.odb" : $placed}]
+read_db $::env(BUILD)/5_2_route.odb
+foreach lef $::env(ECO_LEFS) {
+  read_lef $lef
+}
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 source flow/scan_free.tcl
@@ -64,324 +66,226 @@ proc figures {stage} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-if {$step eq "repair"} {
-
-# Port delays refer to a register's clock pin, and OpenSTA crashes once such
-# a reference is lost, so those registers keep their cells.
-set references [lmap key [array names ::clock_arrival::chosen] {get_cells -of_objects $::clock_arrival::chosen($key)}]
-set_dont_touch $references
-
-# fill, kept for the route session
-set fill {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    lappend fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-}
-remove_fillers
-
-# The incremental global route starts from the routed wires, which it counts
-# as blockages, and routes only the nets that repair changes. The resizer
-# needs it in the session.
-source flow/grt_layers.tcl
-global_route -start_incremental
-
-# Parasitics are extracted in a session of their own, since extraction drops
-# the router's patches from the database. Nets that repair changes are
-# estimated from placement.
-estimate_parasitics -placement
 foreach scene {ss ff ss_shift ff_shift} {
   read_spef -corner $scene $::env(BUILD)/objects/5_2_route.spef
 }
 figures routed
 
-# cells and pins as the router left them
+# Port delays refer to a register's clock pin, and OpenSTA crashes once such
+# a reference is lost, so those registers keep their cells.
+set references [lmap key [array names ::clock_arrival::chosen] {get_cells -of_objects $::clock_arrival::chosen($key)}]
+set_dont_touch $references
+set kept [dict create]
+foreach cell $references {
+  dict set kept [get_full_name $cell] 1
+}
+
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-set pins [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins [$net getName] [lmap iterm [$net getITerms] {$iterm getId}]
+
+# The resizer reports each swap to the global router, which needs its grid
+# in the session. The incremental route is never ended, so no net is routed
+# again.
+source flow/grt_layers.tcl
+global_route -start_incremental
+
+# flavours from slow to fast, and the cell of the next flavour either way
+set flavours [list R L $::env(ECO_VT)]
+proc flavour_step {inst step} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $name -> base vt]} {
+    return ""
   }
+  set i [lsearch -exact $::flavours $vt]
+  set j [expr {$i + $step}]
+  if {$i < 0 || $j < 0 || $j >= [llength $::flavours]} {
+    return ""
+  }
+  return [[ord::get_db] findMaster $base[lindex $::flavours $j]]
 }
 
-# slew and load
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
+# cells that no swap takes: the clock network's buffers and gates, macros,
+# the port references
+proc swappable {inst} {
+  if {[dict exists $::kept [$inst getName]] || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
 
-# Setup repair only sizes and swaps thresholds. Moves that rebuild a net
-# stopped at a hold buffer's net whose global route reaches one of its two
-# pins (RSZ-0074). Hold repair sees the shift scenes as well, so one pass
-# serves both modes.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10 -skip_last_gasp \
-  -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+# the instance of a path point, or empty for a port
+proc point_inst {point} {
+  set iterm [sta::sta_to_db_pin [get_property $point pin]]
+  if {$iterm eq "" || $iterm eq "NULL"} {
+    return ""
+  }
+  return [$iterm getInst]
+}
 
-# Hold repair can leave a few endpoints (RSZ-0064). Each gets a buffer of
-# its own in front of the pin, unless setup has too little room for it.
-unset_dont_touch $references
-set margin [expr {$::env(ECO_HOLD_MARGIN_PS) / 2.0}]
+proc path_insts {path} {
+  set insts {}
+  foreach point [get_property $path points] {
+    set inst [point_inst $point]
+    if {$inst ne "" && [lsearch -exact $insts $inst] < 0} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+proc end_slack {end scenes delay} {
+  return [get_property [lindex [find_timing_paths -to $end -scenes $scenes -path_delay $delay -sort_by_slack] 0] slack]
+}
+
+proc inst_pins {inst} {
+  return [get_pins -of_objects [sta::find_instance [$inst getName]]]
+}
+
+proc worst_slack {pins scenes delay} {
+  set worst inf
+  foreach path [find_timing_paths -through $pins -scenes $scenes -path_delay $delay -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# setup: the resizer's threshold move, without the fastest flavour. The
+# resizer keeps the flavours that it found at its first call, so the fastest
+# one is taken here, cell by cell along the paths that still miss, each swap
+# kept only where it gains and hold through the cell keeps its margin.
+set fastest [get_lib_cells *_ASAP7_75t_$::env(ECO_VT)]
+set_dont_use $fastest
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence vt_swap -repair_tns 100 -max_passes 20 \
+  -skip_last_gasp
+figures setup_lr
+unset_dont_use $fastest
+set_dont_use [get_lib_cells $::env(DONT_USE_PLACE)]
+
+set setup_swaps 0
+set undone 0
 for {set round 1} {$round <= 3} {incr round} {
   set ends [dict create]
-  foreach scene {ff ff_shift} {
-    foreach path [find_timing_paths -scenes $scene -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                    -slack_max $margin] {
-      dict set ends [get_full_name [get_property $path endpoint]] 1
+  foreach scene {ss ss_shift} {
+    foreach path [find_timing_paths -scenes $scene -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max $::env(ECO_SETUP_MARGIN_PS)] {
+      set end [get_property $path endpoint]
+      dict set ends [get_full_name $end] $end
     }
   }
   set count 0
-  foreach pin [dict keys $ends] {
-    set room inf
-    foreach path [find_timing_paths -to [get_pins $pin] -scenes {ss ss_shift} -path_delay max] {
-      set room [expr {min($room, [get_property $path slack])}]
+  dict for {name end} $ends {
+    set path [lindex [find_timing_paths -to $end -scenes {ss ss_shift} -path_delay max -sort_by_slack] 0]
+    set slack [get_property $path slack]
+    foreach inst [lreverse [path_insts $path]] {
+      if {$slack >= $::env(ECO_SETUP_MARGIN_PS)} break
+      set master [flavour_step $inst 1]
+      if {$master eq "" || ![swappable $inst]} continue
+      set pins [inst_pins $inst]
+      set hold [expr {min([worst_slack $pins {ff ff_shift} min], $::env(ECO_HOLD_MARGIN_PS))}]
+      set old [$inst getMaster]
+      $inst swapMaster $master
+      set after [end_slack $end {ss ss_shift} max]
+      if {$after <= $slack || [worst_slack $pins {ff ff_shift} min] < $hold} {
+        $inst swapMaster $old
+        incr undone
+        continue
+      }
+      set slack $after
+      incr count
     }
-    if {$room < $::env(ECO_HOLD_SETUP_ROOM_PS)} {
-      puts "eco: $pin keeps its hold miss, setup slack $room ps"
-      continue
-    }
-    incr count
-    insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [get_pins $pin] \
-      -buffer_name eco_hold_${round}_$count -net_name eco_hold_net_${round}_$count
   }
-  puts "eco: hold round $round, $count buffers on endpoints under $margin ps"
+  incr setup_swaps $count
+  puts "eco: setup round $round, [dict size $ends] endpoints under $::env(ECO_SETUP_MARGIN_PS) ps, $count swaps"
   if {!$count} break
 }
+puts "eco: $setup_swaps setup swaps kept, $undone undone"
+figures setup
+
+# slew: the driver of a pin over the limit less the margin takes the next
+# faster flavour, in up to three rounds
+set limit [expr {$::env(ECO_SLEW_LIMIT_PS) * (100 - $::env(ECO_SLEW_MARGIN_PCT)) / 100.0}]
+set_max_transition $limit [current_design]
+for {set round 1} {$round <= 3} {incr round} {
+  set report [sta::redirect_string_begin; report_check_types -max_slew -violators; sta::redirect_string_end]
+  set drivers [dict create]
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)\s*$} $report] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [sta::find_pin $pin]] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  set count 0
+  dict for {name inst} $drivers {
+    set master [flavour_step $inst 1]
+    if {$master ne "" && [swappable $inst]} {
+      $inst swapMaster $master
+      incr count
+    }
+  }
+  puts "eco: slew round $round, [dict size $drivers] drivers of pins over $limit ps, $count swapped"
+  if {!$count} break
+}
+set_max_transition $::env(ECO_SLEW_LIMIT_PS) [current_design]
+
+# hold: cells of the worst path into each endpoint under the margin, from
+# the endpoint back, take the next slower flavour while setup through them
+# keeps its margin
+set hold_swaps 0
+set undone 0
+for {set round 1} {$round <= 3} {incr round} {
+  set ends [dict create]
+  foreach scene {ff ff_shift} {
+    foreach path [find_timing_paths -scenes $scene -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max $::env(ECO_HOLD_MARGIN_PS)] {
+      set end [get_property $path endpoint]
+      dict set ends [get_full_name $end] $end
+    }
+  }
+  set count 0
+  dict for {name end} $ends {
+    set path [lindex [find_timing_paths -to $end -scenes {ff ff_shift} -path_delay min -sort_by_slack] 0]
+    set slack [get_property $path slack]
+    foreach inst [lreverse [path_insts $path]] {
+      if {$slack >= $::env(ECO_HOLD_MARGIN_PS)} break
+      set master [flavour_step $inst -1]
+      if {$master eq "" || ![swappable $inst]} continue
+      set old [$inst getMaster]
+      $inst swapMaster $master
+      set after [end_slack $end {ff ff_shift} min]
+      if {$after <= $slack || [worst_slack [inst_pins $inst] {ss ss_shift} max] < $::env(ECO_SETUP_MARGIN_PS)} {
+        $inst swapMaster $old
+        incr undone
+        continue
+      }
+      set slack $after
+      incr count
+    }
+  }
+  incr hold_swaps $count
+  puts "eco: hold round $round, [dict size $ends] endpoints under $::env(ECO_HOLD_MARGIN_PS) ps, $count swaps"
+  if {!$count} break
+}
+puts "eco: $hold_swaps hold swaps kept, $undone undone"
 figures repaired
 
-set changed [dict create]
-set added 0
-set resized 0
+set_dont_touch $references
+set swaps [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    incr added
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    incr resized
-  } else {
-    continue
-  }
-  dict set changed $name 1
-}
-set removed [expr {[dict size $masters] + $added - [llength [$block getInsts]]}]
-puts "eco: $added cells added, $resized resized, $removed removed"
-
-# only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  set before [dict get $masters [$inst getName]]
+  set after [[$inst getMaster] getName]
+  if {$before ne $after} {
+    regexp {_([A-Z]+)$} $before -> a
+    regexp {_([A-Z]+)$} $after -> b
+    dict incr swaps "$a to $b"
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets whose pins changed or moved are routed again. The incremental global
-# route has already taken the wires off most of them.
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set iterms [$net getITerms]
-  set touched [expr {![dict exists $pins [$net getName]] || [dict get $pins [$net getName]] ne [lmap iterm $iterms {$iterm getId}]}]
-  foreach iterm $iterms {
-    if {$touched} break
-    set touched [dict exists $changed [[$iterm getInst] getName]]
-  }
-  if {$touched && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -allow_congestion
-set open {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
-    lappend open $net
-  }
-}
-puts "eco: [llength $open] nets to route"
-
-# The router reads pin access from the database in the next session, so the
-# new and resized cells get theirs here.
-pin_access
-
-# Routed nets far from every net to route are held out of the detailed
-# router, whose first pass otherwise reads, checks and keeps every wire on
-# the die. The route session takes them out and puts them back.
-set reach [expr {round($::env(ECO_ROUTE_REACH_UM) * $dbu)}]
-# the reach of every net to route, on a grid of 4 um
-set cell [expr {round(4 * $dbu)}]
-foreach net $open {
-  set boxes [lmap guide [$net getGuides] {$guide getBox}]
-  if {![llength $boxes]} {
-    set boxes [list [$net getTermBBox]]
-  }
-  foreach box $boxes {
-    for {set i [expr {([$box xMin] - $reach) / $cell}]} {$i <= ([$box xMax] + $reach) / $cell} {incr i} {
-      for {set j [expr {([$box yMin] - $reach) / $cell}]} {$j <= ([$box yMax] + $reach) / $cell} {incr j} {
-        set near($i,$j) 1
-      }
-    }
-  }
-}
-set file [open $held w]
-set kept 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set box [$net getTermBBox]
-  set x0 [$box xMin]
-  set y0 [$box yMin]
-  set x1 [$box xMax]
-  set y1 [$box yMax]
-  foreach guide [$net getGuides] {
-    set b [$guide getBox]
-    set x0 [expr {min($x0, [$b xMin])}]
-    set y0 [expr {min($y0, [$b yMin])}]
-    set x1 [expr {max($x1, [$b xMax])}]
-    set y1 [expr {max($y1, [$b yMax])}]
-  }
-  set reached 0
-  for {set i [expr {$x0 / $cell}]} {!$reached && $i <= $x1 / $cell} {incr i} {
-    for {set j [expr {$y0 / $cell}]} {$j <= $y1 / $cell} {incr j} {
-      if {[info exists near($i,$j)]} {
-        set reached 1
-        break
-      }
-    }
-  }
-  if {$reached} {
-    incr kept
-  } else {
-    puts $file [$net getName]
-  }
-}
-close $file
-puts "eco: $kept routed nets in reach of the router"
-
-# fill of the routed database that the moved cells leave free
-set spans [dict create]
-foreach name [dict keys $changed] {
-  set box [[$block findInst $name] getBBox]
-  dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set file [open $objects/5_3_eco_fill.tcl w]
-set dropped 0
-foreach item $fill {
-  lassign $item name master x y
-  set x1 [expr {$x + [[[ord::get_db] findMaster $master] getWidth]}]
-  set free 1
-  if {[dict exists $spans $y]} {
-    foreach span [dict get $spans $y] {
-      lassign $span a b
-      if {$x < $b && $a < $x1} {
-        set free 0
-        break
-      }
-    }
-  }
-  if {$free} {
-    puts $file $item
-  } else {
-    incr dropped
-  }
-}
-close $file
-puts "eco: [expr {[llength $fill] - $dropped}] fill cells kept, $dropped under moved cells"
-write_db $placed
-
-} else {
-
-# Held nets become special nets without special wiring, which the router
-# skips, and lose their guides, which it rejects on a special net. Their
-# wires are detached meanwhile, since the router rewrites every wire that
-# it finds on a net.
-set file [open $held]
-set hold [dict create]
-while {[gets $file name] >= 0} {
-  set net [$block findNet $name]
-  set guides {}
-  foreach guide [$net getGuides] {
-    set b [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$b xMin] [$b yMin] [$b xMax] [$b yMax] \
-      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  set wire [$net getWire]
-  dict set hold $name [list $wire $guides]
-  $wire detach
-  $net clearGuides
-  $net setSpecial
-}
-close $file
-puts "eco: [dict size $hold] routed nets held out of the router"
-
-# The router can stop on a pin without access point (DRT-1231), on a net
-# that repair did not touch. That net loses its wires too, and the route is
-# run again.
-set start [clock seconds]
-for {set round 1} {1} {incr round} {
-  set failed [catch {
-    tee -variable log [list detailed_route -output_drc $::env(REPORTS)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1 \
-      -no_pin_access]
-  } message]
-  if {!$failed} break
-  if {$message ne "DRT-1231" || $round == $::env(ECO_ROUTE_ROUNDS)} {
-    error "detailed_route: $message"
-  }
-  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
-    set net [[$block findITerm $pin] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: [$net getName] loses its wires for DRT-1231 on $pin"
-  }
-}
-set markers [drt::detailed_route_num_drvs]
-puts "eco: detailed route [expr {[clock seconds] - $start}] s, $markers markers"
-if {$markers} {
-  error "detailed_route left $markers markers, see $::env(REPORTS)/5_3_eco_drc.rpt"
-}
-
-# held nets back
-dict for {name item} $hold {
-  lassign $item wire guides
-  set net [$block findNet $name]
-  $net clearSpecial
-  $wire attach $net
-  foreach guide $guides {
-    lassign $guide layer via x0 y0 x1 y1 congested jumper term
-    set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $term
-  }
-}
-
-# The fill of the routed database goes back, and new fill closes the gaps
-# around the moved cells.
-set file [open $objects/5_3_eco_fill.tcl]
-set restored 0
-while {[gets $file line] >= 0} {
-  lassign $line name master x y orient
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr restored
-}
-close $file
-puts "eco: $restored fill cells back"
-filler_placement -prefix ECOFILL_ $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+puts "eco: [llength [$block getInsts]] cells, [dict size $masters] before; flavour swaps: $swaps"
 write_db $::env(BUILD)/5_3_eco.odb
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD)/objects/5_3_eco.spef
-foreach scene {ss ff ss_shift ff_shift} {
-  read_spef -corner $scene $::env(BUILD)/objects/5_3_eco.spef
-}
-figures eco
-
-}

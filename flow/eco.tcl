@@ -63,9 +63,6 @@ proc figures {stage} {
   }
 }
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-
 foreach scene {ss ff ss_shift ff_shift} {
   read_spef -corner $scene $::env(BUILD)/objects/5_2_route.spef
 }
@@ -85,11 +82,9 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# The resizer reports each swap to the global router, which needs its grid
-# in the session. The incremental route is never ended, so no net is routed
-# again.
-source flow/grt_layers.tcl
-global_route -start_incremental
+# No routing layers are set and no global route is started in this session:
+# with either, the global router hears of each swap and takes the wires off
+# the swapped cell's nets (run F7's first repair: 210 nets open at sign-off).
 
 # flavours from slow to fast, and the cell of the next flavour either way
 set flavours [list R L $::env(ECO_VT)]
@@ -288,4 +283,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength [$block getInsts]] cells, [dict size $masters] before; flavour swaps: $swaps"
-write_db $::env(BUILD)/5_3_eco.odb
+
+# The swaps go to flow/eco_apply.py, which applies them to the routed
+# database and checks that every routed net keeps its wire.
+set file [open $::env(BUILD)/objects/5_3_eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters [$inst getName]] ne $master} {
+    puts $file "[$inst getName] $master"
+  }
+}
+close $file

@@ -158,7 +158,7 @@ HANDOFF = $(BUILD)/handoff
 .PHONY: handoff handoff-faults
 
 handoff: libs
-	HANDOFF=$(HANDOFF) HANDOFF_POWER=$(POWER_BUILD)/report flow/handoff.sh
+	$(FINAL_LIBS_ENV) HANDOFF=$(HANDOFF) HANDOFF_POWER=$(POWER_BUILD)/report flow/handoff.sh
 
 # each read-back must fail on a damaged copy of its view
 handoff-faults:

@@ -44,6 +44,8 @@ F6    global rt. -95.2        -7.42        +10.0     0        not run   16,862  
 F6    global rt. -49.0        -8.52        +10.0     0        not run   16,869     f6_enable_bypass.rst
 F6    final      -44.6        -1.54        -4.2      0        0, pass   16,869     f6_enable_bypass.rst
 F6    eco repair +5.2         0            +5.2      n/a      1,595     n/a        f6_enable_bypass.rst
+F7    eco repair +5.4         0            +5.1      n/a      n/a       16,869     f7_threshold_repair.rst
+F7    final      +5.7         0            +2.6      0        0, pass   16,869     f7_threshold_repair.rst
 ===== ========== ============ ============ ========= ======== ========= ========== ==========================
 
 The final rows' timing is the sign-off command's, with extracted
@@ -55,7 +57,8 @@ the P5 netlists, 24 of 24 items passing.
 Run F4's detailed route was stopped in its second pass, so it has no final
 row. F6's first global-route row is without the enable bypass, the second
 with it. F6's repair row is the repair stage's estimate before its route,
-which was stopped at 1,595 markers. F5's routed row is the final stage's own report on extracted
+which was stopped at 1,595 markers. F7's repair row is the repair stage's estimate on
+F6's routed database, by threshold swaps alone, which need no route. F5's routed row is the final stage's own report on extracted
 parasitics, since sign-off has not been run on it. Run E2 (e2_eco_routing.rst) is the two-session repair stage tried on
 the global-routed database of run F3 and on a small example, not on a
 routed block.

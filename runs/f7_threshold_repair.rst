@@ -84,7 +84,19 @@ only because their pending rows held nothing that failed:
    figures: ... setup_slack_ns=0.005682 hold_slack_ns=0.002569 ...
    SIGNOFF FAIL havant_sltx (not signed off): 24 passed; failed: slack, electrical; open: rtl, clocks
 
-The two rows are removed from signoff/pending. ONLY_RUN
+The two rows are removed from signoff/pending. The sign-off command run
+again on the same build with the new rows, for those two checks alone
+(``signoff run --only slack,electrical``, its own output folder):
+
+::
+
+   PASS  electrical   13 of 13 items passed, 419 s
+   PASS  slack        36 of 36 items passed, 420 s
+   figures: period_ns=0.9042 setup_slack_ns=0.005682 hold_slack_ns=0.002569
+
+With the rows removed, a whole run of the command on this build would
+therefore read ``SIGNOFF OPEN`` with rtl and clocks open; that whole run
+was not repeated.
 
 ================================= ================== ==================
 Figure (sign-off)                 F6                 F7

@@ -46,6 +46,10 @@ F6    final      -44.6        -1.54        -4.2      0        0, pass   16,869  
 F6    eco repair +5.2         0            +5.2      n/a      1,595     n/a        f6_enable_bypass.rst
 F7    eco repair +5.4         0            +5.1      n/a      n/a       16,869     f7_threshold_repair.rst
 F7    final      +5.7         0            +2.6      0        0, pass   16,869     f7_threshold_repair.rst
+F8    clock tree -91.5        -16.59       +8.3      n/a      n/a       16,848     f8_port_leads.rst
+F8    global rt. -40.6        -8.05        +10.0     0        not run   16,879     f8_port_leads.rst
+F8    eco repair +5.3         0            +0.4      n/a      n/a       16,879     f8_port_leads.rst
+F8    final      +5.3         0            +0.4      0        0, pass   16,879     f8_port_leads.rst
 ===== ========== ============ ============ ========= ======== ========= ========== ==========================
 
 The final rows' timing is the sign-off command's, with extracted

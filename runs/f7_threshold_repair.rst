@@ -94,9 +94,16 @@ again on the same build with the new rows, for those two checks alone
    PASS  slack        36 of 36 items passed, 420 s
    figures: period_ns=0.9042 setup_slack_ns=0.005682 hold_slack_ns=0.002569
 
-With the rows removed, a whole run of the command on this build would
-therefore read ``SIGNOFF OPEN`` with rtl and clocks open; that whole run
-was not repeated.
+A whole run of the command on the same build with the new rows
+(``signoff run --record``, beside run F8's sign-off) then gave:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 946 s
+   PASS  slack        36 of 36 items passed, 960 s
+   OPEN  rtl          5 of 6 items passed, 1784 s
+   OPEN  clocks       11 of 16 items passed, 1787 s
+   SIGNOFF OPEN havant_sltx (not signed off): 26 passed; open: rtl, clocks
 
 ================================= ================== ==================
 Figure (sign-off)                 F6                 F7

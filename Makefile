@@ -36,7 +36,7 @@ else \
 fi
 endef
 
-.PHONY: signoff run-tcl run-python all libs synth floorplan pdn gplace place cts route eco final check-floorplan check-floorplan-faults check-scan check-scan-faults power-sources ci-flow ci unit
+.PHONY: signoff run-tcl run-python all libs synth floorplan pdn gplace place cts grt route eco final check-floorplan check-floorplan-faults check-scan check-scan-faults power-sources ci-flow ci unit
 
 all: final
 
@@ -123,10 +123,12 @@ cts: place
 	  STAGE=4_cts $(OPENROAD) flow/cts_timing.tcl && \
 	  $(OPENROAD_PYTHON) flow/clock_picture.py $(BUILD)/4_cts.odb $(REPORTS)/4_cts_clocks.png 'ICG*' clk hclk,$(BUILD)/4_cts.odb)
 
-# routing
-route: cts
+# routing; make grt stops after global route
+grt: cts
 	$(call stage,5_1_grt,$(STAMPS)/4_cts flow/enable_bypass.tcl flow/checks.tcl flow/global_route.tcl flow/grt_layers.tcl flow/clock_query.tcl flow/report.tcl,GRT_SLEW_MARGIN_PCT GRT_LAYER_ADJUST GRT_BYPASS_SLACK_PS GRT_BYPASS_CHAIN GRT_BYPASS_BUFFER $(CTS_SETTINGS) $(PLACE_SETTINGS), \
 	  $(OPENROAD) flow/enable_bypass.tcl && STAGE=5_grt $(OPENROAD) flow/global_route.tcl,$(BUILD)/5_1_grt.odb)
+
+route: grt
 	$(call stage,5_2_route,$(STAMPS)/5_1_grt flow/detail_route.tcl,FILL_CELLS $(PLACE_SETTINGS), \
 	  $(OPENROAD) flow/detail_route.tcl,$(BUILD)/5_2_route.odb)
 

@@ -225,11 +225,15 @@ proc own_leaf {pin root} {
   return [tap_net $pin [[$best findITerm A] getNet]]
 }
 
-# a new buffer beside a clock pin, fed from a net of the tree
-proc tap_net {pin source} {
+# a new buffer on a clock pin, fed from a net of the tree; it stands beside
+# the pin, or at the given point
+proc tap_net {pin source {at {}}} {
   global block own_leaves
   set iterm [db_iterm $pin]
   lassign [$iterm getAvgXY] found x y
+  if {[llength $at]} {
+    lassign $at x y
+  }
   incr own_leaves
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUFFER)] clkbuf_own_$own_leaves]
   set net [odb::dbNet_create $block clknet_own_$own_leaves]
@@ -243,6 +247,29 @@ proc tap_net {pin source} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   return [$net getName]
+}
+
+# The first net up a clock pin's branch, through buffers, whose driver's
+# input is at least lead ps ahead of the pin; empty if none is.
+proc lead_source {pin lead} {
+  set target [expr {[get_property $pin arrival_max_rise] - $lead}]
+  set net [[db_iterm $pin] getNet]
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {[get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise] <= $target} {
+      return $net
+    }
+  }
+}
+
+# the location of a net's driver
+proc driver_point {net} {
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  return [list $x $y]
 }
 
 # SRAMs, each on a leaf of its own clock's tree
@@ -263,21 +290,10 @@ estimate_parasitics -placement
 set tapped 0
 foreach name $shared {
   set pin [clock_pin_of [get_cells $name]]
-  set arrival [get_property $pin arrival_max_rise]
-  set target [expr {$arrival - $::env(CTS_SHARED_LEAD_PS)}]
-  set net [[db_iterm $pin] getNet]
-  set source ""
-  while {$source eq ""} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-    set net [[[$driver getInst] findITerm A] getNet]
-    set input [get_pins [[$driver getInst] getName]/A]
-    if {[get_property $input arrival_max_rise] <= $target} {
-      set source $net
-    }
-  }
+  set source [lead_source $pin $::env(CTS_SHARED_LEAD_PS)]
   if {$source eq ""} {
-    error "no net on the clock branch of $name is $::env(CTS_SHARED_LEAD_PS) ps ahead of its [format %.1f $arrival] ps"
+    error [format "no net on the clock branch of %s is %s ps ahead of its %.1f ps" $name $::env(CTS_SHARED_LEAD_PS) \
+      [get_property $pin arrival_max_rise]]
   }
   tap_net $pin $source
   incr tapped
@@ -336,7 +352,7 @@ puts [format "cts: %d gates sized up (%s), worst clock load slew %.1f ps at tt, 
 
 # Port registers are balanced to the clock's mean arrival, against which
 # signoff judges them. Early ones get delay buffers ahead of their clock
-# pin, late ones a leaf of their own beside the one that they were on.
+# pin, late ones a clock from a net up their branch.
 set limit $::env(PORT_SKEW_TARGET_PS)
 set delays 0
 foreach clock [all_clocks] {
@@ -374,6 +390,7 @@ foreach clock [all_clocks] {
     # BUFx16f and port registers up to 323 ps late).
     set raised {}
     set tried {}
+    set leads 0
     foreach item $late {
       lassign $item pin offset
       set gate [gate_above [db_iterm $pin]]
@@ -386,14 +403,42 @@ foreach clock [all_clocks] {
         }
         continue
       }
-      set driver [[[db_iterm $pin] getNet] getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-      own_leaf $pin [[[$driver getInst] findITerm A] getNet]
+      # A late register on a free branch takes its clock from the first net
+      # up the branch that is its offset ahead, through a buffer at that
+      # net's driver. Run F6 hung such leaves on the next net up, beside the
+      # register: that net's wire then spanned the die (up to 246 ps of slew
+      # at tt, a register on it at 122.8 ps), and 16 port registers stayed late.
+      set source [lead_source $pin $offset]
+      if {$source ne ""} {
+        tap_net $pin $source [driver_point $source]
+        incr leads
+      }
     }
-    puts "cts: $name round $round, [llength $raised] gates raised a level"
+    puts "cts: $name round $round, [llength $raised] gates raised a level, $leads registers on leads"
     estimate_parasitics -placement
   }
 }
+
+# A register or gate whose clock pin still sees more than the slew target
+# at tt gets a leaf of its own beside it, from the same net (run F6:
+# u_tb_planner.slot_valid, on a trunk net, 122.8 ps).
+set fed 0
+foreach cell [clock_drivers] {
+  set net [output_net $cell]
+  if {$net eq "" || [load_slew $net $tt] <= $slew_target} continue
+  set pins [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $pins] < 2} continue
+  foreach pin $pins {
+    if {[string match {[BI][UN][FV]*} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {[pin_slew $pin $tt] <= $slew_target} continue
+    tap_net $pin [[db_iterm $pin] getNet]
+    incr fed
+  }
+}
+if {$fed} {
+  estimate_parasitics -placement
+}
+puts "cts: $fed clock pins over $slew_target ps at tt on leaves of their own"
 
 # Hold repair in shift mode takes the gates' SE from test_mode again. With SE
 # forced low the timer found hold misses of 1.7 ns that signoff's shift mode

@@ -9,12 +9,12 @@ source flow/scan_free.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 # A gate's clock comes from high in the tree, so its enable has less time
-# than a register's. Where a missed enable is fed through a chain of
-# placement buffers (run F6's first global route: the encoder coarse gate's
-# reset term, 412 ps through six buffers of up to 36 loads), the pin gets a
-# buffer of its own beside it, fed from the chain's first net. Global route
-# runs in a session of its own, since the estimator's state does not follow
-# these edits (EST-0104).
+# than a register's. Where an enable within GRT_BYPASS_SLACK_PS of a miss is
+# fed through a chain of placement buffers (run F6's first global route: the
+# encoder coarse gate's reset term, 412 ps through six buffers of up to 36
+# loads), the pin gets a buffer of its own beside it, fed from the chain's
+# first net. Global route runs in a session of its own, since the estimator's
+# state does not follow these edits (EST-0104).
 source flow/clock_query.tcl
 estimate_parasitics -placement
 set misses {}

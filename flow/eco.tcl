@@ -157,6 +157,52 @@ proc worst_slack {pins scenes delay} {
   return $worst
 }
 
+# Cells of the worst path into each endpoint under the margin, from the
+# endpoint back, take the flavour step flavours away (1 faster, -1 slower)
+# while the endpoint gains and the other check (other scenes and delay)
+# through the cell stays at its margin or, if it was below, where it was.
+# Three rounds at most.
+proc repair_ends {label delay scenes margin step others other_delay other_margin} {
+  set kept 0
+  set undone 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set ends [dict create]
+    foreach scene $scenes {
+      foreach path [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+        set end [get_property $path endpoint]
+        dict set ends [get_full_name $end] $end
+      }
+    }
+    set count 0
+    dict for {name end} $ends {
+      set path [lindex [find_timing_paths -to $end -scenes $scenes -path_delay $delay -sort_by_slack] 0]
+      set slack [get_property $path slack]
+      foreach inst [lreverse [path_insts $path]] {
+        if {$slack >= $margin} break
+        set master [flavour_step $inst $step]
+        if {$master eq "" || ![swappable $inst]} continue
+        set pins [inst_pins $inst]
+        set floor [expr {min([worst_slack $pins $others $other_delay], $other_margin)}]
+        set old [$inst getMaster]
+        $inst swapMaster $master
+        set after [end_slack $end $scenes $delay]
+        if {$after <= $slack || [worst_slack $pins $others $other_delay] < $floor} {
+          $inst swapMaster $old
+          incr undone
+          continue
+        }
+        set slack $after
+        incr count
+      }
+    }
+    incr kept $count
+    puts "eco: $label round $round, [dict size $ends] endpoints under $margin ps, $count swaps"
+    if {!$count} break
+  }
+  puts "eco: $label, $kept swaps kept, $undone undone"
+}
+
 # setup: the resizer's threshold move, without the fastest flavour. The
 # resizer keeps the flavours that it found at its first call, so the fastest
 # one is taken here, cell by cell along the paths that still miss, each swap
@@ -169,44 +215,7 @@ figures setup_lr
 unset_dont_use $fastest
 set_dont_use [get_lib_cells $::env(DONT_USE_PLACE)]
 
-set setup_swaps 0
-set undone 0
-for {set round 1} {$round <= 3} {incr round} {
-  set ends [dict create]
-  foreach scene {ss ss_shift} {
-    foreach path [find_timing_paths -scenes $scene -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-                    -slack_max $::env(ECO_SETUP_MARGIN_PS)] {
-      set end [get_property $path endpoint]
-      dict set ends [get_full_name $end] $end
-    }
-  }
-  set count 0
-  dict for {name end} $ends {
-    set path [lindex [find_timing_paths -to $end -scenes {ss ss_shift} -path_delay max -sort_by_slack] 0]
-    set slack [get_property $path slack]
-    foreach inst [lreverse [path_insts $path]] {
-      if {$slack >= $::env(ECO_SETUP_MARGIN_PS)} break
-      set master [flavour_step $inst 1]
-      if {$master eq "" || ![swappable $inst]} continue
-      set pins [inst_pins $inst]
-      set hold [expr {min([worst_slack $pins {ff ff_shift} min], $::env(ECO_HOLD_MARGIN_PS))}]
-      set old [$inst getMaster]
-      $inst swapMaster $master
-      set after [end_slack $end {ss ss_shift} max]
-      if {$after <= $slack || [worst_slack $pins {ff ff_shift} min] < $hold} {
-        $inst swapMaster $old
-        incr undone
-        continue
-      }
-      set slack $after
-      incr count
-    }
-  }
-  incr setup_swaps $count
-  puts "eco: setup round $round, [dict size $ends] endpoints under $::env(ECO_SETUP_MARGIN_PS) ps, $count swaps"
-  if {!$count} break
-}
-puts "eco: $setup_swaps setup swaps kept, $undone undone"
+repair_ends setup max {ss ss_shift} $::env(ECO_SETUP_MARGIN_PS) 1 {ff ff_shift} min $::env(ECO_HOLD_MARGIN_PS)
 figures setup
 
 # slew: the driver of a pin over the limit less the margin takes the next
@@ -238,42 +247,7 @@ set_max_transition $::env(ECO_SLEW_LIMIT_PS) [current_design]
 # hold: cells of the worst path into each endpoint under the margin, from
 # the endpoint back, take the next slower flavour while setup through them
 # keeps its margin
-set hold_swaps 0
-set undone 0
-for {set round 1} {$round <= 3} {incr round} {
-  set ends [dict create]
-  foreach scene {ff ff_shift} {
-    foreach path [find_timing_paths -scenes $scene -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                    -slack_max $::env(ECO_HOLD_MARGIN_PS)] {
-      set end [get_property $path endpoint]
-      dict set ends [get_full_name $end] $end
-    }
-  }
-  set count 0
-  dict for {name end} $ends {
-    set path [lindex [find_timing_paths -to $end -scenes {ff ff_shift} -path_delay min -sort_by_slack] 0]
-    set slack [get_property $path slack]
-    foreach inst [lreverse [path_insts $path]] {
-      if {$slack >= $::env(ECO_HOLD_MARGIN_PS)} break
-      set master [flavour_step $inst -1]
-      if {$master eq "" || ![swappable $inst]} continue
-      set old [$inst getMaster]
-      $inst swapMaster $master
-      set after [end_slack $end {ff ff_shift} min]
-      if {$after <= $slack || [worst_slack [inst_pins $inst] {ss ss_shift} max] < $::env(ECO_SETUP_MARGIN_PS)} {
-        $inst swapMaster $old
-        incr undone
-        continue
-      }
-      set slack $after
-      incr count
-    }
-  }
-  incr hold_swaps $count
-  puts "eco: hold round $round, [dict size $ends] endpoints under $::env(ECO_HOLD_MARGIN_PS) ps, $count swaps"
-  if {!$count} break
-}
-puts "eco: $hold_swaps hold swaps kept, $undone undone"
+repair_ends hold min {ff ff_shift} $::env(ECO_HOLD_MARGIN_PS) -1 {ss ss_shift} max $::env(ECO_SETUP_MARGIN_PS)
 figures repaired
 
 set_dont_touch $references

@@ -136,7 +136,7 @@ route: grt
 # threshold flavour alone
 ECO_SETTINGS := ECO_VT ECO_LEFS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SLEW_LIMIT_PS ECO_SLEW_MARGIN_PCT
 eco: route libs
-	$(call stage,5_3_eco,$(STAMPS)/5_2_route flow/extract.tcl flow/eco.tcl flow/eco_apply.py flow/scan_free.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS), \
+	$(call stage,5_3_eco,$(STAMPS)/5_2_route flow/extract.tcl flow/eco.tcl flow/eco_apply.py flow/grt_layers.tcl flow/scan_free.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS) GRT_LAYER_ADJUST $(PLACE_SETTINGS), \
 	  EXTRACT_STAGE=5_2_route $(OPENROAD) flow/extract.tcl && \
 	  SS_LIBS="$(SS_LIBS) $(ECO_SS_LIBS)" FF_LIBS="$(FF_LIBS) $(ECO_FF_LIBS)" $(OPENROAD) flow/eco.tcl && \
 	  $(OPENROAD_PYTHON) flow/eco_apply.py,$(BUILD)/5_3_eco.odb)

@@ -357,7 +357,13 @@ The clock tree stage builds a trunk from each clock port, places every gate
 at the centroid of the registers that it clocks, and builds a short tree
 below each gate. An enable then loses only the one or two buffer levels
 below its own gate. SRAM clock pins hang on leaves of their own clock's
-tree, one leaf for each SRAM. The targets at SS are a mean insertion of at
+tree, one leaf for each SRAM. A port register more than the target
+(``PORT_SKEW_TARGET_PS``) early gets delay buffers; one as late, on a free
+branch, takes its clock through a buffer of its own from the first net up
+its branch that is its offset ahead, the buffer standing at that net's
+driver so that the upper net gains no long wire (run F8,
+runs/f8_port_leads.rst). A register or gate whose clock pin still sees more
+than ``CTS_SLEW_TARGET_PS`` at TT gets a leaf of its own beside it. The targets at SS are a mean insertion of at
 most 300 ps on ``clk``, port registers within 45.2 ps of the mean (the
 interface budgets count from the mean arrival), and no gate enable path
 short of its budget. Clock slew must stay within 60 ps at TT.

@@ -82,9 +82,17 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# No routing layers are set and no global route is started in this session:
-# with either, the global router hears of each swap and takes the wires off
-# the swapped cell's nets (run F7's first repair: 210 nets open at sign-off).
+# The resizer reports each swap to the global router, which needs its grid
+# in the session (without it, repair_timing stops with a segmentation fault
+# in grt::GlobalRouter::addDirtyNet), and which then takes the wires off the
+# swapped cell's nets. The incremental route is never ended, and the
+# session's database is not written: flow/eco_apply.py applies the swaps to
+# the routed database (run F7's first repair wrote this session's database,
+# and 210 nets were open at sign-off).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+source flow/grt_layers.tcl
+global_route -start_incremental
 
 # flavours from slow to fast, and the cell of the next flavour either way
 set flavours [list R L $::env(ECO_VT)]

@@ -266,11 +266,31 @@ proc lead_source {pin lead} {
   }
 }
 
-# the location of a net's driver
-proc driver_point {net} {
+# halfway between a net's driver and a clock pin. A lead buffer at the
+# driver itself drove up to 119 um of wire to its register in run F8, and
+# three such registers saw up to 70.2 ps of clock slew at tt at sign-off.
+proc lead_point {net pin} {
   lassign [[$net getFirstOutput] getAvgXY] found x y
-  return [list $x $y]
+  lassign [[db_iterm $pin] getAvgXY] found pin_x pin_y
+  return [list [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]]
 }
+
+# mean late arrival at a clock's register clock pins
+proc mean_arrival {clock} {
+  set arrivals [clock_arrivals [clock_register_pins $clock]]
+  return [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+}
+
+# Port registers are found in functional mode. With test_mode high the
+# reset synchroniser's output leaves the path to tb_tready, so run F8's tree
+# stage counted 653 port registers where signoff's func mode counts 654, and
+# that register stayed 112 ps early at sign-off.
+set_case_analysis 0 [get_ports test_mode]
+set port_pins [dict create]
+foreach clock [all_clocks] {
+  dict set port_pins [get_name $clock] [port_register_pins $clock]
+}
+set_case_analysis 1 [get_ports test_mode]
 
 # SRAMs, each on a leaf of its own clock's tree
 foreach ram $rams {
@@ -286,13 +306,26 @@ estimate_parasitics -placement
 # ahead, through a leaf of its own. In run F4 its paths to the upper gates'
 # enables lost the 340 to 510 ps between the gates' clock and the leaves', and
 # missed by up to 80 ps; those to far registers' reset missed by up to 61 ps.
-# Its hold to near loads is left to the functional hold repair.
+# Its hold to near loads is left to the functional hold repair. A shared
+# register that is also a port register leads by no more than keeps it
+# PORT_SKEW_TARGET_PS ahead of its clock's mean; enables that then miss are
+# bypassed ahead of global route (flow/enable_bypass.tcl).
 set tapped 0
 foreach name $shared {
   set pin [clock_pin_of [get_cells $name]]
-  set source [lead_source $pin $::env(CTS_SHARED_LEAD_PS)]
+  set lead $::env(CTS_SHARED_LEAD_PS)
+  dict for {clock pins} $port_pins {
+    if {[lsearch -exact [lmap p $pins {get_full_name $p}] [get_full_name $pin]] >= 0} {
+      set room [expr {[get_property $pin arrival_max_rise] - [mean_arrival [get_clocks $clock]] \
+        + $::env(PORT_SKEW_TARGET_PS)}]
+      puts [format "cts: %s is a port register of %s, lead %.1f ps at most" $name $clock $room]
+      set lead [expr {min($lead, $room)}]
+    }
+  }
+  if {$lead <= 0} continue
+  set source [lead_source $pin $lead]
   if {$source eq ""} {
-    error [format "no net on the clock branch of %s is %s ps ahead of its %.1f ps" $name $::env(CTS_SHARED_LEAD_PS) \
+    error [format "no net on the clock branch of %s is %.1f ps ahead of its %.1f ps" $name $lead \
       [get_property $pin arrival_max_rise]]
   }
   tap_net $pin $source
@@ -358,7 +391,7 @@ set delays 0
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set pins [clock_register_pins $clock]
-  set ports [port_register_pins $clock]
+  set ports [dict get $port_pins $name]
   for {set round 1} {$round <= 3} {incr round} {
     set arrivals [clock_arrivals $pins]
     set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
@@ -404,13 +437,14 @@ foreach clock [all_clocks] {
         continue
       }
       # A late register on a free branch takes its clock from the first net
-      # up the branch that is its offset ahead, through a buffer at that
-      # net's driver. Run F6 hung such leaves on the next net up, beside the
-      # register: that net's wire then spanned the die (up to 246 ps of slew
-      # at tt, a register on it at 122.8 ps), and 16 port registers stayed late.
+      # up the branch that is its offset ahead, through a buffer halfway
+      # between that net's driver and the register. Run F6 hung such leaves
+      # on the next net up, beside the register: that net's wire then spanned
+      # the die (up to 246 ps of slew at tt, a register on it at 122.8 ps),
+      # and 16 port registers stayed late.
       set source [lead_source $pin $offset]
       if {$source ne ""} {
-        tap_net $pin $source [driver_point $source]
+        tap_net $pin $source [lead_point $source $pin]
         incr leads
       }
     }

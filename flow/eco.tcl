@@ -34,7 +34,6 @@ set_mode func
 set scenes {func {ss ff} shift {ss_shift ff_shift}}
 source flow/design_setup.tcl
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 proc figures {stage} {
   foreach {mode names} $::scenes {
@@ -254,7 +253,10 @@ repair_ends hold min {ff ff_shift} $::env(ECO_HOLD_MARGIN_PS) -1 {ss ss_shift} m
 figures repaired
 
 set_dont_touch $references
+# The swaps go to flow/eco_apply.py, which applies them to the routed
+# database and checks that every routed net keeps its wire.
 set swaps [dict create]
+set file [open $::env(BUILD)/objects/5_3_eco_swaps.txt w]
 foreach inst [$block getInsts] {
   set before [dict get $masters [$inst getName]]
   set after [[$inst getMaster] getName]
@@ -262,17 +264,8 @@ foreach inst [$block getInsts] {
     regexp {_([A-Z]+)$} $before -> a
     regexp {_([A-Z]+)$} $after -> b
     dict incr swaps "$a to $b"
+    puts $file "[$inst getName] $after"
   }
 }
 puts "eco: [llength [$block getInsts]] cells, [dict size $masters] before; flavour swaps: $swaps"
-
-# The swaps go to flow/eco_apply.py, which applies them to the routed
-# database and checks that every routed net keeps its wire.
-set file [open $::env(BUILD)/objects/5_3_eco_swaps.txt w]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[dict get $masters [$inst getName]] ne $master} {
-    puts $file "[$inst getName] $master"
-  }
-}
 close $file

@@ -21,7 +21,11 @@ check_antennas
 # here with a margin (run F3: 0.352 ns against 0.32 ns on 4 pins after route).
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN_PCT) -cap_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 10 -max_passes 4 -skip_last_gasp
+# Setup repair keeps every buffer: in run F8 it removed one that drove 40
+# loads, whose loads joined place9519's net (104 loads on 178 um), and 38 pins
+# stayed over the slew limit at sign-off, after the slew repair above.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 10 -max_passes 4 -skip_last_gasp \
+  -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
 check_placement -verbose

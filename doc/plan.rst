@@ -345,8 +345,12 @@ coarse gate near its unit and tap the coarse enable register from the gate's
 own input branch; that early tap is timed like any register path.
 The reset synchroniser's output register opens every gate through the
 gate's reset term, so it cannot stand beside each one. The tree stage clocks
-it 250 ps ahead of the leaves (``CTS_SHARED_LEAD_PS``) from a buffer of its
-own on its branch, which leaves its loads' hold to the functional repair.
+it up to 250 ps ahead of the leaves (``CTS_SHARED_LEAD_PS``) from a buffer of
+its own on its branch, which leaves its loads' hold to the functional repair.
+The register also drives ``tb_tready`` in functional mode, so it is a port
+register, and its lead stops ``PORT_SKEW_TARGET_PS`` ahead of the clock's
+mean arrival (run F8 led it 112 ps ahead of the mean at sign-off, beyond the
+45.2 ps bar).
 Its reset term still reaches far gates through the buffer tree that
 placement builds for all of the reset's loads, five to seven buffers deep.
 Before global route, every gate enable pin within 40 ps of a miss that sits
@@ -360,10 +364,13 @@ below its own gate. SRAM clock pins hang on leaves of their own clock's
 tree, one leaf for each SRAM. A port register more than the target
 (``PORT_SKEW_TARGET_PS``) early gets delay buffers; one as late, on a free
 branch, takes its clock through a buffer of its own from the first net up
-its branch that is its offset ahead, the buffer standing at that net's
-driver so that the upper net gains no long wire (run F8,
-runs/f8_port_leads.rst). A register or gate whose clock pin still sees more
-than ``CTS_SLEW_TARGET_PS`` at TT gets a leaf of its own beside it. The targets at SS are a mean insertion of at
+its branch that is its offset ahead, the buffer standing halfway between
+that net's driver and the register, so that neither net gains a wire across
+the die (run F8, runs/f8_port_leads.rst, had the buffer at the driver and up
+to 119 um of leaf wire). Port registers are found with ``test_mode`` low,
+as in functional sign-off. A register or gate whose clock pin still sees
+more than ``CTS_SLEW_TARGET_PS`` at TT gets a leaf of its own beside it. The
+targets at SS are a mean insertion of at
 most 300 ps on ``clk``, port registers within 45.2 ps of the mean (the
 interface budgets count from the mean arrival), and no gate enable path
 short of its budget. Clock slew must stay within 60 ps at TT.

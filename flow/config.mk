@@ -147,7 +147,9 @@ ECO_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(ECO_VT)_1x_220121a.lef
 ECO_SS_LIBS := $(addprefix $(LIB_COPY)/,$(call lib_names,SS,$(ECO_VT)))
 ECO_FF_LIBS := $(addprefix $(LIB_COPY)/,$(call lib_names,FF,$(ECO_VT)))
 ECO_TT_LIBS := $(addprefix $(LIB_COPY)/,$(call lib_names,TT,$(ECO_VT)))
-ECO_SETUP_MARGIN_PS := 5
+# Sign-off of run F9 read 7.8 ps less than the stage's own estimate on the
+# output path to scan_out[4] (-2.7 ps against +5.1 ps).
+ECO_SETUP_MARGIN_PS := 12
 # Sign-off read the hold of F6's scan_in[1] path 4.8 ps worse than the flow.
 ECO_HOLD_MARGIN_PS := 8
 # the slow corner's Liberty limit, which sign-off applies, and a margin on it

@@ -1,16 +1,16 @@
 name,figure,value
 havant_sltx,bench_re_beats_per_kcycle,1000
 havant_sltx,bench_re_beats_per_kcycle_min,1000
-havant_sltx,cell_area_um2,16869.4
+havant_sltx,cell_area_um2,16906.6
 havant_sltx,core_area_um2,45854.6
 havant_sltx,die_area_um2,47328.9
 havant_sltx,excepted_endpoints,4830
 havant_sltx,exceptions,22
-havant_sltx,hold_slack_ns,0.002569
+havant_sltx,hold_slack_ns,0.001757
 havant_sltx,max_delays_ns,13.4042
 havant_sltx,period_ns,0.9042
-havant_sltx,power_mw,66.1748
-havant_sltx,setup_slack_ns,0.005682
+havant_sltx,power_mw,65.9029
+havant_sltx,setup_slack_ns,-0.002672
 havant_sltx,synth_cells,98553
 havant_sltx,timed_endpoints,82306
-havant_sltx,wire_length_um,810967
+havant_sltx,wire_length_um,819402

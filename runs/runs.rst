@@ -50,6 +50,11 @@ F8    clock tree -91.5        -16.59       +8.3      n/a      n/a       16,848  
 F8    global rt. -40.6        -8.05        +10.0     0        not run   16,879     f8_port_leads.rst
 F8    eco repair +5.3         0            +0.4      n/a      n/a       16,879     f8_port_leads.rst
 F8    final      +5.3         0            +0.4      0        0, pass   16,879     f8_port_leads.rst
+F9    clock tree -146.8       -26.24       +8.3      n/a      n/a       16,864     f9_port_window.rst
+F9    global rt. -72.7        -10.73       +10.0     0        not run   16,907     f9_port_window.rst
+F9    final      +12.0        0            +1.8      0        0, pass   16,907     f9_port_window.rst
+F10   clock tree -176.9       -16.81       +1.4      n/a      n/a       n/a        f10_fine_gates.rst
+F10   global rt. -106.5       -10.29       +10.0     0        not run   n/a        f10_fine_gates.rst
 ===== ========== ============ ============ ========= ======== ========= ========== ==========================
 
 The final rows' timing is the sign-off command's, with extracted

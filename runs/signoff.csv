@@ -9,8 +9,8 @@ havant_sltx,exceptions,22
 havant_sltx,hold_slack_ns,0.001757
 havant_sltx,max_delays_ns,13.4042
 havant_sltx,period_ns,0.9042
-havant_sltx,power_mw,65.9029
-havant_sltx,setup_slack_ns,-0.002672
+havant_sltx,power_mw,65.9037
+havant_sltx,setup_slack_ns,0.01202
 havant_sltx,synth_cells,98553
 havant_sltx,timed_endpoints,82306
 havant_sltx,wire_length_um,819402

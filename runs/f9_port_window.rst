@@ -51,7 +51,7 @@ detail route 4,984     0 markers after seven passes (36,164, 4,524, 2,774,
                        41.7 GB
 repair (F9a) 521       setup -43.3 to +5.1 ps, hold at FF -6.0 to +1.8 ps,
                        223 swaps (117 R to L, 96 L to R, 10 L to SL)
-repair (F9b) n/a       setup -43.3 to +12.0 ps, hold at FF +1.8 ps, 326
+repair (F9b) 684       setup -43.3 to +12.0 ps, hold at FF +1.8 ps, 326
                        swaps (215 R to L, 96 L to R, 15 L to SL); every
                        routed net keeps its wire
 final        612       setup +12.0 ps, hold +0.6 ps, 111,702 cells, 56.2%

@@ -68,7 +68,7 @@ row. F6's first global-route row is without the enable bypass, the second
 with it. F6's repair row is the repair stage's estimate before its route,
 which was stopped at 1,595 markers. F7's repair row is the repair stage's estimate on
 F6's routed database, by threshold swaps alone, which need no route. F9's final row is the second sign-off (F9b, setup margin 12 ps); the
-first (F9a) missed one output by 2.7 ps. F10 has no routed row, since its
+first (F9a) missed one output by 2.7 ps. runs/f9_port_reference.rst gives the cause: the repair stage and sign-off refer the port delays to different registers. F10 has no routed row, since its
 detailed route was killed for memory. F5's routed row is the final stage's own report on extracted
 parasitics, since sign-off has not been run on it. Run E2 (e2_eco_routing.rst) is the two-session repair stage tried on
 the global-routed database of run F3 and on a small example, not on a

@@ -2,15 +2,12 @@ Havant-SLTX integration
 =======================
 
 ``havant_sltx`` is one flat ASAP7 block with two clocks (``clk`` at
-1,105.92 MHz, ``hclk`` at 400 MHz), eight SRAM macros and about 105,000
+1,105.92 MHz, ``hclk`` at 400 MHz), eight SRAM macros and about 112,000
 placed cells. Its views for the SoC are built by ``make handoff`` from the
-final database of a run (see Hand-off views in README.rst).
-
-Every measured figure names its run. The figures below are from run F3
-(the flow of commit 6d0c88e) and are replaced when a later run is handed
-off. A figure marked *F3* in a table is such a figure. A figure marked *F2*
-is from the earlier run F2 (commit d2ccf7f) and stands where run F3 does not
-yet give its own. The others are design values.
+final database of a run (see Hand-off views in README.rst). The measured
+figures below are from run F9b, the flow of commit b90fefe, and are marked
+*F9b*. They are replaced when a later run is handed off, and the other
+figures are design values.
 
 Views
 -----
@@ -71,7 +68,7 @@ Supply straps                    M8 (horizontal) and M9 (vertical)
 The pins run west to east in the order frozen with the RTL:
 
 =========================== ======= =================
-Group                       Pins    x (um), *F3*
+Group                       Pins    x (um), *F9b*
 =========================== ======= =================
 ``tb_``                     211     3.408 to 102.768
 ``lim_``                    66      104.192 to 134.976
@@ -122,18 +119,18 @@ metal between the bump and the block's M9 straps, and the block's own grid.
 ================================================= ===============================
 Item                                              Value
 ================================================= ===============================
-Block's own drop, fed at the points above         2.48% (17.39 mV), *F3*
-Share left for the package, bumps and SoC metal   0.52% (3.6 mV) on each rail
+Block's own drop, fed at the points above         2.46% (17.24 mV), *F9b*
+Share left for the package, bumps and SoC metal   0.54% (3.8 mV) on each rail
 SRAM power assumed                                4 mW each ``fakeram_256x128``,
                                                   2 mW each other SRAM
 Standard-cell power assumed                       the sign-off workload's
 ================================================= ===============================
 
-The block's figure holds only with
-the bumps directly above it at the positions above. If the SoC feeds the
-block through its own M9 or a coarser bump pattern, the lateral drop in the
-SoC's metal comes out of the 0.52%, and the block's share must be analysed
-again with the SoC's feed points.
+The worst drop is on ``VSS`` (17.1 mV on ``VDD``). The block's figure
+holds only with the bumps directly above it at the positions above. If the
+SoC feeds the block through its own M9 or a coarser bump pattern, the
+lateral drop in the SoC's metal comes out of the 0.54%, and the block's
+share must be analysed again with the SoC's feed points.
 
 Clocks
 ------
@@ -157,8 +154,8 @@ BUFx4 on the clock pin and the 5% derates (late, early, in ps):
 ========= ============ ============ ======
 Clock     SS           FF           Run
 ========= ============ ============ ======
-``clk``   466.8, 400.1 279.0, 240.8 *F3*
-``hclk``  72.2, 60.5   42.7, 36.2   *F3*
+``clk``   523.1, 444.6 310.8, 266.6 *F9b*
+``hclk``  73.0, 61.0   43.1, 36.4   *F9b*
 ========= ============ ============ ======
 
 The clock trees are built inside the block and are propagated in every view.
@@ -268,27 +265,28 @@ delays (max, min, in ps) are:
 =================== ====== ================ =============== =============== ===============
 Budget              Clock  Input, SS        Output, SS      Input, FF       Output, FF
 =================== ====== ================ =============== =============== ===============
-405 (``tb_``,       clk    871.8, 400.1     -61.8, -400.1   684.0, 240.8    126.0, -240.8
+405 (``tb_``,       clk    928.1, 444.6     -118.1, -444.6  715.8, 266.6    94.2, -266.6
 ``sci_``)
-450 (``rssi_``,     clk    916.8, 400.1     -16.8, -400.1   729.0, 240.8    171.0, -240.8
+450 (``rssi_``,     clk    973.1, 444.6     -73.1, -444.6   760.8, 266.6    139.2, -266.6
 ``lim_``, scan)
-360 (``re_``)       clk    826.8, 400.1     -106.8, -400.1  639.0, 240.8    81.0, -240.8
-450                 hclk   522.2, 60.5      -               492.7, 36.2     -
+360 (``re_``)       clk    883.1, 444.6     -163.1, -444.6  670.8, 266.6    49.2, -266.6
+450                 hclk   523.0, 61.0      -               493.1, 36.4     -
 (``scan_in[11]``)
-1250 (``ahb_``)     hclk   1322.2, 60.5     1177.8, -60.5   1292.7, 36.2    1207.3, -36.2
-3000 (shift)        clk    3466.8, 400.1    2533.2, -400.1  3279.0, 240.8   2721.0, -240.8
-3000 (shift)        hclk   3072.2, 60.5     2927.8, -60.5   3042.7, 36.2    2957.3, -36.2
+1250 (``ahb_``)     hclk   1323.0, 61.0     1177.0, -61.0   1293.1, 36.4    1206.9, -36.4
+3000 (shift)        clk    3523.1, 444.6    2476.9, -444.6  3310.8, 266.6   2689.2, -266.6
+3000 (shift)        hclk   3073.0, 61.0     2927.0, -61.0   3043.1, 36.4    2956.9, -36.4
 =================== ====== ================ =============== =============== ===============
 
-These are figures of run F3 (*F3*), and each SDC states its mean arrivals in
-its first lines.
+These are figures of run F9b (*F9b*), and each SDC states its mean arrivals
+in its first lines.
 
 Sign-off times the same budgets against the clock pin of a flip-flop that
-lies near the mean (``-reference_pin``). On run F2 that pin's arrival was
-3.5 ps later than the mean at SS, and the worst slack of each interface with
-the hand-off SDC differed from that with the reference pin by the same
-3.5 ps (*F2*). These two figures are from run F2, because the sign-off of
-run F3 has not yet reported them.
+lies near the mean (``-reference_pin``), picked at each corner. On run F9b
+the ``clk`` reference at SS is ``u_ldpc_encoder.u_info_hi.ram_wdata[33]``.
+The worst slack of each ``clk`` interface with the hand-off SDC differs from
+that at sign-off by 0.3 ps at SS, where the reference pin is clocked later
+than the mean, and by 0.5 ps at FF, where it is clocked earlier. For
+``ahb_`` the difference is at most 0.1 ps (*F9b*).
 
 The block's own share of each interface, from the timing models (worst pin
 of each group, output at 11.5 fF, ps from the edge at the clock pin):
@@ -297,23 +295,23 @@ of each group, output at 11.5 fF, ps from the edge at the clock pin):
 Ports               Clock  Setup, SS  Hold, FF   Clock to      Clock to
                                                  output, SS    output, FF
 =================== ====== ========== ========== ============= =============
-``tb_``             clk    2.7        189.5      762.6         470.5
-``sci_``            clk    -4.6       185.6      726.9         417.4
-``rssi_``           clk    -130.8     184.2      700.1         398.9
-``re_``             clk    21.2       181.6      631.2         356.3
-``lim_``            clk    -180.5     180.7      685.2         385.8
-``ahb_``            hclk   140.7      11.4       244.1         130.5
-``rst_n``           clk    -362.3     -          -             -
+``tb_``             clk    -94.8      224.6      785.6         468.8
+``sci_``            clk    -95.3      225.5      790.6         455.2
+``rssi_``           clk    -214.2     220.1      686.3         405.5
+``re_``             clk    -36.8      225.6      650.7         376.4
+``lim_``            clk    -199.6     214.7      700.9         408.0
+``ahb_``            hclk   166.7      11.1       242.9         128.1
+``rst_n``           clk    -498.7     -          -             -
 ``hresetn``         hclk   59.0       -          -             -
 =================== ====== ========== ========== ============= =============
 
-These are figures of run F3 (*F3*). Setup is the latest arrival before the
-edge at the clock pin (a negative value lies after the edge, because the
-flip-flops are clocked 466.8 ps later on average at SS), hold the earliest
+These are figures of run F9b (*F9b*). Setup is the latest arrival before
+the edge at the clock pin (a negative value lies after the edge, because the
+flip-flops are clocked 523.1 ps later on average at SS), hold the earliest
 change after it, and clock to output includes the insertion delay. The
-models give the insertion delay of ``clk`` as 272.6 to 455.7 ps at SS and
-175.4 to 293.0 ps at FF, and of ``hclk`` as 49.1 to 55.3 ps and 30.9 to
-36.0 ps (rising edge, no driver, *F3*).
+models give the insertion delay of ``clk`` as 352.1 to 582.4 ps at SS and
+215.0 to 371.5 ps at FF, and of ``hclk`` as 49.6 to 57.5 ps and 31.4 to
+37.3 ps (rising edge, no driver, *F9b*).
 
 Functionally, ``lim_valid`` rises no later than the seventh ``clk`` edge
 after the descriptor's beat is taken, and the limits words leave in
@@ -325,8 +323,8 @@ Scan
 Scan replaces every flip-flop except the reset synchronisers with SDFHx1 and
 stitches them into 12 chains, ``scan_in[k]`` to ``scan_out[k]``. Each chain
 is ordered by clock branch and then by location, and every synchroniser's
-first stage comes ahead of its own second stage. Run F3 has 19,640 scan
-flip-flops (*F3*).
+first stage comes ahead of its own second stage. Run F9b has 19,883 scan
+flip-flops (*F9b*).
 
 =============== ============================================================
 Input           Shift mode
@@ -343,7 +341,7 @@ Input           Shift mode
 
 In the functional mode both ``scan_en`` and ``test_mode`` are held at 0 by
 case analysis, and the SoC must tie or drive them low. ``scan_en`` reaches
-the SE pins through a buffer tree of its own, and on run F3 its slew at the
+the SE pins through a buffer tree of its own, and on run F9b its slew at the
 pins meets the limit.
 
 Chain 11 starts with the ``hclk`` flip-flops of the AHB bridge and continues
@@ -358,7 +356,8 @@ OpenSTA passes no rising edge through an ICG whose test enable is held at 1,
 so with the shift SDC as written every flip-flop behind a clock gate is
 untimed in OpenSTA. The hand-off's shift-mode reports therefore hold the
 scan flip-flops' SE pins at 1 in place of the ``scan_en`` port. They then
-find the same worst shift hold as sign-off, -0.9 ps at FF (*F3*). An
+find the same worst shift hold as sign-off, +1.8 ps at FF on the write-data
+input of ``u_rate_matcher.u_coded_2`` (*F9b*). An
 integrator who times shift mode in OpenSTA needs the same change.
 
 SRAMs
@@ -433,59 +432,57 @@ gets ERROR. An unmapped address reads 0 with OKAY.
 Open items and limitations
 --------------------------
 
-The block is not signed off. The sign-off misses, from signoff/pending:
+The block is not signed off. Run F9b's sign-off gives ``SIGNOFF OPEN``
+with 26 checks passing and only ``rtl`` open, on its 'tool:' row in
+signoff/pending. ``make power`` fails on the partial-load ratio, and the
+placed-cell count stays above the requirements' estimate. The items that
+the release left open stand as follows:
 
-================ ============================================================ =====
-Check            Figure                                                       Run
-================ ============================================================ =====
-rtl              On the global-route netlist, ``sci_tready``, 28 SRAM         *F3*
-                 address inputs and 4,006 of 19,791 registers' next states
-                 differ from the RTL. Synthesis merges equal registers, so
-                 224 registers of the RTL and 100 of the netlist have no
-                 partner and the cones that they feed are not compared.
-                 Equivalence with the synthesised netlist and gate-level
-                 simulation pass.
-slack            Setup -30.6 ps at SS on 8 of 40,496 endpoints (81 ps in      *F3*
-                 all), worst at ``u_csr.tb_count[31]``, a 32-bit counter
-                 whose increment synthesis maps as a chain of 15 OR gates.
-                 Hold -0.9 ps at FF on one SRAM write-data input in both
-                 modes. The repair stage, which these views do not include,
-                 takes the hold to +5.3 ps, while the setup stays at
-                 -30.6 ps on that counter.
-clocks           2 of 654 port registers lie more than 45.2 ps from the       *F3*
-                 mean (worst -49.7 ps after the tree and -46.2 ps on the
-                 routed database), and every SRAM is on a leaf of its own.
-                 The sign-off check on the routed database was stopped for
-                 lack of memory, so its own figures come with the release
-                 run.
-electrical       Slew up to 0.352 ns against 0.32 ns at SS on 4 data pins,    *F3*
-                 worst the SI pin of ``u_rate_matcher.u_coded_2.rdata[112]``.
-                 The scan enable pins meet the limit.
-power, partial   Partial load 9.79 mW is 47.7% of the full load's 20.51 mW    *F3*
-                 against at most 40%, an estimate from the global-route
-                 netlist. The symbol builder keeps 70% of its full-load
-                 power, and the ungated clock trunk draws 3.36 mW at every
-                 load.
-power, idle      Idle load 5.77 mW is 28.0% of the full load against at       *F3*
-                 most 15%, an estimate from the global-route netlist. The
-                 ungated trunk to 243 gates draws 3.36 mW. The ``tb_`` port
-                 registers are gated on ``tb_tready``, which is high at
-                 idle (1.27 mW), and the limiter and bridge registers run
-                 free (0.72 mW).
-placed cells     104,900 against about 50,000, with ``PARITY_ROWS`` at its    *F3*
-                 smallest setting
-================ ============================================================ =====
+================ ======== ================================================== =====
+Check            Result   Figure                                             Run
+================ ======== ================================================== =====
+rtl              open     On the final netlist, 2,560 of 19,971 registers'   *F9b*
+                 (tool)   next states differ from the RTL, and 71 registers
+                          of the RTL and 109 of the netlist have no
+                          partner. The check pairs registers by name, and
+                          synthesis joins the words of two small unpacked
+                          arrays and merges equal bits, so the check loses
+                          those registers and reports their readers as
+                          different. Equivalence with the synthesised
+                          netlist, gate-level simulation and
+                          ``make rtl-equiv`` pass.
+slack            pass     Setup +12.0 ps at SS, worst at                     *F9b*
+                          ``u_rate_matcher.u_setup.div_quo[14]``, and
+                          +42.4 ps on the outputs. Hold +1.8 ps at FF in
+                          both modes, on one SRAM write-data input.
+clocks           pass     0 of 654 port registers lie more than 45.2 ps      *F9b*
+                          from the mean (worst 41.9 ps at SS). The clock
+                          slew is at most 51.8 ps at TT, against 60 ps.
+electrical       pass     Data slew at most 0.299 ns against 0.32 ns at SS,  *F9b*
+                          with no pin over, the scan enable pins included.
+power, partial   fails    Partial load 9.27 mW is 43.7% of the full load's   *F9b*
+                          21.23 mW against at most 40%. The clock network
+                          keeps 59% of its full-load power (5.58 of
+                          9.44 mW). At partial load the unit gates of the
+                          symbol builder, ``tb_ingress`` and the rate
+                          matcher are open in every cycle, although their
+                          registers almost never change.
+power, idle      pass     Idle load 2.71 mW is 12.75% of the full load       *F9b*
+                          against at most 15%.
+placed cells     open     111,702 against about 50,000, with                 *F9b*
+                          ``PARITY_ROWS`` at its smallest setting. Storage
+                          of 128 to 384 bits a cycle in every unit sets the
+                          size.
+================ ======== ================================================== =====
 
-The power figures are estimates from run F3's global-route netlist with
-placement parasitics, because its final power figures are not yet
-available.
+The slack, clocks and electrical checks pass at sign-off, and the idle
+ratio meets its limit. The power figures come from ``make power`` on run
+F9b's final netlist with its extracted parasitics at TT, and
+``reports/power/`` of the hand-off holds them.
 
-Some port paths miss their budget. With the hand-off views at SS the worst
-``tb_`` input (``tb_tuser[6]``) misses setup by 8.9 ps and the worst
-``sci_`` input (``sci_tvalid``) by 0.7 ps. Every other interface meets its
-budget, and every port meets hold at FF (*F3*, reports/timing/). Until a
-later run closes them, the SoC must give those inputs that much more than
-their budget.
+Every port meets its budget with the hand-off views, setup at SS and hold at
+FF in both modes (*F9b*, reports/timing/). The smallest margins are 20.6 ps
+of setup on ``re_tready`` and 4.4 ps of hold on ``scan_in[10]``.
 
 The hand-off views have these limitations of their own:
 
@@ -503,5 +500,3 @@ The hand-off views have these limitations of their own:
 * The SRAM figures are estimates (see SRAMs), and the GDS holds the SRAMs
   as abstracts.
 * ASAP7 has no antenna rules, and the abstract carries no antenna data.
-* Run F3's hand-off holds no power reports, because the build holds no
-  ``make power`` output yet.

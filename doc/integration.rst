@@ -320,8 +320,8 @@ descriptor order (interface.rst, Latency).
 Scan
 ----
 
-Scan replaces every flip-flop except the reset synchronisers with SDFHx1 and
-stitches them into 12 chains, ``scan_in[k]`` to ``scan_out[k]``. Each chain
+Scan replaces every flip-flop except the reset synchronisers with an SDFH
+flip-flop (x1 to x4 after sizing) and stitches them into 12 chains, ``scan_in[k]`` to ``scan_out[k]``. Each chain
 is ordered by clock branch and then by location, and every synchroniser's
 first stage comes ahead of its own second stage. Run F9b has 19,883 scan
 flip-flops (*F9b*).
@@ -463,10 +463,10 @@ electrical       pass     Data slew at most 0.299 ns against 0.32 ns at SS,  *F9
 power, partial   fails    Partial load 9.27 mW is 43.7% of the full load's   *F9b*
                           21.23 mW against at most 40%. The clock network
                           keeps 59% of its full-load power (5.58 of
-                          9.44 mW). At partial load the unit gates of the
-                          symbol builder, ``tb_ingress`` and the rate
-                          matcher are open in every cycle, although their
-                          registers almost never change.
+                          9.44 mW). In run F7's analysis the unit gates of
+                          the symbol builder, ``tb_ingress`` and the rate
+                          matcher were open in every cycle at partial load,
+                          although their registers almost never changed.
 power, idle      pass     Idle load 2.71 mW is 12.75% of the full load       *F9b*
                           against at most 15%.
 placed cells     open     111,702 against about 50,000, with                 *F9b*

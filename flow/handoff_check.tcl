@@ -141,7 +141,7 @@ if {$mode eq "func"} {
 
 # worst slack by clock pair and by interface
 proc worst {args} {
-  set paths [find_timing_paths {*}$args -group_path_count 1]
+  set paths [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
     return [list "-" "-"]
   }

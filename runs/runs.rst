@@ -55,6 +55,9 @@ F9    global rt. -72.7        -10.73       +10.0     0        not run   16,907  
 F9    final      +12.0        0            +1.8      0        0, pass   16,907     f9_port_window.rst
 F10   clock tree -176.9       -16.81       +1.4      n/a      n/a       n/a        f10_fine_gates.rst
 F10   global rt. -106.5       -10.29       +10.0     0        not run   n/a        f10_fine_gates.rst
+F10d  clock tree -193.6       -31.80       +3.0      n/a      n/a       n/a        f10_fine_gates.rst
+F10d  global rt. -121.1       -20.11       +10.0     0        not run   n/a        f10_fine_gates.rst
+F10d  final      -38.9        -0.04        +4.8      0        0, pass   16,789     f10_fine_gates.rst
 ===== ========== ============ ============ ========= ======== ========= ========== ==========================
 
 The final rows' timing is the sign-off command's, with extracted
@@ -69,7 +72,7 @@ with it. F6's repair row is the repair stage's estimate before its route,
 which was stopped at 1,595 markers. F7's repair row is the repair stage's estimate on
 F6's routed database, by threshold swaps alone, which need no route. F9's final row is the second sign-off (F9b, setup margin 12 ps); the
 first (F9a) missed one output by 2.7 ps. runs/f9_port_reference.rst gives the cause: the repair stage and sign-off refer the port delays to different registers. F10 has no routed row, since its
-detailed route was killed for memory. F5's routed row is the final stage's own report on extracted
+detailed route was killed for memory; F10d (same RTL, reworked tree stage) has, and its final row is its sign-off, which fails slack and clocks. F5's routed row is the final stage's own report on extracted
 parasitics, since sign-off has not been run on it. Run E2 (e2_eco_routing.rst) is the two-session repair stage tried on
 the global-routed database of run F3 and on a small example, not on a
 routed block.

@@ -1,6 +1,8 @@
 `timescale 1ns / 1ps
 
-module havant_sltx_tb;
+module havant_sltx_tb #(
+  parameter int PARITY_ROWS = 1
+);
 
   localparam int MAX_REGS  = 4096;
   localparam int MAX_STEPS = 4096;
@@ -102,7 +104,9 @@ module havant_sltx_tb;
   // one slave on the bus, so HREADY is its own HREADYOUT
   assign ahb_hready = ahb_hreadyout;
 
-  havant_sltx dut (
+  havant_sltx #(
+    .PARITY_ROWS (PARITY_ROWS)
+  ) dut (
     .tb_tdata      (tb_tdata),
     .tb_tkeep      (tb_tkeep),
     .tb_tuser      (tb_tuser),

@@ -62,8 +62,9 @@ SCI-2 and SL-SCH
   DMRS. The SCI-2 bits (QPSK) take the first M_SCI2 / 2 of them in
   frequency-first order, starting at the first PSSCH DMRS symbol. The SL-SCH
   symbols take the remaining PSSCH REs in frequency-first order from symbol 1.
-  The SCI-2 bits and then the SL-SCH bits form one codeword for scrambling by
-  clause 8.3.1.1, with c_init = n_id x 2^15 + 1010.
+  The SCI-2 bits and the SL-SCH bits are scrambled by clause 8.3.1.1 with one
+  sequence, c_init = n_id x 2^15 + 1010, and each part starts at c(0), so
+  SL-SCH bit j takes c(j).
 
 Coding
   TB CRC of clause 5.1: CRC16 for A up to 3,824 bits, else CRC24A. Base graph
@@ -564,6 +565,14 @@ Changes after the freeze, each with its reason:
        symbol builder unit bench; at RTL the unit gate keeps 312 of 667
        registers, and the symbol builder's clocked register-cycles at partial
        load fall from 765 to 452 a cycle
+   * - ``symbol_builder``, ``re_fetch``: the SL-SCH scrambling sequence
+       starts at c(0) from its load in set-up; the skip of M_SCI2 bits and
+       its set-up steps are removed
+     - A run at the ports found every SL-SCH RE scrambled with c(M_SCI2 + j)
+       for SL-SCH bit j, where TS 38.211 clause 8.3.1.1 gives c(j); the
+       reference model made the same reading
+     - bench case ``scramble`` (RE beat 60, the first SL-SCH RE) and every
+       other case with a TB, symbol builder unit bench
 
 
 Size

@@ -180,14 +180,14 @@ def build(cfg, desc, sci1, sci2, tb_bits):
         r_i, r_q = modulate(c, 2)
         i_val[l, k], q_val[l, k] = r_i[m], r_q[m]
 
-    # sci-2 and sl-sch, one codeword for scrambling
+    # sci-2 and sl-sch, each part scrambled from c(0) of the same sequence
     sci2_pos, data_pos = sci2_and_data_positions(cfg, kind, sci2.size)
     qm = modulation_order(desc.mcs)
     g = qm * data_pos.size
     coded, coding = slsch.encode(np.asarray(tb_bits, dtype=np.uint8), desc.mcs, desc.rv, g)
-    scramble = gold(desc.n_id * (1 << 15) + 1010, sci2.size + g)
+    scramble = gold(desc.n_id * (1 << 15) + 1010, max(sci2.size, g))
     flat_i[sci2_pos], flat_q[sci2_pos] = modulate(sci2 ^ scramble[:sci2.size], 2)
-    flat_i[data_pos], flat_q[data_pos] = modulate(coded ^ scramble[sci2.size:], qm)
+    flat_i[data_pos], flat_q[data_pos] = modulate(coded ^ scramble[:g], qm)
 
     # agc symbol repeats symbol 1
     i_val[0] = i_val[1]

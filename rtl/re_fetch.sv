@@ -47,8 +47,6 @@ module re_fetch (
   // sequence set-up
   input  logic        setup_load,
   input  logic [30:0] setup_x2,
-  input  logic        setup_step,
-  input  logic [3:0]  setup_pairs,
   // fetched beat
   output logic        f_valid,
   output logic        f_zero_lo,
@@ -272,7 +270,7 @@ module re_fetch (
 
   assign sequence_enable[0] = (offer & (m_sci1_pairs != 2'd0)) | (open & setup_load);
   assign sequence_enable[1] = (offer & (m_sci2_pairs != 2'd0)) | (open & setup_load);
-  assign sequence_enable[2] = (offer & (m_sl_pairs != 4'd0)) | (open & (setup_load | setup_step));
+  assign sequence_enable[2] = (offer & (m_sl_pairs != 4'd0)) | (open & setup_load);
   assign sequence_enable[3] = offer & (m_pscch_step | m_symbol_start);
   assign sequence_enable[4] = offer & (m_dmrs_step | m_symbol_start);
 
@@ -312,8 +310,8 @@ module re_fetch (
     .load    (setup_load),
     .load_x1 (X1_START),
     .load_x2 (setup_x2),
-    .advance (take | setup_step),
-    .step    (setup_step ? setup_pairs : m_sl_pairs),
+    .advance (take),
+    .step    (m_sl_pairs),
     .bits    (data_c)
   );
 

@@ -112,8 +112,8 @@ module symbol_builder (
   assign slot_take  = slot_valid & slot_ready;
 
   // slot and set-up gates
-  // The sizes and the scrambling skip change only while the slot is staged,
-  // and each has settled, or the skip has reached zero, before the stage ends.
+  // The sizes change only while the slot is staged, and each has settled
+  // before the stage ends.
   logic slot_clk;
   logic setup_clk;
 
@@ -187,10 +187,7 @@ module symbol_builder (
   logic [8:0]  product_count;
   logic [3:0]  setup_count;
   logic        setup_done;
-  logic [11:0] skip_pairs;
   logic        setup_load;
-  logic        setup_step;
-  logic [3:0]  setup_pairs;
   logic        stage_done;
   logic        stage_start;
   logic        scramble_strobe;
@@ -225,7 +222,7 @@ module symbol_builder (
       setup_done  <= 1'b0;
     end else if (setup_count != 4'd15) begin
       setup_count <= setup_count + 4'd1;
-    end else if ((skip_pairs == 12'd0) & ~setup_step & init_ready) begin
+    end else if (init_ready) begin
       setup_done <= 1'b1;
     end
   end
@@ -351,27 +348,6 @@ module symbol_builder (
         end
       endcase
     end
-  end
-
-  // sl-sch scrambling starts M_SCI2 bits into the sequence, reached 16 bits a
-  // cycle after the load at count 3
-  logic [3:0] skip_now;
-
-  assign skip_now = (skip_pairs >= 12'd8) ? 4'd8 : skip_pairs[3:0];
-
-  always_ff @(posedge setup_clk) begin
-    if (!rst_n) begin
-      setup_step  <= 1'b0;
-      setup_pairs <= 4'd0;
-    end else begin
-      setup_step  <= (slot_state == STAGE) & (setup_count >= 4'd3) & (skip_pairs != 12'd0);
-      setup_pairs <= skip_now;
-    end
-
-    if ((slot_state == STAGE) & (setup_count == 4'd2))
-      skip_pairs <= 12'(m_sci2 >> 1);
-    else if ((slot_state == STAGE) & (setup_count >= 4'd3))
-      skip_pairs <= skip_pairs - {8'd0, skip_now};
   end
 
   // slot sequence: stage the sci packet and set up, fill the sci streams, walk
@@ -777,8 +753,6 @@ module symbol_builder (
     .init_used      (init_used),
     .setup_load     (setup_load),
     .setup_x2       (init_pscch),
-    .setup_step     (setup_step),
-    .setup_pairs    (setup_pairs),
     .f_valid        (f_valid),
     .f_zero_lo      (f_zero_lo),
     .f_zero_hi      (f_zero_hi),

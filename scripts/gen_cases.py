@@ -171,7 +171,7 @@ class Case:
 
     # one tb with its sci packet
     def make(self, mcs, num_subch, start_subch=0, rv=0, priority=0, m_sci2=None, tbs=None,
-             tag=None):
+             tag=None, n_id=None, slot_number=None):
         cfg = self.block.regs.slot_config()
         if m_sci2 is None:
             m_sci2 = 2 * int(self.rng.integers(40, 200))
@@ -186,8 +186,9 @@ class Case:
             self.tags += 1
         desc = slot.Descriptor(
             tag=tag, mcs=mcs, rv=rv, start_subch=start_subch, num_subch=num_subch,
-            priority=priority, tbs=tbs, n_id=int(self.rng.integers(0, 1 << 16)),
-            slot=int(self.rng.integers(0, 20)))
+            priority=priority, tbs=tbs,
+            n_id=int(self.rng.integers(0, 1 << 16)) if n_id is None else n_id,
+            slot=int(self.rng.integers(0, 20)) if slot_number is None else slot_number)
         payload = self.rng.integers(0, 256, tbs // 8, dtype=np.uint8).tobytes()
         sci1 = self.rng.integers(0, 2, cfg.sci1_bits)
         sci2 = self.rng.integers(0, 2, m_sci2)
@@ -280,6 +281,17 @@ def basic():
     case.open_table()
     coding = case.slot(mcs=2, num_subch=1, start_subch=3, m_sci2=120)
     assert (coding.qm, coding.seg.bg, coding.seg.c) == (2, 2, 1)
+    return case
+
+
+def scramble():
+    case = Case("scramble", 11)
+    case.open_table()
+    # the shortest SCI-2, so the first SL-SCH RE is beat 60
+    coding = case.slot(mcs=0, num_subch=2, start_subch=15, rv=1, tbs=528, m_sci2=2, tag=5,
+                       n_id=9382, slot_number=12)
+    assert (coding.seg.bg, coding.seg.zc, coding.seg.c, coding.g) == (2, 72, 1, 4558)
+    assert len(case.block.re_slots[-1][0]) == 1680
     return case
 
 
@@ -605,7 +617,7 @@ def idle():
 
 CASES = {"basic": basic, "coding": coding, "wide": wide, "limits": limits, "tags": tags,
          "reset": reset, "workload": workload, "partial": partial, "idle": idle,
-         "origin": origin}
+         "origin": origin, "scramble": scramble}
 
 
 def main():

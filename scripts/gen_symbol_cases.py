@@ -107,7 +107,7 @@ def build_slot(p, sci1, sci2, symbols):
     qm = p["qm"]
     n_sc = len(kinds[1])
     sci1_c = gold(1010, len(sci1))
-    pssch_c = gold(p["n_id"] * (1 << 15) + 1010, len(sci2) + qm * len(symbols))
+    pssch_c = gold(p["n_id"] * (1 << 15) + 1010, max(len(sci2), qm * len(symbols)))
     sci1_pos = 0
     sci2_pos = 0
     data_pos = 0
@@ -135,7 +135,7 @@ def build_slot(p, sci1, sci2, symbols):
                 row.append(modulate(bits, 2))
             else:
                 symbol = symbols[data_pos // qm]
-                bits = [((symbol >> i) & 1) ^ pssch_c[len(sci2) + data_pos + i] for i in range(qm)]
+                bits = [((symbol >> i) & 1) ^ pssch_c[data_pos + i] for i in range(qm)]
                 data_pos += qm
                 row.append(modulate(bits, qm))
         values[l] = row

@@ -112,12 +112,12 @@ def test_slot_decodes():
         bits = _demap(*values(pscch), 2) ^ gold(1010, len(sci1))
         assert np.array_equal(bits, sci1)
 
-        # sci-2 and sl-sch share one scrambling sequence
+        # sci-2 and sl-sch each start at c(0) of one sequence
         qm = segment.modulation_order(mcs)
         assert result.g == qm * len(data_pos)
-        scramble = gold(desc.n_id * 2**15 + 1010, m_sci2 + result.g)
+        scramble = gold(desc.n_id * 2**15 + 1010, max(m_sci2, result.g))
         assert np.array_equal(_demap(*values(sci2_pos), 2) ^ scramble[:m_sci2], sci2)
-        coded = _demap(*values(data_pos), qm) ^ scramble[m_sci2:]
+        coded = _demap(*values(data_pos), qm) ^ scramble[:result.g]
         expected, coding = slsch.encode(tb, mcs, rv, result.g)
         assert np.array_equal(coded, expected)
 

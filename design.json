@@ -94,7 +94,8 @@
       "+case=partial +test=ahb_reset +seed=3",
       "+case=workload",
       "+case=wide +ready_one_in=6 +seed=6",
-      "+case=scramble"
+      "+case=scramble",
+      "+case=status +test=cbr_reads"
     ]
   },
   "spec": "doc/plan.rst",

@@ -573,6 +573,13 @@ Changes after the freeze, each with its reason:
        reference model made the same reading
      - bench case ``scramble`` (RE beat 60, the first SL-SCH RE) and every
        other case with a TB, symbol builder unit bench
+   * - ``limiter_slot_path``: the CBR range of a close is held in a register
+       and written to ``status_cbr_range`` with the busy count and the CR, at
+       the end of the CR division
+     - A run at the ports read ``CBR_STATUS`` with the new CBR range and the
+       busy count of the close before for 20 to 45 cycles after each slot
+       close
+     - bench run ``case=status +test=cbr_reads``
 
 
 Size

@@ -77,6 +77,7 @@ module limiter_slot_path (
   logic [7:0]  close_own;
   logic [7:0]  cbr_ptr;
   logic [10:0] cr_slot;
+  logic [3:0]  cbr_range;
 
   logic [4:0]  mul_bits;
   logic [12:0] mul_cbr;
@@ -245,6 +246,7 @@ module limiter_slot_path (
       phase             <= IDLE;
       cbr_ptr           <= '0;
       cr_slot           <= '0;
+      cbr_range         <= '0;
       status_cbr_range  <= '0;
       status_busy_count <= '0;
       status_cr         <= '0;
@@ -262,16 +264,19 @@ module limiter_slot_path (
         DIV_CBR_START: phase <= DIV_CBR;
         DIV_CBR: begin
           if (div_count == 4'd0) begin
-            phase            <= DIV_CR_START;
-            status_cbr_range <= div_zero ? 4'd0 : div_full ? 4'd15 : div_quot[3:0];
+            phase     <= DIV_CR_START;
+            cbr_range <= div_zero ? 4'd0 : div_full ? 4'd15 : div_quot[3:0];
           end
         end
         DIV_CR_START: phase <= DIV_CR;
         DIV_CR: begin
+          // the range is held until the cr is known, so that every status
+          // read sees the range, busy count and cr of one close
           if (div_count == 4'd0) begin
             phase             <= FINISH;
-            status_cr         <= div_zero ? 11'd0 : div_full ? 11'd2047 : div_quot;
+            status_cbr_range  <= cbr_range;
             status_busy_count <= {3'd0, busy_sum};
+            status_cr         <= div_zero ? 11'd0 : div_full ? 11'd2047 : div_quot;
           end
         end
         default: begin

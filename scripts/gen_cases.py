@@ -615,9 +615,21 @@ def idle():
     return case
 
 
+def status():
+    case = Case("status", 10)
+    case.open_table(cbr_ranges=range(16))
+    case.write(("CBR_CONFIG", cbr_config(-640, 1)), ("CR_CONFIG", 1))
+    case.prime()
+    # idle and busy S-RSSI slots in turn, so that every close moves the CBR range
+    for busy in (3, 0, 4, 0, 5, 0, 6, 0, 7, 0, 8, 0):
+        case.rssi(rssi_values(case.rng, busy, 27))
+        case.wait(300)
+    return case
+
+
 CASES = {"basic": basic, "coding": coding, "wide": wide, "limits": limits, "tags": tags,
          "reset": reset, "workload": workload, "partial": partial, "idle": idle,
-         "origin": origin, "scramble": scramble}
+         "origin": origin, "status": status, "scramble": scramble}
 
 
 def main():

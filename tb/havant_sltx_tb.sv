@@ -1152,6 +1152,52 @@ module havant_sltx_tb #(
              $realtime, answered_error);
   endtask
 
+  // CBR_STATUS read back to back after every S-RSSI slot, where one close may
+  // change it at most once
+  int rssi_slots      = 0;
+  int cbr_reads       = 0;
+  int cbr_changes     = 0;
+  localparam int CBR_READ_CYCLES = 150;
+
+  always @(posedge clk)
+    if (rst_n === 1'b1 && (rssi_tvalid & rssi_tready & rssi_tlast) === 1'b1)
+      rssi_slots++;
+
+  task automatic watch_cbr_status;
+    logic [31:0] rdata;
+    logic [31:0] seen;
+    int          resp;
+    int          slot_index;
+    int          changes;
+    longint      read_end;
+    string       trail;
+    seen       = '0;
+    slot_index = 0;
+    forever begin
+      wait (rssi_slots != slot_index);
+      slot_index = rssi_slots;
+      read_end   = cycle + CBR_READ_CYCLES;
+      changes    = 0;
+      trail      = $sformatf("%h", seen);
+      ahb_claim();
+      while (cycle < read_end && rssi_slots == slot_index) begin
+        ahb.transfer(1'b0, CBR_STATUS_ADDR, '0, 3'b010, rdata, resp);
+        if (resp != OKAY)
+          stop($sformatf("CBR_STATUS read after S-RSSI slot %0d ended with response %0d", slot_index, resp));
+        cbr_reads++;
+        if (rdata !== seen) begin
+          changes++;
+          trail = {trail, $sformatf(" %h", rdata)};
+          seen  = rdata;
+        end
+      end
+      ahb_release();
+      if (changes > 1)
+        stop($sformatf("CBR_STATUS after S-RSSI slot %0d read %s, more than one change for one close", slot_index, trail));
+      cbr_changes += changes;
+    end
+  endtask
+
   // steps
   task automatic run_steps;
     logic [63:0] step;
@@ -1256,10 +1302,20 @@ module havant_sltx_tb #(
       max_cycles = 300000 + 4 * longint'(n_re) + 40 * longint'(n_tb) + 40 * longint'(n_sci) + 4 * longint'(n_rssi);
     power_up();
     check_registers_after_power_up();
+    if (test_name == "cbr_reads")
+      fork
+        watch_cbr_status();
+      join_none
     run_steps();
     finish_case();
     if (test_name == "ahb_reset")
       sweep_core_reset();
+    if (test_name == "cbr_reads") begin
+      if (cbr_changes == 0)
+        stop($sformatf("CBR_STATUS never changed in %0d reads after %0d S-RSSI slots", cbr_reads, rssi_slots));
+      $display("%0.3f ns: %0d CBR_STATUS reads after %0d S-RSSI slots saw %0d changes",
+               $realtime, cbr_reads, rssi_slots, cbr_changes);
+    end
     $display("%0.3f ns: %0d RE beats and %0d limits words matched, %0d descriptors, %0d AHB transfers, %0d cycles",
              $realtime, re_index, lim_index, desc_count, ahb.transfers, cycle);
     if (measured_slots > 0) begin

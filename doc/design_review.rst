@@ -129,8 +129,10 @@ plan. Rows C1 onwards come from the review of the revised clock plan.
        while the neighbours keep running.
      - medium
      - ``reset_sync`` synchronises assertion as well as release, and every
-       register takes its reset synchronously. A port may still take a beat
-       on the first three edges after ``rst_n`` falls.
+       register takes its reset synchronously. The input readies are gated
+       with the synchronised reset, so the input ports refuse beats from the
+       third edge after ``rst_n`` falls, the edge at which their registers
+       reset. ``re_tvalid`` and ``lim_valid`` are low from the fourth edge.
      - bench runs ``case=reset``, port checks on every run
    * - S3
      - A descriptor takes its MCS and subchannel limits from the cache in

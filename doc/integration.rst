@@ -193,9 +193,12 @@ A fabric reset alone leaves the core running with its registers and table.
 After a bridge reset the bridge waits for the acknowledge of any earlier
 request to fall before it raises a new one.
 
-From the fourth ``clk`` edge after ``rst_n`` falls until ``rst_n`` has been
-high for two edges, every ``clk`` port refuses transfers. The ports then do
-the following in the first cycle after each reset ends:
+The input ports refuse transfers from the third ``clk`` edge after ``rst_n``
+falls, the edge at which the registers behind them take the reset, because
+``tb_tready``, ``sci_tready`` and ``rssi_tready`` are gated with the
+synchronised reset. ``re_tvalid`` and ``lim_valid`` are low from the fourth
+edge. All of them stay low until ``rst_n`` has been high for two edges. The
+ports then do the following in the first cycle after each reset ends:
 
 ==================== =========================================================
 Port                 First cycle after the reset ends

@@ -203,11 +203,13 @@ Resets
 ------
 
 ``rst_n`` and ``hresetn`` are synchronised to their own clocks on both edges,
-so every register of a domain enters and leaves reset on a clock edge. A
-port can therefore still take a beat on the first three rising edges of
-``clk`` after ``rst_n`` falls. From the fourth edge until ``rst_n`` has been
-high for two edges, every ``clk`` port refuses transfers (``tb_tready``,
-``sci_tready``, ``rssi_tready`` low, ``re_tvalid``, ``lim_valid`` low).
+so every register of a domain enters and leaves reset on a clock edge. The
+core registers take the reset on the third rising edge of ``clk`` after
+``rst_n`` falls. ``tb_tready``, ``sci_tready`` and ``rssi_tready`` are low
+before that edge, so an input port can take a beat on the first two edges
+only. ``re_tvalid`` and ``lim_valid`` are low from the fourth edge. Every
+``clk`` port then refuses transfers until ``rst_n`` has been high for two
+edges.
 ``rst_n`` must stay low for at least eight ``clk`` cycles, so that the reset reaches the registers behind two levels of clock gates.
 
 A core reset alone clears every unit, the registers (to their reset values)

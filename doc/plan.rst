@@ -580,6 +580,14 @@ Changes after the freeze, each with its reason:
        busy count of the close before for 20 to 45 cycles after each slot
        close
      - bench run ``case=status +test=cbr_reads``
+   * - ``sci_ingress``, ``limiter_slot_path``: ``sci_tready`` and
+       ``rssi_tready`` are gated with the synchronised reset, as
+       ``tb_tready`` is
+     - A run at the ports found both readies high at the third ``clk`` edge
+       after ``rst_n`` fell, where a header or S-RSSI beat was taken and then
+       lost with the reset
+     - bench runs ``case=reset`` and ``case=reset +stall=1 +seed=4``, whose
+       port check covers the readies from the third edge
 
 
 Size

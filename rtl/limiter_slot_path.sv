@@ -57,6 +57,7 @@ module limiter_slot_path (
   } cr_step_t;
 
   // pin register, free running
+  logic        ready_q;
   logic        beat_valid;
   logic [15:0] beat_rssi;
   logic        beat_last;
@@ -154,16 +155,19 @@ module limiter_slot_path (
   // rssi port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rssi_tready <= 1'b0;
+      ready_q     <= 1'b0;
       beat_valid  <= 1'b0;
       slot_clk_en <= 1'b1;
     end else begin
       // drop ready right after a slot's last beat so that one close is in flight at a time
-      rssi_tready <= limiter_ready & ~(rssi_tvalid & rssi_tready & rssi_tlast) & ~engine_busy_next;
-      beat_valid  <= rssi_tvalid & rssi_tready;
-      slot_clk_en <= (rssi_tvalid & rssi_tready) | desc_fire | engine_busy_next | clearing_next;
+      ready_q     <= limiter_ready & ~(rssi_tvalid & ready_q & rssi_tlast) & ~engine_busy_next;
+      beat_valid  <= rssi_tvalid & ready_q;
+      slot_clk_en <= (rssi_tvalid & ready_q) | desc_fire | engine_busy_next | clearing_next;
     end
   end
+
+  // refuse beats from the first cycle of a reset
+  assign rssi_tready = ready_q & rst_n;
 
   // the pins go straight into flops, clocked only on a beat taken at the pin;
   // beat_valid says whether they hold a beat
@@ -172,7 +176,7 @@ module limiter_slot_path (
   clock_gate u_beat_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (rssi_tvalid & rssi_tready),
+    .enable      (rssi_tvalid & ready_q),
     .test_enable (test_enable),
     .gated_clk   (beat_clk)
   );

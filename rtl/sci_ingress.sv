@@ -45,7 +45,8 @@ module sci_ingress (
   logic        head_sci2;
   logic        head_last;
 
-  assign sci_tready  = open & (level != 2'd2);
+  // refuse beats from the first cycle of a reset
+  assign sci_tready  = open & (level != 2'd2) & rst_n;
   assign push        = sci_tvalid & sci_tready;
   assign head_valid  = level != 2'd0;
   assign head_data   = entry[read_pointer][31:0];

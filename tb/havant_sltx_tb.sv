@@ -496,10 +496,12 @@ module havant_sltx_tb #(
   logic   fabric_seen_reset  = 1'b0;
 
   always @(posedge clk) begin
-    // the reset is synchronised on both edges, so ports may still take a beat on the first three edges
+    // the synchronised reset is low from just after the second edge, so the readies
+    // must be low from the third edge and the valids from the fourth
     if (rst_n !== 1'b1) begin
-      if (core_seen_reset && core_reset_edges >= 3 && (tb_tready === 1'b1 || sci_tready === 1'b1 || rssi_tready === 1'b1))
-        stop($sformatf("a tready is high while rst_n is low (tb %b, sci %b, rssi %b)", tb_tready, sci_tready, rssi_tready));
+      if (core_seen_reset && core_reset_edges >= 2 && (tb_tready === 1'b1 || sci_tready === 1'b1 || rssi_tready === 1'b1))
+        stop($sformatf("a tready is high at edge %0d of rst_n low (tb %b, sci %b, rssi %b)",
+                       core_reset_edges + 1, tb_tready, sci_tready, rssi_tready));
       if (core_seen_reset && core_reset_edges >= 3 && (re_tvalid === 1'b1 || lim_valid === 1'b1))
         stop($sformatf("a valid is high while rst_n is low (re_tvalid %b, lim_valid %b)", re_tvalid, lim_valid));
       core_reset_edges = core_reset_edges + 1;

@@ -171,7 +171,7 @@ class Case:
 
     # one tb with its sci packet
     def make(self, mcs, num_subch, start_subch=0, rv=0, priority=0, m_sci2=None, tbs=None,
-             tag=None):
+             tag=None, n_id=None, slot_index=None):
         cfg = self.block.regs.slot_config()
         if m_sci2 is None:
             m_sci2 = 2 * int(self.rng.integers(40, 200))
@@ -184,10 +184,13 @@ class Case:
         if tag is None:
             tag = self.tags % 16
             self.tags += 1
+        if n_id is None:
+            n_id = int(self.rng.integers(0, 1 << 16))
+        if slot_index is None:
+            slot_index = int(self.rng.integers(0, 20))
         desc = slot.Descriptor(
             tag=tag, mcs=mcs, rv=rv, start_subch=start_subch, num_subch=num_subch,
-            priority=priority, tbs=tbs, n_id=int(self.rng.integers(0, 1 << 16)),
-            slot=int(self.rng.integers(0, 20)))
+            priority=priority, tbs=tbs, n_id=n_id, slot=slot_index)
         payload = self.rng.integers(0, 256, tbs // 8, dtype=np.uint8).tobytes()
         sci1 = self.rng.integers(0, 2, cfg.sci1_bits)
         sci2 = self.rng.integers(0, 2, m_sci2)
@@ -591,6 +594,19 @@ def origin():
     return case
 
 
+def long_block():
+    case = Case("long_block", 11)
+    case.open_table()
+    case.write(("SL_CONFIG", sl_config(subch_size=12, pscch_prb=12)), ("DMRS_ID", 51978),
+               ("POOL_PRB", 2369))
+
+    # a single code block whose E of 262,400 bits needs 19 bits
+    coding = case.slot(mcs=20, num_subch=21, start_subch=5, rv=2, m_sci2=64, tbs=2368, tag=4,
+                       n_id=41001, slot_index=6)
+    assert (coding.seg.c, coding.seg.bg, coding.seg.zc, coding.e) == (1, 2, 240, [262400])
+    return case
+
+
 def idle():
     case = Case("idle", 9)
     case.open_table()
@@ -605,7 +621,7 @@ def idle():
 
 CASES = {"basic": basic, "coding": coding, "wide": wide, "limits": limits, "tags": tags,
          "reset": reset, "workload": workload, "partial": partial, "idle": idle,
-         "origin": origin}
+         "origin": origin, "long_block": long_block}
 
 
 def main():

@@ -141,7 +141,7 @@ tb_planner
                                       enc_c[5:0], enc_rows[5:0]
   rm_valid/ready                out   rm_c[5:0], rm_qm[3:0], rm_zc[8:0],
                                       rm_bg2, rm_ncb[14:0], rm_k0[14:0],
-                                      rm_e0[17:0], rm_e1[17:0],
+                                      rm_e0[18:0], rm_e1[18:0],
                                       rm_c0[5:0] (blocks with E0),
                                       rm_filler_start[14:0], rm_filler_len[13:0]
   slot_valid/ready              out   slot_start_subch, slot_num_subch,
@@ -564,6 +564,13 @@ Changes after the freeze, each with its reason:
        symbol builder unit bench; at RTL the unit gate keeps 312 of 667
        registers, and the symbol builder's clocked register-cycles at partial
        load fall from 765 to 452 a cycle
+   * - ``havant_sltx``, ``rate_matcher``, ``rate_match_setup``: E of each
+       code block (``rm_e0``, ``rm_e1``) reaches the set-up divider with 19
+       bits, and its long divisions take 19 steps in place of 18
+     - A code block's E of 2^18 bits or more was taken modulo 2^18, so one
+       block of E = 262,400 left as E = 256 interleaved over 32 rows (TS
+       38.212 clause 5.4.2.1)
+     - bench case ``long_block`` at ``PARITY_ROWS`` 1 and 3
 
 
 Size

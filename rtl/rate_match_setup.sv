@@ -14,8 +14,8 @@ module rate_match_setup (
   input  logic         rm_bg2,
   input  logic [14:0]  rm_ncb,
   input  logic [14:0]  rm_k0,
-  input  logic [17:0]  rm_e0,
-  input  logic [17:0]  rm_e1,
+  input  logic [18:0]  rm_e0,
+  input  logic [18:0]  rm_e1,
   input  logic [5:0]   rm_c0,
   input  logic [14:0]  rm_filler_start,
   input  logic [13:0]  rm_filler_len,
@@ -147,19 +147,19 @@ module rate_match_setup (
   logic        div_run;
   logic [4:0]  div_count;
   logic [14:0] div_rem;
-  logic [17:0] div_quo;
+  logic [18:0] div_quo;
   logic [14:0] div_dvs;
   logic [15:0] partial;
   logic [14:0] trial;
   logic        fits;
 
-  assign partial = {div_rem, div_quo[17]};
+  assign partial = {div_rem, div_quo[18]};
   assign trial = minus(partial[14:0], div_dvs);
   assign fits = !less(partial, {1'b0, div_dvs});
 
   logic        launch;
   logic        launch_long;
-  logic [17:0] launch_dividend;
+  logic [18:0] launch_dividend;
   logic [14:0] launch_divisor;
 
   always_comb begin
@@ -168,9 +168,9 @@ module rate_match_setup (
     launch_divisor  = {6'd0, zc};
     case (phase)
       FILL:
-        launch_dividend = {3'd0, fill_start - 15'd1};
+        launch_dividend = {4'd0, fill_start - 15'd1};
       WRAP:
-        launch_dividend = {3'd0, ncb - 15'd1};
+        launch_dividend = {4'd0, ncb - 15'd1};
       SHARE0: begin
         launch_long     = 1'b1;
         launch_dividend = rm_e0;
@@ -178,7 +178,7 @@ module rate_match_setup (
       end
       STEP0: begin
         launch_long     = 1'b1;
-        launch_dividend = {1'b0, share0};
+        launch_dividend = {2'd0, share0};
         launch_divisor  = span;
       end
       SHARE1: begin
@@ -188,11 +188,11 @@ module rate_match_setup (
       end
       STEP1: begin
         launch_long     = 1'b1;
-        launch_dividend = {1'b0, share1};
+        launch_dividend = {2'd0, share1};
         launch_divisor  = span;
       end
       default:
-        launch_dividend = {3'd0, position};
+        launch_dividend = {4'd0, position};
     endcase
   end
 
@@ -207,12 +207,12 @@ module rate_match_setup (
         div_rem <= '0;
         div_quo <= launch_dividend;
       end else begin
-        div_rem <= {4'd0, launch_dividend[17:7]};
-        div_quo <= {launch_dividend[6:0], 11'd0};
+        div_rem <= {3'd0, launch_dividend[18:7]};
+        div_quo <= {launch_dividend[6:0], 12'd0};
       end
     end else if (div_run) begin
       div_rem <= fits ? trial : partial[14:0];
-      div_quo <= {div_quo[16:0], fits};
+      div_quo <= {div_quo[17:0], fits};
     end
   end
 
@@ -220,7 +220,7 @@ module rate_match_setup (
     if (!rst_n)
       div_count <= '0;
     else if (launch)
-      div_count <= launch_long ? 5'd18 : 5'd7;
+      div_count <= launch_long ? 5'd19 : 5'd7;
     else if (div_run)
       div_count <= div_count - 5'd1;
   end

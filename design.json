@@ -95,7 +95,8 @@
       "+case=workload",
       "+case=wide +ready_one_in=6 +seed=6",
       "+case=scramble",
-      "+case=status +test=cbr_reads"
+      "+case=status +test=cbr_reads",
+      "+case=long_block"
     ]
   },
   "spec": "doc/plan.rst",

@@ -603,6 +603,19 @@ def origin():
     return case
 
 
+def long_block():
+    case = Case("long_block", 11)
+    case.open_table()
+    case.write(("SL_CONFIG", sl_config(subch_size=12, pscch_prb=12)), ("DMRS_ID", 51978),
+               ("POOL_PRB", 2369))
+
+    # a single code block whose E of 262,400 bits needs 19 bits
+    coding = case.slot(mcs=20, num_subch=21, start_subch=5, rv=2, m_sci2=64, tbs=2368, tag=4,
+                       n_id=41001, slot_number=6)
+    assert (coding.seg.c, coding.seg.bg, coding.seg.zc, coding.e) == (1, 2, 240, [262400])
+    return case
+
+
 def idle():
     case = Case("idle", 9)
     case.open_table()
@@ -629,7 +642,8 @@ def status():
 
 CASES = {"basic": basic, "coding": coding, "wide": wide, "limits": limits, "tags": tags,
          "reset": reset, "workload": workload, "partial": partial, "idle": idle,
-         "origin": origin, "status": status, "scramble": scramble}
+         "origin": origin, "status": status, "scramble": scramble,
+         "long_block": long_block}
 
 
 def main():

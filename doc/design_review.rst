@@ -119,8 +119,9 @@ plan. Rows C1 onwards come from the review of the revised clock plan.
        goes out with SCI 5 and every later slot stays misaligned.
      - high
      - A 4-bit slot tag travels in ``tb_tuser`` and in the SCI header word.
-       The planner pairs heads by tag and drops the older of two unequal
-       heads.
+       The planner pairs heads by tag and drops the head whose tag is older:
+       the TB when (SCI tag - TB tag) mod 16 is 1 to 8, the SCI packet when
+       it is 9 to 15.
      - bench run ``case=tags``
    * - S2
      - ``rst_n`` falls a few picoseconds before a ``clk`` edge. An

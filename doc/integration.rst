@@ -138,7 +138,8 @@ Clocks
 ``clk`` and ``hclk`` are asynchronous to each other. The only paths between
 them are the AHB bridge's handshake, which passes through two-flop
 synchronisers in both directions, and the scan path of chain 11 (see Scan).
-The SoC needs no phase or frequency relation between them.
+The SoC needs no phase or frequency relation between them. ``hclk`` may stop,
+and ``hresetn`` may stay low, while the core runs.
 
 ========= ======== ========== ========== ============
 Clock     Port     Func       Shift      Uncertainty
@@ -201,8 +202,7 @@ the following in the first cycle after each reset ends:
 Port                 First cycle after the reset ends
 ==================== =========================================================
 ``tb_tready``        low until the limiter has cleared its histories and
-                     loaded the limit cache (about 260 ``clk`` cycles after
-                     ``rst_n``)
+                     loaded the limit cache (interface.rst, Resets)
 ``rssi_tready``      low for the same time, then the port discards beats up
                      to and including the first ``rssi_tlast``
 ``sci_tready``       may be high; beats are taken and discarded until a
@@ -393,8 +393,8 @@ The registers are on the AHB-Lite port (interface.rst, Registers). After
 power-up both resets are applied, and then:
 
 1. Read ``ID`` (0x000), which returns 0x534C5458.
-2. Wait until ``STATUS[0]`` (history clear done) reads 1, about 260 ``clk``
-   cycles after ``rst_n`` rises.
+2. Wait until ``STATUS[0]`` (history clear done) reads 1 (interface.rst,
+   Resets, gives the longest wait).
 3. Write ``SL_CONFIG``, ``DMRS_ID``, ``POOL_PRB``, ``CBR_CONFIG``,
    ``CR_CONFIG``, ``POWER_CONFIG`` and ``PATHLOSS`` where the reset values
    do not fit. ``POOL_PRB`` (0x03C, bits 11:0) is the pool's first PRB
@@ -409,12 +409,14 @@ power-up both resets are applied, and then:
 
 A ``LIMIT_HI`` write completes on the bus only once the table has taken it,
 so the bus is held (``ahb_hreadyout`` low) while a cache reload or the
-history clear is running. ``STATUS[1]`` shows a commit that is still
-waiting. A descriptor taken in or before the cycle of a commit gets the old
-entry, and one taken after it the new entry. Configuration writes take
-effect from the next TB, and ``CBR_CONFIG``, ``CR_CONFIG`` and
-``POOL_SUBCH`` at the next slot close. A core reset leaves the table as it
-is, so only the configuration registers need to be written again after it.
+history clear is running. A bus time-out must allow for the longest hold
+(interface.rst, Ordering and contention, two AHB accesses). ``STATUS[1]``
+shows a commit that is still waiting. A descriptor taken in or before the
+cycle of a commit gets the old entry, and one taken after it the new entry.
+Configuration writes take effect from the next TB, and the limiter's fields
+as interface.rst gives (Ordering and contention). A core reset leaves the
+table as it is, so only the configuration registers need to be written again
+after it.
 
 ============== ======= =====================================================
 Register       Address Read for

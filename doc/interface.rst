@@ -52,7 +52,9 @@ Stream formats
 
 Every port sits on the south edge in the pin order of plan.rst. Ports other
 than ``hclk``, ``hresetn`` and ``ahb_*`` are timed on ``clk`` and registered at
-the pin.
+the pin. Bytes past ``tb_tkeep``, ``tb_tuser`` bits other than ``start`` on
+later beats, ``rssi_tdata[31:16]`` and ``sci_tdata[15:4]`` of a header are
+ignored.
 
 TB descriptor (``tb_tuser`` of the first beat of a TB)
 
@@ -64,16 +66,20 @@ Bits    Field           Meaning
 9:5     ``mcs``         MCS index, TS 38.214 Table 5.1.3.1-2, 0 to 27
 11:10   ``rv``          redundancy version
 16:12   ``start_subch`` first subchannel, 0 to 26
-21:17   ``num_subch``   subchannels, 1 to 27
+21:17   ``num_subch``   subchannels, 1 to 27, with ``start_subch`` +
+                        ``num_subch`` at most POOL_SUBCH
 24:22   ``priority``    priority, 0 to 7
-42:25   ``tbs``         A, TB size in bits, a multiple of 8, 24 or more
+42:25   ``tbs``         A, TB size in bits, a multiple of 8, 24 or more,
+                        giving a whole K' (TS 38.212 clause 5.2.2), as
+                        every TBS of TS 38.214 does
 58:43   ``n_id``        decimal value of the PSCCH CRC, N_ID for PSSCH
 63:59   ``slot``        slot number in the frame, 0 to 19
 ======= =============== ==============================================
 
 A TB is ceil(A / 128) beats. ``tb_tkeep`` is all ones except on the last
 beat, where it marks the valid bytes from byte 0. ``tb_tlast`` marks the last
-beat.
+beat. A TB that is dropped by tag is held only to ``num_subch`` x SUBCH_SIZE
+of 275 or less.
 
 SCI packet (``sci_``)
 
@@ -82,7 +88,17 @@ tag, ``sci_tdata[31:16]`` M_SCI2, the number of SCI-2 coded bits (even, at
 most 4,794). The SCI-1 bits follow, 32 a beat with ``sci_tuser[1]`` = 0, then
 the SCI-2 bits with ``sci_tuser[1]`` = 1, each part starting on a new beat,
 the last beat of a part padded with zeros. The number of SCI-1 bits is
-2 x PSCCH_LEN x PSCCH_PRB x 9. ``sci_tlast`` marks the last beat.
+2 x PSCCH_LEN x PSCCH_PRB x 9. ``sci_tlast`` marks the last beat. M_SCI2 / 2
+must be less than the number of PSSCH REs of the allocation from its first
+PSSCH DMRS symbol (plan.rst, SCI-2 and SL-SCH), because a TB with no SL-SCH
+RE left is not allowed.
+
+A packet whose partner has not arrived is held at its port. The SCI port
+takes the first three beats of such a packet and then holds it, and ``tb_``
+takes no descriptor while a TB head waits for its SCI header. A source that
+waits for one port to finish before it feeds the other can therefore
+deadlock the block, so the two streams of a slot must be offered
+independently.
 
 S-RSSI (``rssi_``)
 
@@ -120,16 +136,17 @@ Congestion limiter
 ------------------
 
 Slot path
-  At each slot close, each pool subchannel is busy if its S-RSSI is above
-  RSSI_THRESHOLD. The busy flags of the slot are written to the CBR history
-  (one 27-bit word a slot, 256 slots). The running busy count over the last
-  CBR_WINDOW slots (1 to 255) gains the new slot's count and loses that of the
-  slot leaving the window. CBR range = min(15, floor(16 x busy / (CBR_WINDOW x
+  A subchannel is busy if it is in the pool (below POOL_SUBCH) and its S-RSSI
+  beat is above RSSI_THRESHOLD. At the slot close the busy flags of the slot
+  are written to the CBR history (one 27-bit word a slot, 256 slots). The
+  running busy count over the last CBR_WINDOW slots (1 to 255) gains the new
+  slot's count and loses that of the slot leaving the window. CBR range = min(15, floor(16 x busy / (CBR_WINDOW x
   POOL_SUBCH))). Own use: each accepted descriptor adds its ``num_subch`` to
   the current slot's count (saturating at 255), which is written to the CR
   history at slot close (eight 8-bit counts a word, 2,048 slots). The running
   own-use count over the last CR_WINDOW slots (1 to 2,000) gives
-  CR = floor(1024 x own / (CR_WINDOW x POOL_SUBCH)), in 1/1024.
+  CR = min(2047, floor(1024 x own / (CR_WINDOW x POOL_SUBCH))), in 1/1024,
+  because own use can exceed the window's subchannels.
 
 Limit table
   128 entries of 64 bits at index priority x 16 + CBR range: ``[4:0]`` max
@@ -151,8 +168,9 @@ Descriptor path (7 cycles from the descriptor's handshake to ``lim_valid``)
   power = min(P, max power, P_MAX). 10 log10(2 M_RB) comes from a table of
   round(64 x 10 log10(2 M)) for M = 1 to 275. alpha is 0, 0.4, 0.5, 0.6,
   0.7, 0.8, 0.9 or 1 (codes 0 to 7), applied as round(alpha x 8 x PL) in
-  1/64 dB. Flags compare the descriptor's values and P with the limits, and
-  CR with the CR limit.
+  1/64 dB. Flags compare the descriptor's values with the limits and CR with
+  the CR limit. ``power_over`` is set when P is above the table entry's max
+  power, and P_MAX is not compared.
 
 Registers
 ---------
@@ -179,16 +197,19 @@ Address Name             Type Fields                                         Res
 0x028   STATUS           RO   [0] history clear done, [1] table write busy   -
 0x02C   CBR_STATUS       RO   [3:0] CBR range, [23:8] busy count             -
 0x030   CR_STATUS        RO   [10:0] CR in 1/1024                            -
-0x034   TB_COUNT         RO   TBs accepted since core reset                  0
+0x034   TB_COUNT         RO   descriptors taken at the port since core       0
+                              reset, dropped TBs included
 0x038   DROP_COUNT       RO   TB and SCI packets dropped by tag mismatch     0
 0x03C   POOL_PRB         RW   [11:0] lowest PRB of the resource pool,        0
                               counted from common resource block 0
 ======= ================ ==== ============================================== ===========
 
-Configuration registers are sampled when a descriptor is accepted; a write
-takes effect from the next TB. A read of an unmapped address returns 0 with
-OKAY. A non-word access, or any access while the core is in reset, returns
-ERROR.
+SUBCH_SIZE must be 1 to 127 and POOL_SUBCH 1 to 27, since 0 would divide by
+zero, and PSCCH_PRB must not exceed SUBCH_SIZE. A configuration write takes
+effect as given in Ordering and contention. Reserved bits and LIMIT_HI read
+0. A read of an unmapped address returns 0 with OKAY, and a write to a
+read-only or unmapped address is ignored and answered OKAY. A non-word
+access, or any access while the core is in reset, returns ERROR.
 
 Both DMRS sequences of a TB are counted from common resource block 0
 (TS 38.211 clauses 8.4.1.1.2 and 8.4.1.3.2), so the block places the
@@ -214,8 +235,10 @@ A core reset alone clears every unit, the registers (to their reset values)
 and the counters, and loses any TB, SCI packet or S-RSSI slot in flight. The
 limit table keeps its contents. After the release:
 
-* the limiter clears both histories and loads the limit cache for CBR range 0
-  (about 260 cycles). ``tb_tready`` and ``rssi_tready`` stay low until then.
+* the limiter clears both histories, which sets STATUS[0] at most 259 ``clk``
+  cycles after ``rst_n`` rises, and then loads the limit cache for CBR range
+  0. ``tb_tready`` and ``rssi_tready`` stay low until then and can rise at
+  most 274 cycles after ``rst_n`` rises.
 * ``tb_`` and ``sci_`` discard beats until a beat that starts a packet
   (``start`` in ``tb_tuser``, ``sci_tuser[0]``).
 * ``rssi_`` discards beats up to and including the first ``rssi_tlast``, so
@@ -226,11 +249,13 @@ reset, which lags ``rst_n`` by up to three ``hclk`` cycles. A request raised
 before a core reset never runs. A ``LIMIT_HI`` commit made just before the
 reset may already be in the table.
 
-A fabric reset alone leaves the core running. An access in the first
-``hclk`` cycle after ``hresetn`` rises is captured and served, with
-``ahb_hreadyout`` low until the bridge can take it. After a bridge reset the
-bridge waits for the acknowledge of any earlier request to fall before it
-raises a new one.
+A fabric reset alone leaves the core running. A register write cut by
+``hresetn`` may or may not take effect. An access in the first ``hclk`` cycle
+after ``hresetn`` rises is captured and served, with ``ahb_hreadyout`` low
+until the bridge can take it. After a bridge reset the bridge waits for the
+acknowledge of any earlier request to fall before it raises a new one, and
+the core serves the new request only once a ``LIMIT_HI`` write cut by the
+reset has been taken by the table.
 
 Latency
 -------
@@ -250,11 +275,21 @@ Limit-table write and a          A descriptor taken in or before the cycle
 descriptor                       of the commit gets the old entry, one after
                                  it the new entry. Every field of a limits
                                  word comes from one entry.
-Slot close and a descriptor      For about 16 cycles after a close that
-                                 changes the CBR range, a descriptor can
-                                 still get the old range. A descriptor taken
-                                 before the ``rssi_tlast`` handshake counts
-                                 towards the closing slot's own use.
+Slot close and a descriptor      A descriptor taken up to B cycles after
+                                 the ``rssi_tlast`` handshake can get the
+                                 old CBR range, with B = max(CBR_WINDOW +
+                                 55, floor((CR_WINDOW + 6) / 8) + 60), which
+                                 is 60 with both windows at 1 and 310 with
+                                 either at its largest. CBR_STATUS and
+                                 CR_STATUS take the range, busy count and
+                                 CR of the close in one cycle, at most
+                                 B - 13 cycles after the handshake, and a
+                                 descriptor taken from that cycle on
+                                 compares the new CR. A descriptor taken
+                                 before the handshake counts towards the
+                                 closing slot's own use, and one taken in
+                                 the cycle of the handshake or later
+                                 towards the next slot.
 Limit-table write and a cache    The write waits until the reload ends. A
 reload                           write to the loaded range is also copied
                                  into the cache.
@@ -262,13 +297,24 @@ Configuration write and a TB in  SL_CONFIG, DMRS_ID and POOL_PRB are sampled
 flight                           when the descriptor is taken. POWER_CONFIG,
                                  PATHLOSS and SUBCH_SIZE for the limiter are
                                  sampled in the descriptor's cycle. A write
-                                 takes effect from the next TB.
-CBR_CONFIG, CR_CONFIG and        Read at each slot close, three cycles after
-POOL_SUBCH                       ``rssi_tlast``. Both sums are recomputed
-                                 over the last window at every close.
-TB and SCI packet heads          Paired by tag. With unequal tags the older
-                                 head (the one that arrived first) is
-                                 dropped whole and counted in DROP_COUNT.
+                                 takes effect from the next TB. The SCI-1
+                                 length of the SCI packet paired with a TB,
+                                 even one already in flight, comes from the
+                                 SL_CONFIG sampled with its descriptor.
+CBR_CONFIG, CR_CONFIG and        RSSI_THRESHOLD, and POOL_SUBCH for the
+POOL_SUBCH                       busy flags, are read in the cycle in which
+                                 each S-RSSI beat is taken. CBR_WINDOW,
+                                 CR_WINDOW and POOL_SUBCH for the divisors
+                                 are read at the close, three cycles after
+                                 the ``rssi_tlast`` handshake. Both sums
+                                 are recomputed over the last window at
+                                 every close.
+TB and SCI packet heads          Paired by tag. With unequal tags the head
+                                 with the older tag is dropped whole and
+                                 counted in DROP_COUNT: the TB when (SCI
+                                 tag - TB tag) mod 16 is 1 to 8, the SCI
+                                 packet when it is 9 to 15. The rule holds
+                                 for heads that arrive in the same cycle.
 Encoder writes and reader        The rate matcher serves encoder writes
 refills in the coded buffer      first, then symbol-builder requests, then
                                  refills. A slot is written only once it is
@@ -276,5 +322,13 @@ refills in the coded buffer      first, then symbol-builder requests, then
 Ingress writes and encoder       The encoder reads first. Ingress writes
 reads in the information buffer  only into a free block.
 Two AHB accesses                 Served in order. ``ahb_hreadyout`` is low
-                                 while an access is carried to ``clk``.
+                                 while an access is carried to ``clk``, for
+                                 at most 16 ``hclk`` cycles with both clocks
+                                 at their nominal rates. A ``LIMIT_HI``
+                                 write that waits for a cache reload holds
+                                 it for at most 21 cycles, and one that
+                                 waits for the history clear after a core
+                                 reset for at most 103. A core reset that
+                                 ends an access with ERROR can add 6
+                                 cycles.
 ================================ ==========================================

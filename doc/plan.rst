@@ -39,8 +39,9 @@ PSCCH
   Symbols 1 to PSCCH_LEN (2 or 3), on the lowest PSCCH_PRB PRBs
   (10, 12, 15, 20 or 25) of the allocation. Its DMRS takes subcarriers 1, 5
   and 9 of each PRB (TS 38.211 clause 8.4.1.3.2) with the sequence of clause
-  8.4.1.3.1, N_ID = DMRS_ID (register). The other REs carry the SCI-1 bits of
-  the SCI packet, scrambled by clause 8.3.2.1 and QPSK-modulated.
+  8.4.1.3.1, N_ID = DMRS_ID (register) and n_slot = ``slot`` of the
+  descriptor. The other REs carry the SCI-1 bits of the SCI packet, scrambled
+  by clause 8.3.2.1 and QPSK-modulated.
 
 PSSCH DMRS
   Symbols from TS 38.211 Table 8.4.1.1.2-1 for a PSSCH duration of 13 symbols
@@ -76,9 +77,10 @@ Coding
   5.1.3.1-2 (Qm 2 to 8, MCS 0 to 27). G = Qm x the number of SL-SCH REs.
 
 Modulation
-  TS 38.211 clause 5.1. I and Q are 16-bit two's complement, Q1.14, each
-  constant rounded to the nearest integer (QPSK 11,585). DMRS REs use the QPSK
-  value of their sequence bits.
+  TS 38.211 clause 5.1. I and Q are 16-bit two's complement, Q1.14, each I
+  and Q level rounded to the nearest integer (QPSK 11,585, and 64QAM
+  7/sqrt(42) gives 17,697). DMRS REs use the QPSK value of their sequence
+  bits.
 
 Congestion limiter
   Rules in interface.rst (Congestion limiter).
@@ -127,8 +129,8 @@ tb_ingress
 
 tb_planner
   Pairs each descriptor with the SCI header of its slot by tag, drops the
-  older of two unequal heads, and computes each TB's parameters with a
-  sequential multiplier and divider.
+  head with the older tag (interface.rst, Ordering and contention), and
+  computes each TB's parameters with a sequential multiplier and divider.
 
   ============================= ===== ========================================
   Signal                        Dir   Meaning

@@ -78,8 +78,8 @@ Bits    Field           Meaning
 
 A TB is ceil(A / 128) beats. ``tb_tkeep`` is all ones except on the last
 beat, where it marks the valid bytes from byte 0. ``tb_tlast`` marks the last
-beat. A TB that is dropped by tag is held only to ``num_subch`` x SUBCH_SIZE
-of 275 or less.
+beat. A TB that is dropped by tag needs only ``num_subch`` x SUBCH_SIZE of
+275 or less, whatever its ``start_subch`` and the PSCCH_PRB.
 
 SCI packet (``sci_``)
 
@@ -205,7 +205,8 @@ Address Name             Type Fields                                         Res
 ======= ================ ==== ============================================== ===========
 
 SUBCH_SIZE must be 1 to 127 and POOL_SUBCH 1 to 27, since 0 would divide by
-zero, and PSCCH_PRB must not exceed SUBCH_SIZE. A configuration write takes
+zero. PSCCH_PRB must not exceed the SUBCH_SIZE sampled with the same TB, so
+that the PSCCH fits in one subchannel. A configuration write takes
 effect as given in Ordering and contention. Reserved bits and LIMIT_HI read
 0. A read of an unmapped address returns 0 with OKAY, and a write to a
 read-only or unmapped address is ignored and answered OKAY. A non-word

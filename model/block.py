@@ -103,7 +103,6 @@ class Registers:
 class TransportBlock:
     desc: slot.Descriptor
     config: slot.Config
-    stamp: int
     data: bytearray = field(default_factory=bytearray)
     complete: bool = False
     dropped: bool = False
@@ -116,7 +115,6 @@ class TransportBlock:
 class SciPacket:
     tag: int
     m_sci2: int
-    stamp: int
     sci1: list = field(default_factory=list)
     sci2: list = field(default_factory=list)
     complete: bool = False
@@ -165,11 +163,11 @@ class Block:
         self.limiter.load_cache(self.table)
         self.tb_count = 0
         self.drop_count = 0
-        self.stamp = 0
         self.tb_current = None
         self.sci_current = None
         self.rssi_synced = not RSSI_RESYNC_AFTER_RESET
-        self.rssi_partial = []
+        self.rssi_index = 0
+        self.rssi_flags = 0
         self.descriptors = []
         self.headers = []
         self.jobs = []
@@ -199,7 +197,7 @@ class Block:
         if name == "CBR_STATUS":
             return self.limiter.cbr_range | (self.limiter.busy & 0xFFFF) << 8
         if name == "CR_STATUS":
-            return self.limiter.cr(self.regs) & 0x7FF
+            return self.limiter.cr(self.regs)
         if name == "TB_COUNT":
             return self.tb_count & 0xFFFFFFFF
         if name == "DROP_COUNT":
@@ -213,15 +211,16 @@ class Block:
             if not self.rssi_synced:
                 self.rssi_synced = bool(tlast)
                 continue
-            self.rssi_partial.append(tdata & 0xFFFF)
+            self.rssi_flags |= self.limiter.busy_flag(self.rssi_index, tdata & 0xFFFF, self.regs)
+            self.rssi_index += 1
             if tlast:
-                self.limiter.close_slot(self.rssi_partial, self.regs, self.table)
-                self.rssi_partial = []
+                self.limiter.close_slot(self.rssi_flags, self.regs, self.table)
+                self.rssi_index = 0
+                self.rssi_flags = 0
 
     # tb and sci ports
     def send(self, tb_beats=(), sci_beats=()):
         """One step of TB beats and SCI beats that start together."""
-        self.stamp += 1
         for beat in tb_beats:
             self._tb_beat(*beat)
         for beat in sci_beats:
@@ -236,8 +235,7 @@ class Block:
             desc = slot.Descriptor.unpack(tuser)
             self.tb_count += 1
             self.lim_words.append(self.limiter.descriptor(desc, self.regs))
-            self.tb_current = TransportBlock(desc=desc, config=self.regs.slot_config(),
-                                             stamp=self.stamp)
+            self.tb_current = TransportBlock(desc=desc, config=self.regs.slot_config())
             self.descriptors.append(self.tb_current)
         elif tuser & 1:
             raise ValueError("start beat inside a TB")
@@ -257,8 +255,7 @@ class Block:
         if tuser & 1:
             if self.sci_current is not None:
                 raise ValueError("SCI header inside a packet")
-            self.sci_current = SciPacket(tag=tdata & 0xF, m_sci2=(tdata >> 16) & 0xFFFF,
-                                         stamp=self.stamp)
+            self.sci_current = SciPacket(tag=tdata & 0xF, m_sci2=(tdata >> 16) & 0xFFFF)
             self.headers.append(self.sci_current)
         elif self.sci_current is None:
             return
@@ -277,9 +274,8 @@ class Block:
                 self.headers.pop(0)
                 self.jobs.append(Job(tb=tb, sci=sci))
                 continue
-            if tb.stamp == sci.stamp:
-                raise PairingError("unequal tags arrive together, so the older head is undefined")
-            if tb.stamp < sci.stamp:
+            # the head with the older tag goes, whichever arrived first
+            if 1 <= (sci.tag - tb.desc.tag) % 16 <= 8:
                 tb.dropped = True
                 self.descriptors.pop(0)
             else:

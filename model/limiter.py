@@ -3,6 +3,8 @@ import math
 CBR_DEPTH = 256
 CR_DEPTH = 2048
 OWN_SATURATION = 255
+CR_SATURATION = 2047
+SUBCHANNELS = 27
 
 # alpha codes 0 to 7 in tenths
 ALPHA_TENTHS = (0, 4, 5, 6, 7, 8, 9, 10)
@@ -54,11 +56,13 @@ class Limiter:
         if index % 16 == self.cbr_range:
             self.load_cache(table)
 
-    def close_slot(self, rssi, regs, table):
-        flags = 0
-        for subch, value in enumerate(rssi[:27]):
-            if signed(value, 16) > regs.rssi_threshold:
-                flags |= 1 << subch
+    @staticmethod
+    def busy_flag(subch, value, regs):
+        """Busy flag of one S-RSSI beat, from the registers as the beat is taken."""
+        in_pool = subch < min(SUBCHANNELS, regs.pool_subch)
+        return int(in_pool and signed(value, 16) > regs.rssi_threshold) << subch
+
+    def close_slot(self, flags, regs, table):
         window = regs.cbr_window
         cr_window = regs.cr_window
         if not 1 <= window <= 255 or not 1 <= cr_window <= 2000 or regs.pool_subch == 0:
@@ -83,7 +87,7 @@ class Limiter:
             self.load_cache(table)
 
     def cr(self, regs):
-        return 1024 * self.own // (regs.cr_window * regs.pool_subch)
+        return min(CR_SATURATION, 1024 * self.own // (regs.cr_window * regs.pool_subch))
 
     def descriptor(self, desc, regs):
         """Limits word of one accepted descriptor."""

@@ -141,10 +141,6 @@ class Job:
     done: bool = False
 
 
-class PairingError(ValueError):
-    pass
-
-
 class Block:
     """Whole-block model, fed in the order of the testbench steps."""
 

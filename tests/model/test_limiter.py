@@ -7,7 +7,7 @@ import numpy as np
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2]))
 
 from model import ports, slot  # noqa: E402
-from model.block import ADDRESS, Block, PairingError  # noqa: E402
+from model.block import ADDRESS, Block  # noqa: E402
 from model.limiter import LOG_TABLE, open_loop_power  # noqa: E402
 
 
@@ -204,14 +204,21 @@ def test_pairing_drops_older_head():
     assert [fields(w)["tag"] for w in block.lim_words] == [6, 7, 8]
     assert block.tb_count == 3
 
-    # unequal tags that start together have no older head
+    # heads that start together: the older tag is dropped
     tb9, _ = _tb(9, rng, cfg)
-    _, sci10 = _tb(10, rng, cfg)
-    try:
-        block.send(tb9, sci10)
-    except PairingError:
-        return
-    raise AssertionError("tie accepted")
+    tb10, sci10 = _tb(10, rng, cfg)
+    block.send(tb9, sci10)
+    assert block.drop_count == 3
+    block.send(tb10, ())
+    assert block.drop_count == 3 and len(block.re_slots) == 3
+
+    _, sci11 = _tb(11, rng, cfg)
+    tb12, sci12 = _tb(12, rng, cfg)
+    block.send(tb12, sci11)
+    assert block.drop_count == 4
+    block.send((), sci12)
+    assert block.drop_count == 4 and len(block.re_slots) == 4
+    assert [fields(w)["tag"] for w in block.lim_words] == [6, 7, 8, 9, 10, 12]
 
 
 def test_reset_mid_tb():

@@ -228,8 +228,8 @@ Resets
 so every register of a domain enters and leaves reset on a clock edge. The
 core registers take the reset on the third rising edge of ``clk`` after
 ``rst_n`` falls. ``tb_tready``, ``sci_tready`` and ``rssi_tready`` are low
-before that edge, so an input port can take a beat on the first two edges
-only. ``re_tvalid`` and ``lim_valid`` are low from the fourth edge. Every
+before that edge, so no input beat is taken from the third edge on.
+``re_tvalid`` and ``lim_valid`` are low from the fourth edge. Every
 ``clk`` port then refuses transfers until ``rst_n`` has been high for two
 edges.
 ``rst_n`` must stay low for at least eight ``clk`` cycles, so that the reset reaches the registers behind two levels of clock gates.

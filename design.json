@@ -93,7 +93,9 @@
       "+case=limits +stall=1 +seed=5",
       "+case=partial +test=ahb_reset +seed=3",
       "+case=workload",
-      "+case=wide +ready_one_in=6 +seed=6"
+      "+case=wide +ready_one_in=6 +seed=6",
+      "+case=shapes",
+      "+case=short"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 import argparse
 import copy
+import math
 import os
 import pathlib
 import shutil
 import sys
+from fractions import Fraction
 
 # the BLAS threads only spin here, so keep the run on one core
 for name in ("OPENBLAS_NUM_THREADS", "OMP_NUM_THREADS", "MKL_NUM_THREADS"):
@@ -18,7 +20,7 @@ sys.path.insert(0, str(ROOT))
 from model import ports, slot, slsch  # noqa: E402
 from model.block import ADDRESS, Block  # noqa: E402
 from model.limiter import open_loop_power  # noqa: E402
-from model.segment import modulation_order  # noqa: E402
+from model.segment import code_rate, modulation_order  # noqa: E402
 
 # step kinds of the case files
 RSSI, SEND, WAIT, WRITE, DRAIN, RESET_TB, RESET_SCI, RESET_RSSI, RESTART, RESET_SLOT, END = (
@@ -171,7 +173,7 @@ class Case:
 
     # one tb with its sci packet
     def make(self, mcs, num_subch, start_subch=0, rv=0, priority=0, m_sci2=None, tbs=None,
-             tag=None):
+             tag=None, n_id=None, slot_index=None, max_rate=0.95):
         cfg = self.block.regs.slot_config()
         if m_sci2 is None:
             m_sci2 = 2 * int(self.rng.integers(40, 200))
@@ -179,15 +181,16 @@ class Case:
         if tbs is None:
             tbs = slsch.choose_tbs(g, mcs)
         coding = slsch.plan(tbs, mcs, rv, g)
-        if coding.seg.c * coding.seg.k_prime > 0.95 * g:
-            raise ValueError(f"{self.name}: A = {tbs} is above rate 0.95 for G = {g}")
+        if coding.seg.c * coding.seg.k_prime > max_rate * g:
+            raise ValueError(f"{self.name}: A = {tbs} is above rate {max_rate} for G = {g}")
         if tag is None:
             tag = self.tags % 16
             self.tags += 1
         desc = slot.Descriptor(
             tag=tag, mcs=mcs, rv=rv, start_subch=start_subch, num_subch=num_subch,
-            priority=priority, tbs=tbs, n_id=int(self.rng.integers(0, 1 << 16)),
-            slot=int(self.rng.integers(0, 20)))
+            priority=priority, tbs=tbs,
+            n_id=int(self.rng.integers(0, 1 << 16)) if n_id is None else n_id,
+            slot=int(self.rng.integers(0, 20)) if slot_index is None else slot_index)
         payload = self.rng.integers(0, 256, tbs // 8, dtype=np.uint8).tobytes()
         sci1 = self.rng.integers(0, 2, cfg.sci1_bits)
         sci2 = self.rng.integers(0, 2, m_sci2)
@@ -273,6 +276,35 @@ def rssi_values(rng, busy, pool, threshold=-640):
     if busy < pool:
         values[order[-1]] = threshold
     return values
+
+
+# TS 38.214 Table 5.1.3.2-1
+TBS_TABLE = (
+    24, 32, 40, 48, 56, 64, 72, 80, 88, 96, 104, 112, 120, 128, 136, 144, 152, 160, 168, 176,
+    184, 192, 208, 224, 240, 256, 272, 288, 304, 320, 336, 352, 368, 384, 408, 432, 456, 480,
+    504, 528, 552, 576, 608, 640, 672, 704, 736, 768, 808, 848, 888, 928, 984, 1032, 1064, 1128,
+    1160, 1192, 1224, 1256, 1288, 1320, 1352, 1416, 1480, 1544, 1608, 1672, 1736, 1800, 1864,
+    1928, 2024, 2088, 2152, 2216, 2280, 2408, 2472, 2536, 2600, 2664, 2728, 2792, 2856, 2976,
+    3104, 3240, 3368, 3496, 3624, 3752, 3824)
+
+
+def standard_tbs(n_re, mcs):
+    """TB size of TS 38.214 clause 5.1.3.2 for one layer over n_re REs."""
+    rate = code_rate(mcs)
+    n_info = n_re * rate * modulation_order(mcs)
+    if n_info <= 3824:
+        n = max(3, int(np.floor(np.log2(float(n_info)))) - 6)
+        n_info = max(24, (1 << n) * int(n_info // (1 << n)))
+        return next(size for size in TBS_TABLE if size >= n_info)
+    n = int(np.floor(np.log2(float(n_info - 24)))) - 5
+    n_info = max(3840, (1 << n) * math.floor((n_info - 24) / (1 << n) + Fraction(1, 2)))
+    if rate <= Fraction(1, 4):
+        blocks = -(-(n_info + 24) // 3816)
+    elif n_info > 8424:
+        blocks = -(-(n_info + 24) // 8424)
+    else:
+        blocks = 1
+    return 8 * blocks * -(-(n_info + 24) // (8 * blocks)) - 24
 
 
 def basic():
@@ -557,6 +589,78 @@ def workload():
     for rv in (1, 2, 3):
         coding = case.slot(mcs=27, num_subch=27, rv=rv, m_sci2=400)
         assert coding.seg.bg == 1 and coding.seg.zc == 384
+    cfg = case.block.regs.slot_config()
+
+    # a reader at the last bit of a column above Zc 32, one bit for the next refill
+    coding = case.slot(mcs=24, num_subch=14, start_subch=9, rv=0, m_sci2=754, tbs=116792,
+                       n_id=65023, slot_index=18)
+    assert standard_tbs(slot.sl_sch_res(cfg, 14, 754), 24) == 116792
+    assert (coding.seg.bg, coding.seg.zc, coding.seg.c, coding.qm) == (1, 384, 14, 8)
+
+    # 270 PRBs at the TS 38.214 size of each MCS, with SCI-2 enough to keep A within 18 bits
+    for mcs in range(20, 28):
+        m_sci2 = 2 * int(case.rng.integers(40, 200))
+        tbs = standard_tbs(slot.sl_sch_res(cfg, 27, m_sci2), mcs)
+        while tbs >= 1 << 18:
+            m_sci2 += 200
+            tbs = standard_tbs(slot.sl_sch_res(cfg, 27, m_sci2), mcs)
+        case.slot(mcs=mcs, num_subch=27, rv=mcs % 4, m_sci2=m_sci2, tbs=tbs)
+    return case
+
+
+def shapes():
+    case = Case("shapes", 12)
+    case.open_table()
+    rng = case.rng
+    done = 0
+    while done < 24:
+        subch_size = int(rng.choice([10, 12, 15, 20, 25, 50]))
+        pool = min(27, 275 // subch_size)
+        pscch_prb = int(rng.choice([p for p in (10, 12, 15, 20, 25) if p <= subch_size]))
+        case.write(("SL_CONFIG", sl_config(subch_size=subch_size, pool_subch=pool,
+                                           pscch_len=int(rng.integers(2, 4)), pscch_prb=pscch_prb,
+                                           dmrs_count=int(rng.integers(2, 5)))))
+        cfg = case.block.regs.slot_config()
+        num_subch = int(rng.integers(1, pool + 1))
+        mcs = int(rng.integers(14, 28))
+        m_sci2 = 2 * int(rng.integers(20, 600))
+        tbs = standard_tbs(slot.sl_sch_res(cfg, num_subch, m_sci2), mcs)
+        try:
+            case.slot(mcs=mcs, num_subch=num_subch, start_subch=int(rng.integers(0, pool - num_subch + 1)),
+                      rv=int(rng.integers(0, 4)), m_sci2=m_sci2, tbs=tbs)
+        except ValueError:
+            continue
+        done += 1
+    return case
+
+
+def short():
+    case = Case("short", 13)
+    case.open_table()
+
+    # E of Qm or 0 (TS 38.212 clause 5.4.2.1), one subchannel, M_SCI2 leaving 1 to 8 REs
+    blocks = [
+        (0, 8016, 1914, (2, 2, 2)),
+        (0, 8016, 1916, (0, 2, 2)),
+        (0, 8016, 1918, (0, 0, 2)),
+        (0, 12000, 1912, (2, 2, 2, 2)),
+        (0, 12000, 1910, (2, 2, 2, 4)),
+        (0, 20016, 1904, (2, 2, 2, 2, 4, 4)),
+        (0, 8016, 1920, (0, 0, 0)),
+        (0, 2000, 1918, (2,)),
+        (0, 2000, 1920, (0,)),
+        (0, 8016, 1912, (2, 2, 4)),
+        (24, 20016, 1916, (0, 8, 8)),
+        (24, 20016, 1912, (8, 8, 16)),
+        (24, 20016, 1918, (0, 0, 8)),
+    ]
+    for index, (mcs, tbs, m_sci2, lengths) in enumerate(blocks):
+        coding = case.slot(mcs=mcs, num_subch=1, start_subch=index % 27, m_sci2=m_sci2, tbs=tbs,
+                           max_rate=math.inf)
+        assert tuple(coding.e) == lengths, (coding.e, lengths)
+        # a slot of many code blocks after every second one
+        if index % 2:
+            case.slot(mcs=9, num_subch=2, start_subch=3, tbs=3840)
     return case
 
 
@@ -605,7 +709,7 @@ def idle():
 
 CASES = {"basic": basic, "coding": coding, "wide": wide, "limits": limits, "tags": tags,
          "reset": reset, "workload": workload, "partial": partial, "idle": idle,
-         "origin": origin}
+         "origin": origin, "shapes": shapes, "short": short}
 
 
 def main():

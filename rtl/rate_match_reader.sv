@@ -126,22 +126,37 @@ module rate_match_reader #(
     logic       ready_two;
   } state_t;
 
+  logic [1:0]       head_skip;
+  logic [DEPTH-1:0] ring_one;
+
+  assign head_skip = head + 2'd2;
+
   // the next state is built for both values of advance, which arrives late and only selects
   function automatic state_t next_state(input logic move);
     state_t     after;
     logic [6:0] step;
     logic       straddle;
     logic       exhaust;
+    logic       skip;
+    logic [2:0] dropped;
     step = take_two ? 7'd2 : 7'd1;
     straddle = move && take_two && avail == 7'd1;
 
-    // a chunk is dropped when read to its end, or when a straddle leaves it empty
+    // A straddle into a one-bit chunk empties that chunk too, so both are dropped
+    // at once. Left as the head, it would stall every reader for a cycle.
+    skip = straddle && ring_one[head_next];
+
+    // a chunk is dropped when read to its end, and an empty head without a move
     exhaust = move ? avail <= step : avail == 7'd0 && count != 3'd0;
-    after.head = exhaust ? head_next : head;
-    after.count = count - {2'b0, exhaust};
+    dropped = {1'b0, skip, exhaust && !skip};
+    after.head = skip ? head_skip : exhaust ? head_next : head;
+    after.count = count - dropped;
     after.ptr = ptr;
     after.avail = avail;
-    if (exhaust) begin
+    if (skip) begin
+      after.ptr = '0;
+      after.avail = count >= 3'd3 ? ring_len[head_skip] : 7'd0;
+    end else if (exhaust) begin
       after.ptr = {5'd0, straddle};
       after.avail = count >= 3'd2 ? ring_len[head_next] - {6'd0, straddle} : 7'd0;
     end else if (move) begin
@@ -152,7 +167,7 @@ module rate_match_reader #(
     // an arriving chunk lands at the tail, which is the head when the ring runs empty
     if (fill_valid) begin
       after.count = after.count + 3'd1;
-      if (count == {2'b0, exhaust}) begin
+      if (count == dropped) begin
         after.ptr = '0;
         after.avail = fill_len;
       end
@@ -215,6 +230,7 @@ module rate_match_reader #(
     logic             clk_word;
     logic [CHUNK-1:0] word;
     logic [6:0]       len;
+    logic             one;
 
     clock_gate u_gate_word (
       .clk         (clk),
@@ -227,10 +243,12 @@ module rate_match_reader #(
     always_ff @(posedge clk_word) begin
       word <= fill_data;
       len  <= fill_len;
+      one  <= fill_len == 7'd1;
     end
 
     assign ring_word[k] = word;
     assign ring_len[k] = len;
+    assign ring_one[k] = one;
   end
 
   // output bits, the second from the next chunk when a pair straddles two

@@ -12,6 +12,7 @@ module rate_match_reader #(
   input  logic [6:0]       init_col,
   input  logic [8:0]       init_off,
   input  logic [16:0]      init_rem,
+  input  logic [5:0]       init_block,
 
   // code blocks held in the coded buffer
   input  logic [5:0]       head_block,
@@ -60,7 +61,7 @@ module rate_match_reader #(
       fetch_col   <= init_col;
       fetch_off   <= init_off;
       fetch_rem   <= init_rem;
-      fetch_block <= '0;
+      fetch_block <= init_block;
     end else begin
       fetch_col   <= wb_col;
       fetch_off   <= wb_off;
@@ -69,9 +70,10 @@ module rate_match_reader #(
     end
   end
 
+  // a transport block with no SL-SCH bits leaves the reader nothing to fetch
   always_ff @(posedge clk_reader) begin
     if (!rst_n || init) begin
-      finished  <= 1'b0;
+      finished  <= rst_n && init && init_rem == 17'd0;
       wb_busy   <= 1'b0;
       in_flight <= '0;
     end else begin

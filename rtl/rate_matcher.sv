@@ -356,9 +356,15 @@ module rate_matcher #(
   logic [7:0] active;
   logic [7:0] qm_mask;
   logic       first_group;
+  logic       reader_group;
+  logic [5:0] reader_block;
 
   assign start = run_state == RUN_IDLE && setup_done;
   assign first_group = e0_blocks == 6'd0;
+
+  // readers start past the code blocks of no bits
+  assign reader_group = first_group || share0 == 17'd0;
+  assign reader_block = share0 == 17'd0 ? e0_blocks : 6'd0;
 
   always_comb begin
     for (int i = 0; i < 8; i++)
@@ -512,9 +518,10 @@ module rate_matcher #(
       .rst_n       (rst_n),
       .test_enable (test_enable),
       .init        (run_state == RUN_INIT),
-      .init_col    (start_table[{first_group, 3'(i), 4'd0} + 9 +: 7]),
-      .init_off    (start_table[{first_group, 3'(i), 4'd0} +: 9]),
-      .init_rem    (first_group ? share1 : share0),
+      .init_col    (start_table[{reader_group, 3'(i), 4'd0} + 9 +: 7]),
+      .init_off    (start_table[{reader_group, 3'(i), 4'd0} +: 9]),
+      .init_rem    (reader_group ? share1 : share0),
+      .init_block  (reader_block),
       .head_block  (out_block),
       .next_block  (out_block + 6'd1),
       .head_ready  (slot_count != 2'd0),
@@ -617,6 +624,7 @@ module rate_matcher #(
   logic [1:0]  share_le3;
   logic [1:0]  share_one;
   logic [1:0]  share_two;
+  logic [1:0]  share_zero;
   logic [5:0]  out_e0_blocks;
   logic [5:0]  out_last_block;
   logic [1:0]  out_level;
@@ -629,11 +637,19 @@ module rate_matcher #(
   logic        short_next;
   logic        one_next;
   logic        last_next;
+  logic        rem_none;
+  logic        none_next;
+  logic        move_ok;
+  logic        pop_empty;
 
+  // A code block can be left with no symbol, by E = 0 or by a pair that took its
+  // only one. It is then ended in a cycle of its own, once its slot is written.
+  // move_ok is rem_none folded into the run state, to keep it off the path to advance.
   assign take_two = !single;
   assign all_ready = ((take_two ? ready_two : ready_one) | ~active) == 8'hff;
-  assign advance = run_state == RUN_ACTIVE && out_level != 2'd2 && all_ready;
-  assign block_end = advance && (single || rem_short);
+  assign advance = move_ok && out_level != 2'd2 && all_ready;
+  assign pop_empty = run_state == RUN_ACTIVE && out_level != 2'd2 && rem_none && slot_count != 2'd0;
+  assign block_end = advance ? single || rem_short : pop_empty;
   assign tb_end = block_end && out_last;
   assign slot_pop = block_end;
 
@@ -646,22 +662,32 @@ module rate_matcher #(
     rem_next   = out_rem;
     short_next = rem_short;
     one_next   = rem_one;
+    none_next  = rem_none;
     last_next  = out_last;
     if (run_state == RUN_INIT) begin
       rem_next   = first_share;
       short_next = first_share <= 17'd2;
       one_next   = first_share == 17'd1;
+      none_next  = first_share == 17'd0;
       last_next  = last_block == 6'd0;
     end else if (block_end) begin
       rem_next   = carry ? out_share_less[group_next] : out_share[group_next];
       short_next = carry ? share_le3[group_next] : share_le2[group_next];
       one_next   = carry ? share_two[group_next] : share_one[group_next];
+      none_next  = carry ? share_one[group_next] : share_zero[group_next];
       last_next  = next_last;
     end else if (advance) begin
       rem_next   = out_rem - 17'd2;
       short_next = out_rem <= 17'd4;
       one_next   = out_rem == 17'd3;
     end
+  end
+
+  always_ff @(posedge clk_unit) begin
+    if (!rst_n)
+      move_ok <= 1'b0;
+    else
+      move_ok <= (run_state == RUN_INIT || (run_state == RUN_ACTIVE && !tb_end)) && !none_next;
   end
 
   // symbol sequence, clocked at the start of a transport block and where a move may follow
@@ -689,6 +715,7 @@ module rate_matcher #(
       out_rem    <= '0;
       rem_short  <= 1'b0;
       rem_one    <= 1'b0;
+      rem_none   <= 1'b0;
       out_last   <= 1'b0;
       out_block  <= '0;
       next_last  <= 1'b0;
@@ -698,6 +725,7 @@ module rate_matcher #(
       out_rem   <= rem_next;
       rem_short <= short_next;
       rem_one   <= one_next;
+      rem_none  <= none_next;
       out_last  <= last_next;
       if (run_state == RUN_INIT) begin
         out_block  <= '0;
@@ -760,6 +788,7 @@ module rate_matcher #(
       share_le3      <= {share1 <= 17'd3, share0 <= 17'd3};
       share_one      <= {share1 == 17'd1, share0 == 17'd1};
       share_two      <= {share1 == 17'd2, share0 == 17'd2};
+      share_zero     <= {share1 == 17'd0, share0 == 17'd0};
     end
   end
 

@@ -188,7 +188,8 @@ rate_matcher
   Arbitration in fixed order: encoder writes, symbol builder requests, reader
   refills. Qm readers, one for each interleaver row, each starting at its own
   offset, skipping the filler, wrapping at N_cb. Two modulation symbols a
-  cycle. A code block slot is freed when its E bits have been sent.
+  cycle. A code block slot is freed when its E bits have been sent, or as
+  soon as it is written when E is 0.
 
   A refill returns up to 64 bits to one reader, and the port serves one
   refill a cycle. Above Zc 32 a refill reads one word and stays within one
@@ -564,6 +565,24 @@ Changes after the freeze, each with its reason:
        symbol builder unit bench; at RTL the unit gate keeps 312 of 667
        registers, and the symbol builder's clocked register-cycles at partial
        load fall from 765 to 452 a cycle
+   * - ``rate_match_reader``: a symbol pair that straddles into a one-bit
+       chunk drops both chunks in the same step, from a length-one flag
+       kept with each ring word
+     - The RE port idled for one cycle inside a slot (999 RE beats a
+       thousand cycles) when a straddling pair emptied a one-bit chunk and
+       left it at the head with chunks behind it. Above Zc 32 a refill at
+       the last bit of a column returns one bit.
+     - bench cases ``workload`` (A = 116,792 at MCS 24 over 14
+       subchannels, 270-PRB slots at MCS 20 to 27) and ``shapes``,
+       ``FIGURE re_beats_per_kcycle_min`` 1000 at ``PARITY_ROWS`` 1 and 3
+   * - ``rate_matcher``, ``rate_match_reader``: a code block left with no
+       symbol ends in a cycle of its own once its coded slot is written,
+       the move waits on a registered ``move_ok``, and the readers start at
+       the first code block with bits
+     - Code blocks of E = 0 or E = Qm (TS 38.212 clause 5.4.2.1) hung the
+       block. One subchannel at MCS 0 with A = 8,016 and M_SCI2 = 1,914
+       (E = 2, 2 and 2) stopped after RE beat 779 of 840.
+     - bench case ``short`` at ``PARITY_ROWS`` 1 and 3
 
 
 Size

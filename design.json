@@ -96,7 +96,9 @@
       "+case=wide +ready_one_in=6 +seed=6",
       "+case=scramble",
       "+case=status +test=cbr_reads",
-      "+case=long_block"
+      "+case=long_block",
+      "+case=shapes",
+      "+case=short"
     ]
   },
   "spec": "doc/plan.rst",

@@ -12,6 +12,7 @@ module rate_match_reader #(
   input  logic [6:0]       init_col,
   input  logic [8:0]       init_off,
   input  logic [16:0]      init_rem,
+  input  logic [5:0]       init_block,
 
   // code blocks held in the coded buffer
   input  logic [5:0]       head_block,
@@ -60,7 +61,7 @@ module rate_match_reader #(
       fetch_col   <= init_col;
       fetch_off   <= init_off;
       fetch_rem   <= init_rem;
-      fetch_block <= '0;
+      fetch_block <= init_block;
     end else begin
       fetch_col   <= wb_col;
       fetch_off   <= wb_off;
@@ -69,9 +70,10 @@ module rate_match_reader #(
     end
   end
 
+  // a transport block with no SL-SCH bits leaves the reader nothing to fetch
   always_ff @(posedge clk_reader) begin
     if (!rst_n || init) begin
-      finished  <= 1'b0;
+      finished  <= rst_n && init && init_rem == 17'd0;
       wb_busy   <= 1'b0;
       in_flight <= '0;
     end else begin
@@ -126,22 +128,37 @@ module rate_match_reader #(
     logic       ready_two;
   } state_t;
 
+  logic [1:0]       head_skip;
+  logic [DEPTH-1:0] ring_one;
+
+  assign head_skip = head + 2'd2;
+
   // the next state is built for both values of advance, which arrives late and only selects
   function automatic state_t next_state(input logic move);
     state_t     after;
     logic [6:0] step;
     logic       straddle;
     logic       exhaust;
+    logic       skip;
+    logic [2:0] dropped;
     step = take_two ? 7'd2 : 7'd1;
     straddle = move && take_two && avail == 7'd1;
 
-    // a chunk is dropped when read to its end, or when a straddle leaves it empty
+    // A straddle into a one-bit chunk empties that chunk too, so both are dropped
+    // at once. Left as the head, it would stall every reader for a cycle.
+    skip = straddle && ring_one[head_next];
+
+    // a chunk is dropped when read to its end, and an empty head without a move
     exhaust = move ? avail <= step : avail == 7'd0 && count != 3'd0;
-    after.head = exhaust ? head_next : head;
-    after.count = count - {2'b0, exhaust};
+    dropped = {1'b0, skip, exhaust && !skip};
+    after.head = skip ? head_skip : exhaust ? head_next : head;
+    after.count = count - dropped;
     after.ptr = ptr;
     after.avail = avail;
-    if (exhaust) begin
+    if (skip) begin
+      after.ptr = '0;
+      after.avail = count >= 3'd3 ? ring_len[head_skip] : 7'd0;
+    end else if (exhaust) begin
       after.ptr = {5'd0, straddle};
       after.avail = count >= 3'd2 ? ring_len[head_next] - {6'd0, straddle} : 7'd0;
     end else if (move) begin
@@ -152,7 +169,7 @@ module rate_match_reader #(
     // an arriving chunk lands at the tail, which is the head when the ring runs empty
     if (fill_valid) begin
       after.count = after.count + 3'd1;
-      if (count == {2'b0, exhaust}) begin
+      if (count == dropped) begin
         after.ptr = '0;
         after.avail = fill_len;
       end
@@ -215,6 +232,7 @@ module rate_match_reader #(
     logic             clk_word;
     logic [CHUNK-1:0] word;
     logic [6:0]       len;
+    logic             one;
 
     clock_gate u_gate_word (
       .clk         (clk),
@@ -227,10 +245,12 @@ module rate_match_reader #(
     always_ff @(posedge clk_word) begin
       word <= fill_data;
       len  <= fill_len;
+      one  <= fill_len == 7'd1;
     end
 
     assign ring_word[k] = word;
     assign ring_len[k] = len;
+    assign ring_one[k] = one;
   end
 
   // output bits, the second from the next chunk when a pair straddles two

@@ -73,45 +73,72 @@ whether the block counts that slot or uses it to realign the port.
 ``python3 tests/model/run.py`` replays every case folder through the model and
 compares the result with re.hex and lim.hex.
 
-========= ===============================================================
-Case      Contents
-========= ===============================================================
-basic     one slot, one subchannel, QPSK, base graph 2, one code block
-coding    11 slots: A = 3,824 and 3,840 on both base graphs, several code
-          blocks on both, every RV, Qm 2 to 8, Zc 7 to 384, two PSCCH
-          symbols, three and four DMRS symbols, then 13 single-block
-          slots on base graph 2 (Zc 8 to 128, K_b 6, 8, 9 and 10) whose
-          lifting sizes take every path of the planner's search, with
-          the MCS rows 2, 3, 5, 7, 8, 12, 14, 21 and 23, which the
-          slots before do not use. POOL_PRB is 1,733 from the first slot
-          with two PSCCH symbols on.
-wide      27 subchannels of 10 PRBs at MCS 27 (31 code blocks, symbol 1
-          spans three), then two subchannels of 25 PRBs with DMRS at
-          symbol 1 beside a 3-symbol, 25-PRB PSCCH and the largest SCI-2
-          (4,794 bits)
-limits    CBR window 3, CR window 4, 8 pool subchannels, the range up to
-          15 and down again, entries below the descriptor, every flag, P above ``P_MAX`` but
-          within the entry, an entry written in two halves around a
-          descriptor, a descriptor right after a table write and right
-          after a slot close, then the power sweep below
-tags      tag wrap, an SCI packet without its TB and a TB without its SCI
-          packet, each dropped as the older head
-reset     ``rst_n`` in a TB (beat 12 of 40), in an SCI packet and in an
-          S-RSSI slot, each followed by a bit-exact TB, with the limit
-          table written only before the first reset, then two resets with
-          the block quiet, after which a TB of 41 beats and one of a
-          single beat, each with its SCI packet, wait at the release and
-          are coded with the reset values of the registers, then a reset
-          with the first RE beat of a two-block slot waiting, followed by
-          a bit-exact TB
-workload  27 subchannels at MCS 27, RV 1 to 3, back to back (full load)
-partial   six slots of one subchannel, QPSK, Zc 96 (partial load, run
-          with ``re_tready`` high one cycle in four)
-idle      no TB, two S-RSSI slots one slot period (552,960 cycles) apart
-origin    POOL_PRB of 137, 2,200 and 4,095 with allocations from
-          subchannels 5, 17 and 26, and a POOL_PRB write between two
-          descriptors that only the second sees
-========= ===============================================================
+========== ===============================================================
+Case       Contents
+========== ===============================================================
+basic      one slot, one subchannel, QPSK, base graph 2, one code block
+coding     11 slots: A = 3,824 and 3,840 on both base graphs, several code
+           blocks on both, every RV, Qm 2 to 8, Zc 7 to 384, two PSCCH
+           symbols, three and four DMRS symbols, then 13 single-block
+           slots on base graph 2 (Zc 8 to 128, K_b 6, 8, 9 and 10) whose
+           lifting sizes take every path of the planner's search, with
+           the MCS rows 2, 3, 5, 7, 8, 12, 14, 21 and 23, which the
+           slots before do not use. POOL_PRB is 1,733 from the first slot
+           with two PSCCH symbols on.
+wide       27 subchannels of 10 PRBs at MCS 27 (31 code blocks, symbol 1
+           spans three), then two subchannels of 25 PRBs with DMRS at
+           symbol 1 beside a 3-symbol, 25-PRB PSCCH and the largest SCI-2
+           (4,794 bits)
+limits     CBR window 3, CR window 4, 8 pool subchannels, the range up to
+           15 and down again, entries below the descriptor, every flag, P above ``P_MAX`` but
+           within the entry, an entry written in two halves around a
+           descriptor, a descriptor right after a table write and right
+           after a slot close, then the power sweep below
+tags       tag wrap, an SCI packet without its TB and a TB without its SCI
+           packet, each dropped as the older head
+reset      ``rst_n`` in a TB (beat 12 of 40), in an SCI packet and in an
+           S-RSSI slot, each followed by a bit-exact TB, with the limit
+           table written only before the first reset, then two resets with
+           the block quiet, after which a TB of 41 beats and one of a
+           single beat, each with its SCI packet, wait at the release and
+           are coded with the reset values of the registers, then a reset
+           with the first RE beat of a two-block slot waiting, followed by
+           a bit-exact TB
+workload   27 subchannels at MCS 27, RV 1 to 3, back to back (full load),
+           then a TB of A = 116,792 at MCS 24 on 14 subchannels and eight
+           slots of 270 PRBs at MCS 20 to 27 with the TB sizes of TS 38.214
+           clause 5.1.3.2. The TB of 116,792 bits leaves a reader at the
+           last bit of a column, so its next refill is a single bit. The
+           case's ``FIGURE re_beats_per_kcycle_min`` rests on these nine
+           slots.
+partial    six slots of one subchannel, QPSK, Zc 96 (partial load, run
+           with ``re_tready`` high one cycle in four)
+idle       no TB, two S-RSSI slots one slot period (552,960 cycles) apart
+origin     POOL_PRB of 137, 2,200 and 4,095 with allocations from
+           subchannels 5, 17 and 26, and a POOL_PRB write between two
+           descriptors that only the second sees
+scramble   one TB of A = 528 at MCS 0, RV 1, on subchannels 15 and 16 with
+           M_SCI2 = 2, so that the first SL-SCH RE is beat 60 and SL-SCH
+           scrambling restarts at c(0) (TS 38.211 clause 8.3.1.1)
+status     POOL_SUBCH 27, CBR window 1, CR window 1 and a table entry
+           for every CBR range, then 12 S-RSSI slots and no TB. The slots
+           are 300 cycles apart and their busy subchannels alternate
+           between 3 to 8 and none, so that every close changes
+           ``CBR_STATUS`` (run with ``+test=cbr_reads``).
+long_block one code block of E = G = 262,400 bits on base graph 2 with
+           Zc 240 (A = 2,368 at MCS 20, RV 2, 21 subchannels of 12 PRBs,
+           M_SCI2 = 64), 21,168 RE beats
+shapes     24 slots, each after an SL_CONFIG write with a random SUBCH_SIZE
+           (10, 12, 15, 20, 25 or 50), pool, PSCCH size and DMRS count,
+           and a random allocation, RV and M_SCI2 at MCS 14 to 27 with the
+           TB size of TS 38.214 clause 5.1.3.2. A shape above code rate
+           0.95 is drawn again.
+short      one subchannel at Qm 2 (MCS 0) or Qm 8 (MCS 24), whose A and
+           M_SCI2 give code blocks of E = 0, Qm or a few Qm in the 13
+           patterns listed in the generator, such as (2, 2, 2), (0, 2, 2),
+           (0, 0, 2) and (0, 8, 8). A slot of two subchannels at MCS 9
+           with A = 3,840 follows every second one.
+========== ===============================================================
 
 The power sweep at the end of the limits case sends 246 one-beat TBs without
 SCI packets, each followed by an SCI packet without a TB with the next tag,
@@ -201,7 +228,11 @@ Results
 
 The figures below come from the runs of 2026-12-22 that each row names
 (signoff 1.6d, each run with its own output folder under build/cov/), on the
-RTL of commit eb8a8ac with the cases, bench and exclusions of this section.
+RTL of commit eb8a8ac with the cases, bench and exclusions of that commit.
+These figures, and the later ones of this section with their own commits
+and dates, are records of those runs. Since then the RE beats of every case
+with a TB have changed with SL-SCH scrambling from c(0) and the bench has
+grown to 17 runs, so none of them describes the current cases.
 
 ==================================== ==========================================
 Check                                Result
@@ -265,9 +296,10 @@ up to 275 that are not a product of a subchannel count of 1 to 27 and a
 they are the search entries for Zc 3 and 4, which only a Z_min of 5 or
 less visits, while A of at least 24 bits gives a Z_min of at least 7.
 
-Among the 45 branches still missed are reset and timing corners that no
-case forces, such as an AHB request still armed across a bridge reset, a
-descriptor in the cycle of a slot close, a CR window of 0 and ``test_mode``.
+Among the 45 branches that the coverage run in the table missed are reset
+and timing corners that no case forces, such as an AHB request still armed
+across a bridge reset, a descriptor in the cycle of a slot close, a CR
+window of 0 and ``test_mode``.
 The encoder's freeze arms (rtl/ldpc_encoder.sv, lines 420 to 680) need
 ``cw_ready`` low while an output waits. The coverage figures above were
 taken while the rate matcher drove ``cw_ready`` high whenever it was
@@ -296,9 +328,9 @@ top-level bench as they were, and gave the same result in 1,184 s.
 None of the four can change an output of the block under any input that
 the top-level bench can apply, for the reasons below. This is analysis
 backed by counts, not a proof. Counters were added at each mutated
-condition in a copy of the RTL, and the twelve runs of design.json were
-repeated on it with 45 more: the cases basic, coding, wide, limits, tags,
-reset, partial, workload and origin, each with ``+stall=1`` at seeds 21 and
+condition in a copy of the RTL, and the twelve runs that design.json then
+held were repeated on it with 45 more: the cases basic, coding, wide,
+limits, tags, reset, partial, workload and origin, each with ``+stall=1`` at seeds 21 and
 22 and with ``+ready_one_in`` of 2, 3 and 9 (seeds 23 to 25). All 57 runs
 passed. The table gives their sums, the cycles in which the mutant's state
 would differ from the design's and those in which that difference would be

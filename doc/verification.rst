@@ -129,10 +129,11 @@ long_block one code block of E = G = 262,400 bits on base graph 2 with
            Zc 240 (A = 2,368 at MCS 20, RV 2, 21 subchannels of 12 PRBs,
            M_SCI2 = 64), 21,168 RE beats
 shapes     24 slots, each after an SL_CONFIG write with a random SUBCH_SIZE
-           (10, 12, 15, 20, 25 or 50), pool, PSCCH size and DMRS count,
-           and a random allocation, RV and M_SCI2 at MCS 14 to 27 with the
-           TB size of TS 38.214 clause 5.1.3.2. A shape above code rate
-           0.95 is drawn again.
+           (10, 12, 15, 20, 25 or 50), the most subchannels up to 27 that
+           fit 275 PRBs, and a random PSCCH size and DMRS count. Each has
+           a random allocation, RV and M_SCI2 at MCS 14 to 27 with the TB
+           size of TS 38.214 clause 5.1.3.2. A shape above code rate 0.95
+           is drawn again.
 short      one subchannel at Qm 2 (MCS 0) or Qm 8 (MCS 24), whose A and
            M_SCI2 give code blocks of E = 0, Qm or a few Qm in the 13
            patterns listed in the generator, such as (2, 2, 2), (0, 2, 2),

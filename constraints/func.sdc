@@ -75,13 +75,21 @@ set_output_delay {*}$fabric -max 1250 $ahb_out
 set_output_delay {*}$fabric -min 0 $ahb_out
 
 # resets
-# rst_n and hresetn are asynchronous. rst_n reaches only the first stage of its
-# reset synchroniser, and hresetn also clears the bridge's address phase flag.
-# Each keeps a bound of its own clock's period and has no hold check.
+# rst_n is asynchronous and reaches only the first stage of its reset
+# synchroniser. It keeps a bound of one clk period and has no hold check.
 set_max_delay 904.2 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
+
+# The fabric releases hresetn in step with hclk, and the bridge's address
+# phase flag takes it without the synchroniser, so it has the AHB budget.
+set_input_delay {*}$fabric -max 1250 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+
+# hresetn may still fall at any time. Into the first stage of its own
+# synchroniser it therefore keeps a bound of one hclk period and has no hold
+# check, and every other path from it is timed in full.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn] -to [get_pins {u_fabric_reset.u_sync.meta$*/D}]
+set_false_path -hold -from [get_ports hresetn] -to [get_pins {u_fabric_reset.u_sync.meta$*/D}]
 
 # crossings between clk and hclk
 set into_core [get_pins {

@@ -46,13 +46,21 @@ set_output_delay {*}$fabric -max 3000 $ahb_out
 set_output_delay {*}$fabric -min 0 $ahb_out
 
 # resets
-# rst_n and hresetn are asynchronous. With the synchronisers bypassed they reach
-# the reset logic of their domain directly, and the tester holds them still while
-# it shifts. Each keeps a bound of the shift period and has no hold check.
+# rst_n is asynchronous. With the synchroniser bypassed it reaches the reset
+# logic of clk directly, and the tester holds it still while it shifts. It
+# keeps a bound of the shift period and has no hold check.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
+
+# The address phase flag takes hresetn on hclk, and with the synchroniser
+# bypassed so does the bridge's reset logic. It has the AHB budget.
+set_input_delay {*}$fabric -max 3000 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+
+# Its own synchroniser still samples it as an asynchronous input. That path
+# alone keeps a bound of the shift period and has no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports hresetn] -to [get_pins {u_fabric_reset.u_sync.meta$*/D}]
+set_false_path -hold -from [get_ports hresetn] -to [get_pins {u_fabric_reset.u_sync.meta$*/D}]
 
 # crossings between clk and hclk
 set into_core [get_pins {

@@ -696,8 +696,14 @@ Timing exceptions
 
 Every exception in constraints/ has its reason above it. They are:
 
-* ``rst_n`` and ``hresetn`` enter only ``reset_sync``. Each keeps a bound of
-  one period of its clock, without a hold check.
+* ``rst_n`` enters only the first stage of its ``reset_sync``, and keeps a
+  bound of one ``clk`` period without a hold check.
+* ``hresetn`` is timed as an ``hclk`` input with the AHB budget, because the
+  fabric releases it in step with ``hclk`` and the bridge's address phase
+  flag (``phase_valid``) takes it without the synchroniser. Its assertion
+  may still come at any time, so the path into the first stage of its own
+  ``reset_sync`` alone keeps a bound of one ``hclk`` period without a hold
+  check. In shift mode the same path keeps a bound of the shift period.
 * The AHB bridge's crossings: the request and acknowledge pass through
   ``sync_2ff``, and the address, write flag, write data, read data and error
   that travel with them are captured only once the synchronised handshake

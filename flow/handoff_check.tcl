@@ -93,6 +93,7 @@ if {abs($area - $width * $height) > 1.0} {
 # Arcs are counted in the model's text, because walking the cell's arcs with
 # get_timing_edges crashed OpenSTA.
 set arcs [dict create]
+set checks [dict create]
 set liberty [open $view/lib/$model_lib.lib]
 set pin ""
 foreach line [split [read $liberty] \n] {
@@ -101,6 +102,8 @@ foreach line [split [read $liberty] \n] {
     dict incr arcs $pin
   } elseif {[regexp {related_pin\s*:\s*"?([^";]+)"?} $line -> related]} {
     dict incr arcs $related
+  } elseif {[regexp {timing_type\s*:\s*"?(setup|hold)_} $line -> kind] && $pin ne ""} {
+    dict set checks $pin $kind 1
   }
 }
 close $liberty
@@ -133,6 +136,22 @@ if {$mode eq "func"} {
   if {[llength $timed]} {
     error "Liberty: [llength $timed] timed ports have no arc in the model: [lrange $timed 0 9]"
   }
+
+  # an input with one check in the model must be untimed for the other
+  set short {}
+  foreach port [get_ports -filter "direction == input" *] {
+    set name [get_name $port]
+    if {![dict exists $checks $name]} continue
+    foreach {kind path_delay} {setup max hold min} {
+      if {![dict exists $checks $name $kind] && [llength [find_timing_paths -from $port -path_delay $path_delay]]} {
+        lappend short "$name $kind"
+      }
+    }
+  }
+  if {[llength $short]} {
+    error "Liberty: [llength $short] checks of timed inputs are missing from the model: [lrange $short 0 9]"
+  }
+
   set file [open $view/reports/timing/model_ports_$corner.txt w]
   puts $file "ports of the model without an arc, none of them timed in the netlist:"
   puts $file [join $unarced \n]

@@ -170,8 +170,8 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Both
-are active low and asynchronous at the pin. Each is synchronised to its own
-clock by two flip-flops, so that assertion and release both reach the
+are active low and may be asserted at any time. Each is synchronised to its
+own clock by two flip-flops, so that assertion and release both reach the
 registers on a clock edge, two edges after the pin changes. Every register
 with a reset takes it synchronously. ``test_mode`` bypasses both
 synchronisers and must be 0 in operation.
@@ -179,8 +179,9 @@ synchronisers and must be 0 in operation.
 ``rst_n`` must stay low for at least eight ``clk`` cycles, so that the reset
 reaches the registers behind two levels of clock gates. ``hresetn`` follows
 the AHB rules of the SoC's fabric. Its release must meet ``hclk`` as a
-synchronous input, because the bridge's address phase register takes it
-directly to catch a transfer in the first cycle after the release.
+synchronous input with the ``ahb_`` input budget, because the bridge's
+address phase register takes it without the synchroniser, to catch a
+transfer in the first cycle after the release.
 
 A core reset alone clears every unit, the registers (to their reset values)
 and the counters, and loses any TB, SCI packet or S-RSSI slot in flight. The
@@ -223,8 +224,8 @@ Port budgets
 
 Every port of the ``tb_``, ``sci_``, ``rssi_``, ``re_`` and ``lim_``
 interfaces is timed on ``clk`` and registered at the pin, so an input
-reaches one flip-flop and an output leaves one. ``ahb_*`` is timed on
-``hclk``. The budgets are the delays that
+reaches one flip-flop and an output leaves one. ``ahb_*`` and ``hresetn``
+are timed on ``hclk``. The budgets are the delays that
 the SoC may spend outside the block:
 
 =================================== ====== ========= ========= =========
@@ -239,14 +240,18 @@ Ports                               Clock  Input     Output    Shift
 ``scan_in[11]``                     hclk   450, 0    -         3000, 0 on
                                                                clk
 ``ahb_*``                           hclk   1250, 0   1250, 0   3000, 0
+``hresetn``                         hclk   1250, 0   -         3000, 0
 =================================== ====== ========= ========= =========
 
 All values are in ps. An input budget pairs with the port's ready or data
 output in the other direction (``tb_tready`` carries the ``tb_`` budget,
 ``re_tready`` the ``re_`` budget and ``lim_ready`` the ``lim_`` budget).
 The board's driver is a BUFx4 of the R threshold on every input and the load
-is 10 fF on every output. ``rst_n`` and ``hresetn`` each keep a bound of one
-period of their own clock without a hold check.
+is 10 fF on every output. ``rst_n`` keeps a bound of one ``clk`` period
+without a hold check. The path from ``hresetn`` into the first stage of its
+own synchroniser keeps a bound of one ``hclk`` period without a hold check,
+and every other path from ``hresetn`` is timed in full. The timing model
+therefore has both a setup and a hold arc from ``hresetn`` to ``hclk``.
 
 A budget counts from the mean arrival of its clock at the block's
 flip-flops, not from the clock pin. An input with a budget of 405 ps may
@@ -272,7 +277,8 @@ Budget              Clock  Input, SS        Output, SS      Input, FF       Outp
 360 (``re_``)       clk    883.1, 444.6     -163.1, -444.6  670.8, 266.6    49.2, -266.6
 450                 hclk   523.0, 61.0      -               493.1, 36.4     -
 (``scan_in[11]``)
-1250 (``ahb_``)     hclk   1323.0, 61.0     1177.0, -61.0   1293.1, 36.4    1206.9, -36.4
+1250 (``ahb_``,     hclk   1323.0, 61.0     1177.0, -61.0   1293.1, 36.4    1206.9, -36.4
+``hresetn``)
 3000 (shift)        clk    3523.1, 444.6    2476.9, -444.6  3310.8, 266.6   2689.2, -266.6
 3000 (shift)        hclk   3073.0, 61.0     2927.0, -61.0   3043.1, 36.4    2956.9, -36.4
 =================== ====== ================ =============== =============== ===============

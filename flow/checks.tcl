@@ -80,7 +80,7 @@ proc check_constrained {} {
   set problems {}
   foreach line [split $log \n] {
     set line [string trim $line]
-    if {$line eq "" || [string match "Warning: There are * unconstrained endpoints." $line]} continue
+    if {$line eq "" || [regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} continue
     set pins [get_pins -quiet $line]
     if {[llength $pins] == 1 && [llength [find_timing_paths -to $pins]]} continue
     set bterm [[ord::get_db_block] findBTerm $line]

@@ -697,7 +697,9 @@ Timing exceptions
 Every exception in constraints/ has its reason above it. They are:
 
 * ``rst_n`` enters only the first stage of its ``reset_sync``, and keeps a
-  bound of one ``clk`` period without a hold check.
+  bound of one ``clk`` period without a hold check. In shift mode the
+  synchroniser is bypassed and the tester holds ``rst_n`` still, so every
+  path from it keeps a bound of the shift period without a hold check.
 * ``hresetn`` is timed as an ``hclk`` input with the AHB budget, because the
   fabric releases it in step with ``hclk`` and the bridge's address phase
   flag (``phase_valid``) takes it without the synchroniser. Its assertion

@@ -178,6 +178,11 @@ signoff: final
 	cat $(BUILD)/signoff/run.log; \
 	exit $$status
 
+# the sign-off bench runs again with three parity rows, on a copy of the RTL
+.PHONY: bench-rows
+bench-rows:
+	scripts/bench_rows.sh 3
+
 # checks
 check-floorplan:
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/2_5_tapcell.odb $(BUILD)/3_2_scan_stitch.odb
@@ -198,6 +203,7 @@ ci:
 	$(MAKE) check-floorplan-faults
 	$(MAKE) check-scan-faults
 	$(MAKE) gating
+	$(MAKE) bench-rows
 	$(MAKE) gating-faults
 	$(MAKE) unit-faults
 	$(MAKE) rtl-equiv-faults

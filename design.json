@@ -86,19 +86,14 @@
       "+case=coding",
       "+case=wide",
       "+case=limits",
-      "+case=tags",
+      "+case=tags +test=cbr_reads",
       "+case=reset",
       "+case=reset +stall=1 +seed=4",
       "+case=coding +stall=1 +seed=2",
       "+case=limits +stall=1 +seed=5",
       "+case=partial +test=ahb_reset +seed=3",
       "+case=workload",
-      "+case=wide +ready_one_in=6 +seed=6",
-      "+case=scramble",
-      "+case=status +test=cbr_reads",
-      "+case=long_block",
-      "+case=shapes",
-      "+case=short"
+      "+case=wide +ready_one_in=6 +seed=6"
     ]
   },
   "spec": "doc/plan.rst",

@@ -307,22 +307,90 @@ def standard_tbs(n_re, mcs):
     return 8 * blocks * -(-(n_info + 24) // (8 * blocks)) - 24
 
 
+def first_sl_sch_re(case):
+    # the shortest SCI-2, so the first SL-SCH RE is beat 60
+    coding = case.slot(mcs=0, num_subch=2, start_subch=15, rv=1, tbs=528, m_sci2=2,
+                       n_id=9382, slot_number=12)
+    assert (coding.seg.bg, coding.seg.zc, coding.seg.c, coding.g) == (2, 72, 1, 4558)
+    assert len(case.block.re_slots[-1][0]) == 1680
+
+
+def long_block(case):
+    case.write(("SL_CONFIG", sl_config(subch_size=12, pscch_prb=12)), ("DMRS_ID", 51978),
+               ("POOL_PRB", 2369))
+
+    # a single code block whose E of 262,400 bits needs 19 bits
+    coding = case.slot(mcs=20, num_subch=21, start_subch=5, rv=2, m_sci2=64, tbs=2368,
+                       n_id=41001, slot_number=6)
+    assert (coding.seg.c, coding.seg.bg, coding.seg.zc, coding.e) == (1, 2, 240, [262400])
+
+
+def short_blocks(case):
+    # E of Qm or 0 (TS 38.212 clause 5.4.2.1), one subchannel, M_SCI2 leaving 1 to 8 REs
+    blocks = [
+        (0, 8016, 1914, (2, 2, 2)),
+        (0, 8016, 1916, (0, 2, 2)),
+        (0, 8016, 1918, (0, 0, 2)),
+        (0, 12000, 1912, (2, 2, 2, 2)),
+        (0, 12000, 1910, (2, 2, 2, 4)),
+        (0, 20016, 1904, (2, 2, 2, 2, 4, 4)),
+        (0, 8016, 1920, (0, 0, 0)),
+        (0, 2000, 1918, (2,)),
+        (0, 2000, 1920, (0,)),
+        (0, 8016, 1912, (2, 2, 4)),
+        (24, 20016, 1916, (0, 8, 8)),
+        (24, 20016, 1912, (8, 8, 16)),
+        (24, 20016, 1918, (0, 0, 8)),
+    ]
+    for index, (mcs, tbs, m_sci2, lengths) in enumerate(blocks):
+        coding = case.slot(mcs=mcs, num_subch=1, start_subch=index % 27, m_sci2=m_sci2, tbs=tbs,
+                           max_rate=math.inf)
+        assert tuple(coding.e) == lengths, (coding.e, lengths)
+        # a slot of many code blocks after every second one
+        if index % 2:
+            case.slot(mcs=9, num_subch=2, start_subch=3, tbs=3840)
+
+
+def slot_shapes(case):
+    rng = case.rng
+    done = 0
+    while done < 24:
+        subch_size = int(rng.choice([10, 12, 15, 20, 25, 50]))
+        pool = min(27, 275 // subch_size)
+        pscch_prb = int(rng.choice([p for p in (10, 12, 15, 20, 25) if p <= subch_size]))
+        case.write(("SL_CONFIG", sl_config(subch_size=subch_size, pool_subch=pool,
+                                           pscch_len=int(rng.integers(2, 4)), pscch_prb=pscch_prb,
+                                           dmrs_count=int(rng.integers(2, 5)))))
+        cfg = case.block.regs.slot_config()
+        num_subch = int(rng.integers(1, pool + 1))
+        mcs = int(rng.integers(14, 28))
+        m_sci2 = 2 * int(rng.integers(20, 600))
+        tbs = standard_tbs(slot.sl_sch_res(cfg, num_subch, m_sci2), mcs)
+        try:
+            case.slot(mcs=mcs, num_subch=num_subch, start_subch=int(rng.integers(0, pool - num_subch + 1)),
+                      rv=int(rng.integers(0, 4)), m_sci2=m_sci2, tbs=tbs)
+        except ValueError:
+            continue
+        done += 1
+
+
+def status_closes(case):
+    case.open_table(cbr_ranges=range(16))
+    case.write(("CBR_CONFIG", cbr_config(-640, 1)), ("CR_CONFIG", 1))
+    case.prime()
+    # idle and busy S-RSSI slots in turn, so that every close moves the CBR range
+    for busy in (3, 0, 4, 0, 5, 0, 6, 0, 7, 0, 8, 0):
+        case.rssi(rssi_values(case.rng, busy, 27))
+        case.wait(300)
+
+
 def basic():
     case = Case("basic", 1)
     case.open_table()
     coding = case.slot(mcs=2, num_subch=1, start_subch=3, m_sci2=120)
     assert (coding.qm, coding.seg.bg, coding.seg.c) == (2, 2, 1)
-    return case
-
-
-def scramble():
-    case = Case("scramble", 11)
-    case.open_table()
-    # the shortest SCI-2, so the first SL-SCH RE is beat 60
-    coding = case.slot(mcs=0, num_subch=2, start_subch=15, rv=1, tbs=528, m_sci2=2, tag=5,
-                       n_id=9382, slot_number=12)
-    assert (coding.seg.bg, coding.seg.zc, coding.seg.c, coding.g) == (2, 72, 1, 4558)
-    assert len(case.block.re_slots[-1][0]) == 1680
+    first_sl_sch_re(case)
+    long_block(case)
     return case
 
 
@@ -370,6 +438,7 @@ def coding():
     assert any(p.seg.c > 1 and p.seg.bg == 1 for p in plans)
     assert any(p.seg.c > 1 and p.seg.bg == 2 for p in plans)
     assert min(p.seg.zc for p in plans) == 7 and max(p.seg.zc for p in plans) == 384
+    short_blocks(case)
     return case
 
 
@@ -520,7 +589,7 @@ def power_sweep(case, pool):
 
 def tags():
     case = Case("tags", 5)
-    case.open_table()
+    status_closes(case)
     case.slot(mcs=3, num_subch=1, start_subch=0, tag=14)
     case.slot(mcs=3, num_subch=1, start_subch=1, tag=15)
     case.slot(mcs=3, num_subch=1, start_subch=2, tag=0)
@@ -616,62 +685,7 @@ def workload():
             m_sci2 += 200
             tbs = standard_tbs(slot.sl_sch_res(cfg, 27, m_sci2), mcs)
         case.slot(mcs=mcs, num_subch=27, rv=mcs % 4, m_sci2=m_sci2, tbs=tbs)
-    return case
-
-
-def shapes():
-    case = Case("shapes", 12)
-    case.open_table()
-    rng = case.rng
-    done = 0
-    while done < 24:
-        subch_size = int(rng.choice([10, 12, 15, 20, 25, 50]))
-        pool = min(27, 275 // subch_size)
-        pscch_prb = int(rng.choice([p for p in (10, 12, 15, 20, 25) if p <= subch_size]))
-        case.write(("SL_CONFIG", sl_config(subch_size=subch_size, pool_subch=pool,
-                                           pscch_len=int(rng.integers(2, 4)), pscch_prb=pscch_prb,
-                                           dmrs_count=int(rng.integers(2, 5)))))
-        cfg = case.block.regs.slot_config()
-        num_subch = int(rng.integers(1, pool + 1))
-        mcs = int(rng.integers(14, 28))
-        m_sci2 = 2 * int(rng.integers(20, 600))
-        tbs = standard_tbs(slot.sl_sch_res(cfg, num_subch, m_sci2), mcs)
-        try:
-            case.slot(mcs=mcs, num_subch=num_subch, start_subch=int(rng.integers(0, pool - num_subch + 1)),
-                      rv=int(rng.integers(0, 4)), m_sci2=m_sci2, tbs=tbs)
-        except ValueError:
-            continue
-        done += 1
-    return case
-
-
-def short():
-    case = Case("short", 13)
-    case.open_table()
-
-    # E of Qm or 0 (TS 38.212 clause 5.4.2.1), one subchannel, M_SCI2 leaving 1 to 8 REs
-    blocks = [
-        (0, 8016, 1914, (2, 2, 2)),
-        (0, 8016, 1916, (0, 2, 2)),
-        (0, 8016, 1918, (0, 0, 2)),
-        (0, 12000, 1912, (2, 2, 2, 2)),
-        (0, 12000, 1910, (2, 2, 2, 4)),
-        (0, 20016, 1904, (2, 2, 2, 2, 4, 4)),
-        (0, 8016, 1920, (0, 0, 0)),
-        (0, 2000, 1918, (2,)),
-        (0, 2000, 1920, (0,)),
-        (0, 8016, 1912, (2, 2, 4)),
-        (24, 20016, 1916, (0, 8, 8)),
-        (24, 20016, 1912, (8, 8, 16)),
-        (24, 20016, 1918, (0, 0, 8)),
-    ]
-    for index, (mcs, tbs, m_sci2, lengths) in enumerate(blocks):
-        coding = case.slot(mcs=mcs, num_subch=1, start_subch=index % 27, m_sci2=m_sci2, tbs=tbs,
-                           max_rate=math.inf)
-        assert tuple(coding.e) == lengths, (coding.e, lengths)
-        # a slot of many code blocks after every second one
-        if index % 2:
-            case.slot(mcs=9, num_subch=2, start_subch=3, tbs=3840)
+    slot_shapes(case)
     return case
 
 
@@ -706,19 +720,6 @@ def origin():
     return case
 
 
-def long_block():
-    case = Case("long_block", 11)
-    case.open_table()
-    case.write(("SL_CONFIG", sl_config(subch_size=12, pscch_prb=12)), ("DMRS_ID", 51978),
-               ("POOL_PRB", 2369))
-
-    # a single code block whose E of 262,400 bits needs 19 bits
-    coding = case.slot(mcs=20, num_subch=21, start_subch=5, rv=2, m_sci2=64, tbs=2368, tag=4,
-                       n_id=41001, slot_number=6)
-    assert (coding.seg.c, coding.seg.bg, coding.seg.zc, coding.e) == (1, 2, 240, [262400])
-    return case
-
-
 def idle():
     case = Case("idle", 9)
     case.open_table()
@@ -731,22 +732,9 @@ def idle():
     return case
 
 
-def status():
-    case = Case("status", 10)
-    case.open_table(cbr_ranges=range(16))
-    case.write(("CBR_CONFIG", cbr_config(-640, 1)), ("CR_CONFIG", 1))
-    case.prime()
-    # idle and busy S-RSSI slots in turn, so that every close moves the CBR range
-    for busy in (3, 0, 4, 0, 5, 0, 6, 0, 7, 0, 8, 0):
-        case.rssi(rssi_values(case.rng, busy, 27))
-        case.wait(300)
-    return case
-
-
 CASES = {"basic": basic, "coding": coding, "wide": wide, "limits": limits, "tags": tags,
          "reset": reset, "workload": workload, "partial": partial, "idle": idle,
-         "origin": origin, "status": status, "scramble": scramble,
-         "long_block": long_block, "shapes": shapes, "short": short}
+         "origin": origin}
 
 
 def main():

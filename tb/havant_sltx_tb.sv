@@ -1,15 +1,13 @@
 `timescale 1ns / 1ps
 
-module havant_sltx_tb #(
-  parameter int PARITY_ROWS = 1
-);
+module havant_sltx_tb;
 
   localparam int MAX_REGS  = 4096;
   localparam int MAX_STEPS = 4096;
   localparam int MAX_TB    = 65536;
   localparam int MAX_SCI   = 32768;
   localparam int MAX_RSSI  = 16384;
-  localparam int MAX_RE    = 262144;
+  localparam int MAX_RE    = 1048576;
   localparam int MAX_LIM   = 4096;
 
   localparam int OKAY    = 0;
@@ -104,9 +102,7 @@ module havant_sltx_tb #(
   // one slave on the bus, so HREADY is its own HREADYOUT
   assign ahb_hready = ahb_hreadyout;
 
-  havant_sltx #(
-    .PARITY_ROWS (PARITY_ROWS)
-  ) dut (
+  havant_sltx dut (
     .tb_tdata      (tb_tdata),
     .tb_tkeep      (tb_tkeep),
     .tb_tuser      (tb_tuser),

@@ -76,15 +76,28 @@ compares the result with re.hex and lim.hex.
 ========== ===============================================================
 Case       Contents
 ========== ===============================================================
-basic      one slot, one subchannel, QPSK, base graph 2, one code block
+basic      one slot, one subchannel, QPSK, base graph 2, one code block.
+           Then a TB of A = 528 at MCS 0, RV 1, on subchannels 15 and 16
+           with M_SCI2 = 2, so that the first SL-SCH RE is beat 60 of its
+           slot and SL-SCH scrambling restarts at c(0) (TS 38.211 clause
+           8.3.1.1). Last, with SUBCH_SIZE 12, a 12-PRB PSCCH and
+           POOL_PRB 2,369, one code block of E = G = 262,400 bits on base
+           graph 2 with Zc 240 (A = 2,368 at MCS 20, RV 2, 21 subchannels,
+           M_SCI2 = 64), 21,168 RE beats.
 coding     11 slots: A = 3,824 and 3,840 on both base graphs, several code
            blocks on both, every RV, Qm 2 to 8, Zc 7 to 384, two PSCCH
            symbols, three and four DMRS symbols, then 13 single-block
            slots on base graph 2 (Zc 8 to 128, K_b 6, 8, 9 and 10) whose
            lifting sizes take every path of the planner's search, with
            the MCS rows 2, 3, 5, 7, 8, 12, 14, 21 and 23, which the
-           slots before do not use. POOL_PRB is 1,733 from the first slot
-           with two PSCCH symbols on.
+           slots before do not use. Then 13 slots of one subchannel of
+           10 PRBs at Qm 2 (MCS 0) or Qm 8 (MCS 24), whose A and M_SCI2
+           give code blocks of E = 0, Qm or a few Qm in the 13 patterns
+           listed in the generator, such as (2, 2, 2), (0, 2, 2), (0, 0, 2)
+           and (0, 8, 8) (TS 38.212 clause 5.4.2.1). A slot of two
+           subchannels at MCS 9 with A = 3,840 follows every second one.
+           POOL_PRB is 1,733 from the first slot with two PSCCH symbols
+           on.
 wide       27 subchannels of 10 PRBs at MCS 27 (31 code blocks, symbol 1
            spans three), then two subchannels of 25 PRBs with DMRS at
            symbol 1 beside a 3-symbol, 25-PRB PSCCH and the largest SCI-2
@@ -94,8 +107,13 @@ limits     CBR window 3, CR window 4, 8 pool subchannels, the range up to
            within the entry, an entry written in two halves around a
            descriptor, a descriptor right after a table write and right
            after a slot close, then the power sweep below
-tags       tag wrap, an SCI packet without its TB and a TB without its SCI
-           packet, each dropped as the older head
+tags       POOL_SUBCH 27, CBR window 1, CR window 1 and a table entry
+           for every CBR range, then 12 S-RSSI slots before any TB. The
+           slots are 300 cycles apart and their busy subchannels alternate
+           between 3 to 8 and none, so that every close changes
+           ``CBR_STATUS`` (run with ``+test=cbr_reads``). Then tag wrap,
+           an SCI packet without its TB and a TB without its SCI packet,
+           each dropped as the older head.
 reset      ``rst_n`` in a TB (beat 12 of 40), in an SCI packet and in an
            S-RSSI slot, each followed by a bit-exact TB, with the limit
            table written only before the first reset, then two resets with
@@ -108,37 +126,20 @@ workload   27 subchannels at MCS 27, RV 1 to 3, back to back (full load),
            then a TB of A = 116,792 at MCS 24 on 14 subchannels and eight
            slots of 270 PRBs at MCS 20 to 27 with the TB sizes of TS 38.214
            clause 5.1.3.2. The TB of 116,792 bits leaves a reader at the
-           last bit of a column, so its next refill is a single bit. The
-           case's ``FIGURE re_beats_per_kcycle_min`` rests on these nine
-           slots.
+           last bit of a column, so its next refill is a single bit. Then
+           24 slots, each after an SL_CONFIG write with a random SUBCH_SIZE
+           (10, 12, 15, 20, 25 or 50), the most subchannels up to 27 that
+           fit 275 PRBs, and a random PSCCH size and DMRS count. Each has
+           a random allocation, RV and M_SCI2 at MCS 14 to 27 with the TB
+           size of TS 38.214 clause 5.1.3.2. A shape above code rate 0.95
+           is drawn again. The case's ``FIGURE re_beats_per_kcycle_min``
+           is the slowest of all its slots, the random shapes included.
 partial    six slots of one subchannel, QPSK, Zc 96 (partial load, run
            with ``re_tready`` high one cycle in four)
 idle       no TB, two S-RSSI slots one slot period (552,960 cycles) apart
 origin     POOL_PRB of 137, 2,200 and 4,095 with allocations from
            subchannels 5, 17 and 26, and a POOL_PRB write between two
            descriptors that only the second sees
-scramble   one TB of A = 528 at MCS 0, RV 1, on subchannels 15 and 16 with
-           M_SCI2 = 2, so that the first SL-SCH RE is beat 60 and SL-SCH
-           scrambling restarts at c(0) (TS 38.211 clause 8.3.1.1)
-status     POOL_SUBCH 27, CBR window 1, CR window 1 and a table entry
-           for every CBR range, then 12 S-RSSI slots and no TB. The slots
-           are 300 cycles apart and their busy subchannels alternate
-           between 3 to 8 and none, so that every close changes
-           ``CBR_STATUS`` (run with ``+test=cbr_reads``).
-long_block one code block of E = G = 262,400 bits on base graph 2 with
-           Zc 240 (A = 2,368 at MCS 20, RV 2, 21 subchannels of 12 PRBs,
-           M_SCI2 = 64), 21,168 RE beats
-shapes     24 slots, each after an SL_CONFIG write with a random SUBCH_SIZE
-           (10, 12, 15, 20, 25 or 50), the most subchannels up to 27 that
-           fit 275 PRBs, and a random PSCCH size and DMRS count. Each has
-           a random allocation, RV and M_SCI2 at MCS 14 to 27 with the TB
-           size of TS 38.214 clause 5.1.3.2. A shape above code rate 0.95
-           is drawn again.
-short      one subchannel at Qm 2 (MCS 0) or Qm 8 (MCS 24), whose A and
-           M_SCI2 give code blocks of E = 0, Qm or a few Qm in the 13
-           patterns listed in the generator, such as (2, 2, 2), (0, 2, 2),
-           (0, 0, 2) and (0, 8, 8). A slot of two subchannels at MCS 9
-           with A = 3,840 follows every second one.
 ========== ===============================================================
 
 The power sweep at the end of the limits case sends 246 one-beat TBs without
@@ -232,8 +233,9 @@ The figures below come from the runs of 2026-12-22 that each row names
 RTL of commit eb8a8ac with the cases, bench and exclusions of that commit.
 These figures, and the later ones of this section with their own commits
 and dates, are records of those runs. Since then the RE beats of every case
-with a TB have changed with SL-SCH scrambling from c(0) and the bench has
-grown to 17 runs, so none of them describes the current cases.
+with a TB have changed with SL-SCH scrambling from c(0), and the cases
+basic, coding, tags and workload have grown, so none of them describes the
+current cases.
 
 ==================================== ==========================================
 Check                                Result

@@ -574,15 +574,16 @@ Changes after the freeze, each with its reason:
      - A run at the ports found every SL-SCH RE scrambled with c(M_SCI2 + j)
        for SL-SCH bit j, where TS 38.211 clause 8.3.1.1 gives c(j); the
        reference model made the same reading
-     - bench case ``scramble`` (RE beat 60, the first SL-SCH RE) and every
-       other case with a TB, symbol builder unit bench
+     - bench case ``basic`` (its second TB, whose first SL-SCH RE is beat 60
+       of its slot) and every other case with a TB, symbol builder unit
+       bench
    * - ``limiter_slot_path``: the CBR range of a close is held in a register
        and written to ``status_cbr_range`` with the busy count and the CR, at
        the end of the CR division
      - A run at the ports read ``CBR_STATUS`` with the new CBR range and the
        busy count of the close before for 20 to 45 cycles after each slot
        close
-     - bench run ``case=status +test=cbr_reads``
+     - bench run ``case=tags +test=cbr_reads``
    * - ``sci_ingress``, ``limiter_slot_path``: ``sci_tready`` and
        ``rssi_tready`` are gated with the synchronised reset, as
        ``tb_tready`` is
@@ -597,7 +598,8 @@ Changes after the freeze, each with its reason:
      - A code block's E of 2^18 bits or more was taken modulo 2^18, so one
        block of E = 262,400 left as E = 256 interleaved over 32 rows (TS
        38.212 clause 5.4.2.1)
-     - bench case ``long_block`` at ``PARITY_ROWS`` 1 and 3
+     - bench case ``basic`` (its third TB), also under ``make bench-rows``
+       at ``PARITY_ROWS`` 3
    * - ``rate_match_reader``: a symbol pair that straddles into a one-bit
        chunk drops both chunks in the same step, from a length-one flag
        kept with each ring word
@@ -605,9 +607,10 @@ Changes after the freeze, each with its reason:
        thousand cycles) when a straddling pair emptied a one-bit chunk and
        left it at the head with chunks behind it. Above Zc 32 a refill at
        the last bit of a column returns one bit.
-     - bench cases ``workload`` (A = 116,792 at MCS 24 over 14
-       subchannels, 270-PRB slots at MCS 20 to 27) and ``shapes``,
-       ``FIGURE re_beats_per_kcycle_min`` 1000 at ``PARITY_ROWS`` 1 and 3
+     - bench case ``workload`` (A = 116,792 at MCS 24 over 14 subchannels,
+       270-PRB slots at MCS 20 to 27, 24 random slot shapes), ``FIGURE
+       re_beats_per_kcycle_min`` 1000 at ``PARITY_ROWS`` 1 and 3 (``make
+       bench-rows``)
    * - ``rate_matcher``, ``rate_match_reader``: a code block left with no
        symbol ends in a cycle of its own once its coded slot is written,
        the move waits on a registered ``move_ok``, and the readers start at
@@ -615,7 +618,8 @@ Changes after the freeze, each with its reason:
      - Code blocks of E = 0 or E = Qm (TS 38.212 clause 5.4.2.1) hung the
        block. One subchannel at MCS 0 with A = 8,016 and M_SCI2 = 1,914
        (E = 2, 2 and 2) stopped after RE beat 779 of 840.
-     - bench case ``short`` at ``PARITY_ROWS`` 1 and 3
+     - bench case ``coding`` (its last 19 TBs), also under ``make
+       bench-rows`` at ``PARITY_ROWS`` 3
 
 
 Size

@@ -113,7 +113,7 @@ tags       POOL_SUBCH 27, CBR window 1, CR window 1 and a table entry
            between 3 to 8 and none, so that every close changes
            ``CBR_STATUS`` (run with ``+test=cbr_reads``). Then tag wrap,
            an SCI packet without its TB and a TB without its SCI packet,
-           each dropped as the older head.
+           each dropped as the head with the older tag.
 reset      ``rst_n`` in a TB (beat 12 of 40), in an SCI packet and in an
            S-RSSI slot, each followed by a bit-exact TB, with the limit
            table written only before the first reset, then two resets with
@@ -144,7 +144,7 @@ origin     POOL_PRB of 137, 2,200 and 4,095 with allocations from
 
 The power sweep at the end of the limits case sends 246 one-beat TBs without
 SCI packets, each followed by an SCI packet without a TB with the next tag,
-so every TB and every SCI packet but the last is dropped as the older head
+so every TB and every SCI packet but the last is dropped by its older tag
 and only the limits words leave. Between groups of TBs, SUBCH_SIZE takes 36
 values from 1 to 127 so that the descriptor counts of 1 to 27 make every
 M_RB up to 275 that such a product can make. Each group has its own alpha
@@ -197,7 +197,7 @@ those are the tail of the packet that the reset cut, which the block must
 drop, so a beat lost in those cycles changes no output. Kind 9 offers beats
 that must be kept. Kinds 6 to 9 wait for the expected outputs before the
 reset, so only kind 10 resets the block while an RE beat is due.
-``tb_tready`` and ``rssi_tready`` stay low for about 260 cycles after the
+``tb_tready`` and ``rssi_tready`` stay low for up to 274 cycles after the
 release, so of the three ports only ``sci_`` can take a beat in the first
 cycles. The ``rssi_`` port drops beats up to its first ``rssi_tlast`` after
 every reset, and kind 8 already offers beats to it from the release.

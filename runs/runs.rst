@@ -58,6 +58,9 @@ F10   global rt. -106.5       -10.29       +10.0     0        not run   n/a     
 F10d  clock tree -193.6       -31.80       +3.0      n/a      n/a       n/a        f10_fine_gates.rst
 F10d  global rt. -121.1       -20.11       +10.0     0        not run   n/a        f10_fine_gates.rst
 F10d  final      -38.9        -0.04        +4.8      0        0, pass   16,789     f10_fine_gates.rst
+F11   placement  -78.9        -0.75        +27.1     n/a      n/a       15,270     f11_function_mends.rst
+F11   clock tree -151.3       -14.39       +7.9      n/a      n/a       16,760     f11_function_mends.rst
+F11   global rt. -145.7       -9.62        +10.0     0        not run   16,808     f11_function_mends.rst
 ===== ========== ============ ============ ========= ======== ========= ========== ==========================
 
 The final rows' timing is the sign-off command's, with extracted

@@ -1,0 +1,91 @@
+Run F11: function and reset mends, laid out from synthesis
+==========================================================
+
+Run F11 is the flow of commit 1aef57a at twelve threads, from synthesis to
+sign-off in an empty build folder. Its RTL mends six defects that a run at
+the ports found against TS 38.211, TS 38.212 and the specification, and its
+constraints time ``hresetn`` as an ``hclk`` input. The changes reach the
+rate matcher's set-up divider and readers, the symbol builder, the limiter
+and two ready ports, which no threshold swap or metal change on run F9's
+layout can give, so the block was laid out again and no ECO was made.
+Later commits change the bench, its cases, documents and the sign-off
+configuration, none of which is an input of a flow stage.
+
+================================== =========================================
+Defect                             Mend
+================================== =========================================
+SL-SCH scrambled with c(M_SCI2 +   the symbol builder no longer steps the
+j), where TS 38.211 clause         data sequence M_SCI2 bits on before the
+8.3.1.1 gives c(j)                 slot; model and plan read the same
+RE port idle for a cycle when a    the reader drops a one-bit chunk with the
+straddling pair emptied a one-bit  pair that empties it, from a flag kept
+chunk (999 beats a thousand        with each ring word
+cycles)
+CBR_STATUS showed a new range with range, busy count and CR are written in
+the busy count of the close before one cycle at the end of the CR division
+E of 2^18 bits or more taken       E reaches the set-up divider with 19 bits,
+modulo 2^18                        and its long divisions take 19 steps
+code blocks of E = 0 or Qm hung    such a code block ends in a cycle of its
+the block                          own, and the readers start at the first
+                                   block with bits
+``sci_tready`` and ``rssi_tready`` both gated with the synchronised reset,
+high on the edge at which their    as ``tb_tready`` is
+logic resets
+``hresetn`` timed only under an    input delay of the ``ahb_`` budget on
+asynchronous bound, although the   ``hclk`` with setup and hold, the bound
+bridge takes it on ``hclk``        kept only into its own synchroniser
+================================== =========================================
+
+Each bench test was seen to fail with its own mend taken out of the RTL and
+every other mend in place (Verilator, ``PARITY_ROWS`` 1, bench and cases of
+commit 024d0f2):
+
+=============================== ==========================================
+Mend taken out                  Run and result
+=============================== ==========================================
+E of 19 bits                    ``case=basic``: RE beat 2592 wrong, the
+                                first SL-SCH RE of the E = 262,400 block
+one-bit chunk                   ``case=workload``: bench passes, lowest
+                                slot 999 beats a thousand cycles, which
+                                fails the sign-off goal and ``make
+                                bench-rows``
+E = 0 or Qm                     ``case=coding``: time-out after RE beat
+                                32,195 of 52,416
+status write                    ``case=tags +test=cbr_reads``: CBR_STATUS
+                                after S-RSSI slot 2 read 00000000,
+                                00000001, 00000301
+ready gating                    ``case=reset``: a tready high at edge 3 of
+                                ``rst_n`` low (``rssi_tready``)
+scrambling                      every case with a TB (``case=basic`` at
+                                its first SL-SCH RE)
+=============================== ==========================================
+
+All twelve runs pass at ``PARITY_ROWS`` 1 (sign-off ``bench``) and 3
+(``make bench-rows``), with 1000 beats a thousand cycles in every slot.
+
+Flow
+----
+
+============ ========= =====================================================
+Stage        Time (s)  Result
+============ ========= =====================================================
+synthesis    396       98,764 cells, 13,818 um2 without macros
+floorplan              51.03% of the core at the floorplan (target 48%
+                       within 3 points: open row floorplan_utilisation)
+placement    508, 200  setup -78.9 ps, TNS -0.75 ns, 14 endpoints (the
+                       sci1 and sci2 stream windows of the symbol builder),
+                       hold +27.1 ps
+clock tree   2,262     setup -151.3 ps, TNS -14.4 ns, 697 endpoints, hold
+                       +7.9 ps; mean insertion 554.0 ps, 14 of 656 port
+                       registers over 45.2 ps (worst +67.6 ps), 20 clock
+                       pins over 60 ps at TT (estimate)
+global route 893       69 enable pins bypassed; no overflow (M2 52.3%),
+                       setup -145.7 ps, TNS -9.6 ns, 799 endpoints, hold
+                       +10.0 ps
+============ ========= =====================================================
+
+The worst path at global route runs from the reset synchroniser's output
+register ``u_core_reset.u_sync.q`` (clock 617.5 ps) through 13 cells to the
+enable of ``u_symbol_builder.u_clock_gate`` (clock 146.1 ps). The register
+drives ``tb_tready``, ``sci_tready`` and ``rssi_tready``, so it is a port
+register and cannot be led out of the port window.

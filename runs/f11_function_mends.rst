@@ -82,7 +82,25 @@ clock tree   2,262     setup -151.3 ps, TNS -14.4 ns, 697 endpoints, hold
 global route 893       69 enable pins bypassed; no overflow (M2 52.3%),
                        setup -145.7 ps, TNS -9.6 ns, 799 endpoints, hold
                        +10.0 ps
+detail route 8,570     0 markers after seven passes (34,449, 4,272, 2,878,
+                       81, 3, 3, 0), 797,777 um, 1,227,694 vias, peak
+                       41.7 GB
+repair       1,346     routed: setup -99.5 ps (85 endpoints), hold at FF
+                       -4.3 ps; repaired: setup -30.2 ps (1 endpoint), hold
+                       +3.1 ps in both modes, no slew miss; 237 swaps (119 R
+                       to L, 78 L to R, 39 L to SL, 1 R to SL), every routed
+                       net keeps its wire
+final        1,255     setup -30.2 ps (1 endpoint), hold +0.8 ps, 109,857
+                       cells; mean insertion 528.2 ps, 14 of 656 port
+                       registers over 45.2 ps (worst +75.2 ps), 14 clock
+                       pins over 60 ps at TT (worst 129.1 ps)
 ============ ========= =====================================================
+
+.. image:: f11_clocks.png
+   :width: 480
+
+.. image:: f11_final.png
+   :width: 480
 
 The worst path at global route runs from the reset synchroniser's output
 register ``u_core_reset.u_sync.q`` (clock 617.5 ps) through 13 cells to the

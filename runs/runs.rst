@@ -61,6 +61,7 @@ F10d  final      -38.9        -0.04        +4.8      0        0, pass   16,789  
 F11   placement  -78.9        -0.75        +27.1     n/a      n/a       15,270     f11_function_mends.rst
 F11   clock tree -151.3       -14.39       +7.9      n/a      n/a       16,760     f11_function_mends.rst
 F11   global rt. -145.7       -9.62        +10.0     0        not run   16,808     f11_function_mends.rst
+F11   eco repair -30.2        -0.03        +3.1      n/a      n/a       16,808     f11_function_mends.rst
 ===== ========== ============ ============ ========= ======== ========= ========== ==========================
 
 The final rows' timing is the sign-off command's, with extracted

@@ -107,3 +107,36 @@ register ``u_core_reset.u_sync.q`` (clock 617.5 ps) through 13 cells to the
 enable of ``u_symbol_builder.u_clock_gate`` (clock 146.1 ps). The register
 drives ``tb_tready``, ``sci_tready`` and ``rssi_tready``, so it is a port
 register and cannot be led out of the port window.
+
+Sign-off
+--------
+
+``make signoff`` on F11's build, as far as it had run when the session
+ended (the sign-off command 1.6d and the project's scripts):
+
+::
+
+   PASS  equiv        6 of 6 items passed, 596 s
+   PASS  lvs          7 of 7 items passed, 1033 s
+   PASS  bench        16 of 16 items passed, 1070 s
+   PASS  electrical   13 of 13 items passed, 1808 s
+   FAIL  slack        33 of 36 items passed, 1829 s
+     fail setup/func/SS: -0.030171 ns (at least 0), u_core_reset.u_sync.q$_DFF_P_/QN to u_symbol_builder.u_clock_gate.u_icg/ENA; 1 of 41042 endpoints miss
+     fail hold/func/FF: -0.005973 ns (at least 0), tb_tvalid to u_tb_ingress.tready_q$_SDFF_PN0_/D; 8 of 40935 endpoints miss
+     fail hold/shift/FF: -0.005973 ns (at least 0), tb_tvalid to u_tb_ingress.tready_q$_SDFF_PN0_/D; 8 of 41036 endpoints miss
+   PASS  corners      11 of 11 items passed, 1831 s
+
+Lock, size, structure, placement, design, crossings, coverage and grid
+passed as well, and the scan shift and four-state simulations passed. The
+clocks, drc and remaining checks, ``make rtl-equiv`` on the final netlist
+and ``make power`` had not reported, so they are not figures of this run.
+
+The setup miss is the reset synchroniser's output register, which reaches
+every unit gate's enable and also drives ``tb_tready``, ``sci_tready`` and
+``rssi_tready``. As a port register it is not led, and at global route its
+clock arrived 63 ps after the mean. The hold misses are input paths from
+``tb_tvalid``: the repair stage read at least +3.1 ps at FF, and its port
+reference differs from sign-off's there (runs/f9_port_reference.rst), so
+its 8 ps margin did not cover them. Not done: a repair of either miss on
+the routed database, and the hand-off views of F11 (doc/integration.rst
+keeps run F9b's figures, marked as such).

@@ -126,7 +126,8 @@ ended (the sign-off command 1.6d and the project's scripts):
      fail hold/shift/FF: -0.005973 ns (at least 0), tb_tvalid to u_tb_ingress.tready_q$_SDFF_PN0_/D; 8 of 41036 endpoints miss
    PASS  corners      11 of 11 items passed, 1831 s
 
-Lock, size, structure, placement, design, crossings, coverage and grid
+Lock, size, structure, placement, design, crossings, coverage, grid and
+macros
 passed as well, and the scan shift and four-state simulations passed. The
 clocks, drc and remaining checks, ``make rtl-equiv`` on the final netlist
 and ``make power`` had not reported, so they are not figures of this run.

@@ -127,8 +127,7 @@ ended (the sign-off command 1.6d and the project's scripts):
    PASS  corners      11 of 11 items passed, 1831 s
 
 Lock, size, structure, placement, design, crossings, coverage, grid and
-macros
-passed as well, and the scan shift and four-state simulations passed. The
+macros passed as well, and the scan shift and four-state simulations passed. The
 clocks, drc and remaining checks, ``make rtl-equiv`` on the final netlist
 and ``make power`` had not reported, so they are not figures of this run.
 

@@ -7,6 +7,7 @@ import odb
 
 config_path = "flow/config.mk"
 limits_path = "signoff/havant_sltx.limits.toml"
+pending_path = "signoff/pending"
 floorplan_path = sys.argv[1] if len(sys.argv) > 1 else "build/flow/2_5_tapcell.odb"
 placed_path = sys.argv[2] if len(sys.argv) > 2 else "build/flow/3_2_scan_stitch.odb"
 
@@ -18,14 +19,14 @@ for line in open(config_path):
 limits = tomllib.load(open(limits_path, "rb"))
 
 # a miss listed in signoff/pending under its key is reported open, not failed
-pending_keys = {line.split()[0] for line in open("signoff/pending") if line.strip()}
+pending_keys = {line.split()[0] for line in open(pending_path) if line.strip()}
 failures = []
 opened = []
 
 
 def check(ok, message, key=None):
     if not ok and key in pending_keys:
-        print(f"OPEN  {message} (signoff/pending: {key})")
+        print(f"OPEN  {message} ({pending_path}: {key})")
         opened.append(message)
         return
     print(("pass  " if ok else "FAIL  ") + message)

@@ -62,10 +62,12 @@ F11   placement  -78.9        -0.75        +27.1     n/a      n/a       15,270  
 F11   clock tree -151.3       -14.39       +7.9      n/a      n/a       16,760     f11_function_mends.rst
 F11   global rt. -145.7       -9.62        +10.0     0        not run   16,808     f11_function_mends.rst
 F11   eco repair -30.2        -0.03        +3.1      n/a      n/a       16,808     f11_function_mends.rst
+F11   final      -30.2        -0.03        -6.0      0        not run   16,808     f11_function_mends.rst
 ===== ========== ============ ============ ========= ======== ========= ========== ==========================
 
 The final rows' timing is the sign-off command's, with extracted
-parasitics. E1's is the repair stage's own before the detailed route, with
+parasitics. F11's sign-off had not reached its drc check when the session
+ended. E1's is the repair stage's own before the detailed route, with
 extracted parasitics on the nets that it left alone. F1's DRC column counts the router's markers, since no GDS was
 written for the deck. F2's deck run passed. Run G1 (g1_gate_level.rst) is the sign-off tool's gate-level simulation of
 the P5 netlists, 24 of 24 items passing.

@@ -132,12 +132,22 @@ route: grt
 	$(call stage,5_2_route,$(STAMPS)/5_1_grt flow/detail_route.tcl,FILL_CELLS $(PLACE_SETTINGS), \
 	  $(OPENROAD) flow/detail_route.tcl,$(BUILD)/5_2_route.odb)
 
-# repair on the routed layout's extracted parasitics, in both modes, by
-# threshold flavour alone
-ECO_SETTINGS := ECO_VT ECO_LEFS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SLEW_LIMIT_PS ECO_SLEW_MARGIN_PCT
-eco: route libs
-	$(call stage,5_3_eco,$(STAMPS)/5_2_route flow/extract.tcl flow/eco.tcl flow/eco_apply.py flow/grt_layers.tcl flow/scan_free.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS) GRT_LAYER_ADJUST $(PLACE_SETTINGS), \
+# clock ECO on the routed database (flow/clock_eco.tcl): idle lead buffers
+# out, late port registers onto a branch of their own; only the nets whose
+# pins changed are routed again
+CLOCK_ECO_SETTINGS := ECO_PORT_TARGET_PS ECO_PORT_BUFFER ECO_PORT_LEVELS ECO_PORT_CLUSTER_UM
+.PHONY: clock-eco
+clock-eco: route libs
+	$(call stage,5_2_clock_eco,$(STAMPS)/5_2_route flow/extract.tcl flow/clock_eco.tcl flow/clock_query.tcl flow/checks.tcl flow/grt_layers.tcl $(SDC_FUNC),$(CLOCK_ECO_SETTINGS) FILL_CELLS GRT_LAYER_ADJUST $(PLACE_SETTINGS), \
 	  EXTRACT_STAGE=5_2_route $(OPENROAD) flow/extract.tcl && \
+	  $(OPENROAD) flow/clock_eco.tcl,$(BUILD)/5_2_clock_eco.odb)
+
+# repair on the routed layout's extracted parasitics, in both modes, by
+# threshold flavour alone, from ECO_SOURCE (flow/config.mk)
+ECO_SETTINGS := ECO_VT ECO_LEFS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SLEW_LIMIT_PS ECO_SLEW_MARGIN_PCT ECO_SOURCE
+eco: $(if $(filter 5_2_clock_eco,$(ECO_SOURCE)),clock-eco,route) libs
+	$(call stage,5_3_eco,$(STAMPS)/$(ECO_SOURCE) flow/extract.tcl flow/eco.tcl flow/eco_apply.py flow/grt_layers.tcl flow/scan_free.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS) GRT_LAYER_ADJUST $(PLACE_SETTINGS), \
+	  EXTRACT_STAGE=$(ECO_SOURCE) $(OPENROAD) flow/extract.tcl && \
 	  SS_LIBS="$(SS_LIBS) $(ECO_SS_LIBS)" FF_LIBS="$(FF_LIBS) $(ECO_FF_LIBS)" $(OPENROAD) flow/eco.tcl && \
 	  $(OPENROAD_PYTHON) flow/eco_apply.py,$(BUILD)/5_3_eco.odb)
 

@@ -139,6 +139,19 @@ GRT_BYPASS_BUFFER := BUFx6f_ASAP7_75t_$(VT)
 # pin access and sends long wires to M5 to M7 (flow/grt_layers.tcl).
 GRT_LAYER_ADJUST := M2 0.55 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 
+# clock ECO on the routed database (flow/clock_eco.tcl). Port registers
+# later than ECO_PORT_TARGET_PS after the mean, each on a lead buffer, get a
+# branch of ECO_PORT_BUFFER cells from the net ECO_PORT_LEVELS buffers above
+# their lead's trunk, one leaf buffer for each cluster of registers
+# ECO_PORT_CLUSTER_UM across. Sign-off's bar is 45.2 ps.
+ECO_PORT_TARGET_PS := 35
+ECO_PORT_BUFFER := BUFx16f_ASAP7_75t_$(VT)
+ECO_PORT_LEVELS := 2
+ECO_PORT_CLUSTER_UM := 30
+# the database that the flavour repair starts from: 5_2_route, or
+# 5_2_clock_eco after the clock ECO
+ECO_SOURCE := 5_2_clock_eco
+
 # post-route repair, by threshold flavour alone (flow/eco.tcl): the flavours
 # share one layout abstract, so a swap leaves placement and routing as they
 # are. ECO_VT is the flavour beyond VT_LIST that the repair may take.

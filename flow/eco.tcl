@@ -13,7 +13,7 @@ set_mode func
 set ::env(CORNERS) "ss ff"
 source flow/read_libs.tcl
 source flow/checks.tcl
-read_db $::env(BUILD)/5_2_route.odb
+read_db $::env(BUILD)/$::env(ECO_SOURCE).odb
 foreach lef $::env(ECO_LEFS) {
   read_lef $lef
 }
@@ -63,7 +63,7 @@ proc figures {stage} {
 }
 
 foreach scene {ss ff ss_shift ff_shift} {
-  read_spef -corner $scene $::env(BUILD)/objects/5_2_route.spef
+  read_spef -corner $scene $::env(BUILD)/objects/$::env(ECO_SOURCE).spef
 }
 figures routed
 

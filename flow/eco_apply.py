@@ -10,7 +10,7 @@ import odb
 
 build = os.environ["BUILD"]
 db = odb.dbDatabase.create()
-odb.read_db(db, f"{build}/5_2_route.odb")
+odb.read_db(db, f"{build}/{os.environ['ECO_SOURCE']}.odb")
 for lef in os.environ["ECO_LEFS"].split():
     odb.read_lef(db, lef)
 block = db.getChip().getBlock()

@@ -127,9 +127,35 @@ ended (the sign-off command 1.6d and the project's scripts):
    PASS  corners      11 of 11 items passed, 1831 s
 
 Lock, size, structure, placement, design, crossings, coverage, grid and
-macros passed as well, and the scan shift and four-state simulations passed. The
-clocks, drc and remaining checks, ``make rtl-equiv`` on the final netlist
-and ``make power`` had not reported, so they are not figures of this run.
+macros passed as well, and then drc (the deck on 101 of 504 windows),
+mutants, routing and gatesim; rtl stayed open on its 'tool:' row (2,710 of
+20,000 registers, the same kind of failure as before). The session's stop
+ended that run before clocks, power, ir and the rest. In the next session
+``signoff run --only power,ir,clocks,sdc,constrained,exceptions,goals,faults,levels``
+on the same build gave:
+
+::
+
+   PASS  power        4 of 4 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  exceptions   3 of 3 items passed
+   OPEN  clocks       13 of 16 items passed
+     fail port_skew/func/SS/clk: 0.074749 ns (at most 0.04521), u_tb_ingress.tready_q$_SDFF_PN0_/CLK at 0.5634, mean 0.4886; 15 of 656 port registers over
+     fail port_skew/func/TT/clk: 0.066299 ns (at most 0.04521), ...; 14 of 656 port registers over
+     fail port_skew/func/FF/clk: 0.062126 ns (at most 0.04521), ...; 10 of 656 port registers over
+   PASS  sdc          21 of 21 items passed
+   PASS  ir           2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   ERROR goals        0 of 3 items passed
+   N/A   faults       no [[fault]] is listed for this run
+
+The goals error is that partial run's: its goals are figures of the bench
+and the die, which it left out. Clock slew at the registers' clock pins,
+which sign-off bars at 60 ps at TT, passed at 51.4 ps worst; the 14 pins
+over 60 ps in the flow's report are clock gates' pins, which that bar does
+not cover. Sign-off's port offsets agree with the flow's (tready_q +74.7
+against +75.2 ps at SS). ``make rtl-equiv`` on the final
+netlist and ``make power`` were not run on F11.
 
 The setup miss is the reset synchroniser's output register, which reaches
 every unit gate's enable and also drives ``tb_tready``, ``sci_tready`` and

@@ -379,12 +379,29 @@ most 300 ps on ``clk``, port registers within 45.2 ps of the mean (the
 interface budgets count from the mean arrival), and no gate enable path
 short of its budget. Clock slew must stay within 60 ps at TT.
 
+Each round of the tree stage's port balance gives a late port register a
+new lead buffer on the trunk and leaves the old one there without a load.
+Run F11 kept 27 such buffers on the two trunk nets of the free branch,
+which then carried 21 and 27 loads; the lead buffers on those nets took 65
+to 90 ps, and 14 port registers stayed up to 75.2 ps late behind the 20
+delay buffers at the root of the free branch. The clock ECO stage
+(``make clock-eco``, flow/clock_eco.tcl, stage 5_2_clock_eco) removes the
+idle lead buffers and gives each cluster of late port registers a branch of
+its own from the net ahead of the free branch's first trunk buffer; only
+the new buffers are legalised and only the changed nets keep route guides.
+Its route on F11 left 1,737 markers after the first pass and gained almost
+nothing in the second, so it is not part of the default flow
+(``ECO_SOURCE`` = 5_2_route, runs/f12_clock_eco.rst).
+
 The repair stage after detailed route (``make eco``, flow/eco.tcl) changes
 only the threshold flavour of cells. The kit's flavours of a cell share one
 layout abstract (size, pins and blockages; only the implant layers differ),
 so a swap moves no cell and no wire, and the routed database needs no new
-route. On the routed layout's extracted parasitics, in both modes, setup
-misses take faster flavours (R to L by the resizer, then L to SL cell by
+route. On the routed layout's extracted parasitics, in both modes, the
+clock buffers on the path of a port register later than
+``ECO_PORT_TARGET_PS`` after the mean first take the next faster flavour,
+from the root down, while that lowers the worst port offset either way;
+then setup misses take faster flavours (R to L by the resizer, then L to SL cell by
 cell along the paths that still miss), the drivers of pins over the slew
 limit take the next faster flavour, and hold misses at FF take slower ones
 along their worst path. Each swap is kept only where it gains and the other

@@ -4,18 +4,23 @@
 #    and leaves the old one on its trunk net: run F11 kept 27 of them on the
 #    two trunk nets of the free branch, which then carried 21 and 27 loads.
 # 2. Port registers later than ECO_PORT_TARGET_PS after their clock's mean,
-#    each on a lead buffer of its own, get a branch of their own: a buffer
-#    for each cluster of registers (ECO_PORT_CLUSTER_UM across), a buffer
+#    each on a lead buffer of its own, get a branch of their own: for each
+#    cluster of registers (ECO_PORT_CLUSTER_UM across), a buffer
 #    (ECO_PORT_BUFFER) on the net ECO_PORT_LEVELS buffers above the lead's
 #    trunk, beside that net's driver, feeds one of the same kind at the
-#    cluster, and the registers' lead buffers go. A single root for all
-#    clusters drove 277 ps of slew at tt (placement estimate). In run F11, 14 port registers were up to
-#    75.2 ps late: their lead buffers hung on the loaded trunk nets, 30 to
-#    60 um from their registers, and took 65 to 90 ps.
+#    cluster, and the registers' lead buffers go. In run F11, 14 port
+#    registers were up to 75.2 ps late: their lead buffers hung on the
+#    loaded trunk nets, 30 to 60 um from their registers, and took 65 to
+#    90 ps. One root for all clusters drove 277 ps of slew at tt
+#    (placement estimate).
 # Only new cells are legalised, and only the nets whose pins changed are
-# routed again. CLOCK_ECO_PREDICT=1 routes nothing: it prints the offsets
-# that placement-based parasitics give before and after the edits, and
-# writes nothing.
+# routed again: they alone keep route guides when the router runs.
+# CLOCK_ECO_PREDICT=1 routes nothing: it prints the offsets that
+# placement-based parasitics give before and after the edits, and writes
+# nothing.
+# Not in the default flow (ECO_SOURCE): on run F11 its route left 1,737
+# markers after the first pass and 1,706 at 30% of the second, and was
+# stopped (runs/f12_clock_eco.rst).
 set ::env(CORNERS) "ss tt"
 source flow/read_libs.tcl
 source flow/checks.tcl
@@ -262,6 +267,24 @@ dict for {name value} $rerouted {
   }
 }
 global_route -end_incremental
+
+# The router reroutes every net that has guides, and the routed database
+# keeps every net's guides: the first run of this stage on F11 took the
+# memory of a full detailed route (36 GB at 20% of its first pass) and would
+# have taken as long. Only the nets whose pins changed keep theirs.
+set guided 0
+foreach net [$block getNets] {
+  if {[dict exists $rerouted [$net getName]]} {
+    if {[llength [$net getGuides]]} {
+      incr guided
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      error "clock eco: [$net getName] has no route guide after the global route"
+    }
+  } else {
+    $net clearGuides
+  }
+}
+puts "clock eco: [dict size $rerouted] nets to route, $guided with guides"
 detailed_route \
   -output_drc $::env(REPORTS)/5_2_clock_eco_drc.rpt \
   -droute_end_iter 64 \

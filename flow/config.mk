@@ -139,18 +139,19 @@ GRT_BYPASS_BUFFER := BUFx6f_ASAP7_75t_$(VT)
 # pin access and sends long wires to M5 to M7 (flow/grt_layers.tcl).
 GRT_LAYER_ADJUST := M2 0.55 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 
-# clock ECO on the routed database (flow/clock_eco.tcl). Port registers
-# later than ECO_PORT_TARGET_PS after the mean, each on a lead buffer, get a
-# branch of ECO_PORT_BUFFER cells from the net ECO_PORT_LEVELS buffers above
-# their lead's trunk, one leaf buffer for each cluster of registers
-# ECO_PORT_CLUSTER_UM across. Sign-off's bar is 45.2 ps.
+# clock ECO on the routed database (flow/clock_eco.tcl, make clock-eco).
+# Port registers later than ECO_PORT_TARGET_PS after the mean, each on a lead
+# buffer, get a branch of ECO_PORT_BUFFER cells from the net ECO_PORT_LEVELS
+# buffers above their lead's trunk, one leaf buffer for each cluster of
+# registers ECO_PORT_CLUSTER_UM across. Its route on F11 did not converge
+# (runs/f12_clock_eco.rst), so the default flow leaves it out.
 ECO_PORT_TARGET_PS := 35
 ECO_PORT_BUFFER := BUFx16f_ASAP7_75t_$(VT)
 ECO_PORT_LEVELS := 2
 ECO_PORT_CLUSTER_UM := 30
 # the database that the flavour repair starts from: 5_2_route, or
 # 5_2_clock_eco after the clock ECO
-ECO_SOURCE := 5_2_clock_eco
+ECO_SOURCE := 5_2_route
 
 # post-route repair, by threshold flavour alone (flow/eco.tcl): the flavours
 # share one layout abstract, so a swap leaves placement and routing as they
@@ -163,8 +164,9 @@ ECO_TT_LIBS := $(addprefix $(LIB_COPY)/,$(call lib_names,TT,$(ECO_VT)))
 # Sign-off of run F9 read 7.8 ps less than the stage's own estimate on the
 # output path to scan_out[4] (-2.7 ps against +5.1 ps).
 ECO_SETUP_MARGIN_PS := 12
-# Sign-off read the hold of F6's scan_in[1] path 4.8 ps worse than the flow.
-ECO_HOLD_MARGIN_PS := 8
+# Sign-off read the hold of F6's scan_in[1] path 4.8 ps worse than the flow,
+# and F11's tb_tvalid paths 9.1 ps worse (-6.0 against +3.1 ps at FF).
+ECO_HOLD_MARGIN_PS := 15
 # the slow corner's Liberty limit, which sign-off applies, and a margin on it
 ECO_SLEW_LIMIT_PS := 320
 ECO_SLEW_MARGIN_PCT := 3

@@ -205,6 +205,71 @@ proc repair_ends {label delay scenes margin step others other_delay other_margin
   puts "eco: $label, $kept swaps kept, $undone undone"
 }
 
+# Port registers by the flavour of their clock buffers. While a port register
+# of a clock is later than ECO_PORT_TARGET_PS after the clock's mean, the
+# buffers on the worst one's clock path, from its root down, each take the
+# next faster flavour where that lowers the worst offset of the clock's port
+# registers either way. Run F11 left 14 port registers up to 75.2 ps late
+# behind the 20 delay buffers at the root of the free branch; a swap moves no
+# cell and no wire. The mean is taken once: the free branch holds about 2% of
+# the registers.
+source flow/clock_query.tcl
+proc port_worst {ports mean} {
+  set worst 0.0
+  set key ""
+  dict for {name time} [clock_arrivals $ports] {
+    if {abs($time - $mean) > abs($worst)} {
+      set worst [expr {$time - $mean}]
+      set key $name
+    }
+  }
+  return [list $worst $key]
+}
+# the buffers and inverters on a clock pin's path, from the root down
+proc clock_path_cells {pin} {
+  set cells {}
+  set net [[db_iterm $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match {BUF*} [[$inst getMaster] getName]] && ![string match {INV*} [[$inst getMaster] getName]]} break
+    set cells [linsert $cells 0 $inst]
+    set net [[$inst findITerm A] getNet]
+  }
+  return $cells
+}
+set clock_swaps 0
+foreach clock [all_clocks] {
+  set ports [port_register_pins $clock]
+  set arrivals [clock_arrivals [clock_register_pins $clock]]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  lassign [port_worst $ports $mean] worst key
+  puts [format "eco: %s port registers, mean %.1f ps, worst %+.1f ps at %s" [get_name $clock] $mean $worst $key]
+  while {$worst > $::env(ECO_PORT_TARGET_PS)} {
+    set gained 0
+    foreach inst [clock_path_cells [get_pins $key]] {
+      set master [flavour_step $inst 1]
+      if {$master eq ""} continue
+      set old [$inst getMaster]
+      $inst swapMaster $master
+      lassign [port_worst $ports $mean] after after_key
+      if {abs($after) < abs($worst)} {
+        incr clock_swaps
+        set gained 1
+        set worst $after
+        set key $after_key
+        if {$worst <= $::env(ECO_PORT_TARGET_PS)} break
+      } else {
+        $inst swapMaster $old
+      }
+    }
+    puts [format "eco: %s clock buffers swapped, worst port offset %+.1f ps at %s" $clock_swaps $worst $key]
+    if {!$gained || $worst < 0} break
+  }
+}
+figures clock_swaps
+
 # setup: the resizer's threshold move, without the fastest flavour. The
 # resizer keeps the flavours that it found at its first call, so the fastest
 # one is taken here, cell by cell along the paths that still miss, each swap

@@ -62,12 +62,16 @@ F11   placement  -78.9        -0.75        +27.1     n/a      n/a       15,270  
 F11   clock tree -151.3       -14.39       +7.9      n/a      n/a       16,760     f11_function_mends.rst
 F11   global rt. -145.7       -9.62        +10.0     0        not run   16,808     f11_function_mends.rst
 F11   eco repair -30.2        -0.03        +3.1      n/a      n/a       16,808     f11_function_mends.rst
-F11   final      -30.2        -0.03        -6.0      0        not run   16,808     f11_function_mends.rst
+F11   final      -30.2        -0.03        -6.0      0        0, pass   16,808     f11_function_mends.rst
+F11b  eco repair +11.2        0            +3.1      n/a      n/a       16,808     f11b_port_flavours.rst
+F11b  final      +11.2        0            -3.3      0        0, pass   16,808     f11b_port_flavours.rst
 ===== ========== ============ ============ ========= ======== ========= ========== ==========================
 
 The final rows' timing is the sign-off command's, with extracted
-parasitics. F11's sign-off had not reached its drc check when the session
-ended. E1's is the repair stage's own before the detailed route, with
+parasitics; F11's drc check passed in a sign-off run that the session's stop
+ended before its clocks check, which a later partial run gave
+(f11_function_mends.rst). F12, a clock ECO on F11's routed database, was
+stopped in its detailed route and has no row (f12_clock_eco.rst). E1's is the repair stage's own before the detailed route, with
 extracted parasitics on the nets that it left alone. F1's DRC column counts the router's markers, since no GDS was
 written for the deck. F2's deck run passed. Run G1 (g1_gate_level.rst) is the sign-off tool's gate-level simulation of
 the P5 netlists, 24 of 24 items passing.

@@ -15,6 +15,12 @@ F11's late port registers all hang below the 20 BUFx16f delay buffers at
 the root of the free branch (runs/f12_clock_eco.rst), so speeding that
 chain moves the whole free branch, 387 registers of 19,809, earlier.
 
+F11b's layout is F11's: every edit is a threshold-flavour swap, which moves
+no cell and no wire.
+
+.. image:: f11_final.png
+   :width: 480
+
 Repair stage
 ------------
 

@@ -21,7 +21,9 @@
 # Not in the default flow (ECO_SOURCE): on run F11 its route left 1,737
 # markers after the first pass and 1,706 at 30% of the second, and was
 # stopped (runs/f12_clock_eco.rst).
-set ::env(CORNERS) "ss tt"
+# The typical corner serves only the estimate's slew figures.
+set predict [expr {[info exists ::env(CLOCK_ECO_PREDICT)] && $::env(CLOCK_ECO_PREDICT)}]
+set ::env(CORNERS) [expr {$predict ? "ss tt" : "ss"}]
 source flow/read_libs.tcl
 source flow/checks.tcl
 source flow/clock_query.tcl
@@ -29,14 +31,12 @@ read_db $::env(BUILD)/5_2_route.odb
 source flow/design_setup.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
-foreach corner {ss tt} {
+foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(BUILD)/objects/5_2_route.spef
 }
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set tt [sta::find_scenes tt]
-set predict [expr {[info exists ::env(CLOCK_ECO_PREDICT)] && $::env(CLOCK_ECO_PREDICT)}]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -255,7 +255,7 @@ if {$predict} {
   foreach buffer $added {
     set net [[$buffer findITerm Y] getNet]
     puts [format "clock eco: %s drives %.1f ps at tt (estimate)" [$buffer getName] \
-      [load_slew [get_nets [$net getName]] $tt]]
+      [load_slew [get_nets [$net getName]] [sta::find_scenes tt]]]
   }
   exit
 }

@@ -114,6 +114,12 @@ number, ``re_tuser[4]`` marks the first beat of the slot, ``re_tuser[5]`` the
 last beat of the slot, ``re_tuser[7:6]`` are 0. ``re_tlast`` marks the last
 beat of each symbol.
 
+Once a slot starts, ``re_tvalid`` stays high until its last beat while
+``re_tready`` is high, for a TB no larger than the size that TS 38.214
+clause 8.1.3.2 gives for its MCS and allocation. A larger TB can leave idle
+cycles inside its slot: its slot can reach the SL-SCH REs before its code
+blocks have come in on ``tb_`` and been encoded.
+
 Limits word (``lim_data``)
 
 ======= ================ =========================================

@@ -15,18 +15,18 @@ registers over 45.2 ps at SS, worst ``u_tb_ingress.tready_q`` at +74.7 ps.
 The flow's clock report on the final database (mean 528.2 ps at SS) gives
 the same registers:
 
-========================================= ======== ======================
-Registers                                 Offset   Clock path
-========================================= ======== ======================
-``u_tb_ingress`` (9: tready_q, desc_open,  +61.0 to lead buffers clkbuf_own_45
-desc_pending, expect_start, fire_q,        +75.2   to 52 on trunk net
-head_valid, lim_pending, spare_valid),             ``clknet_1_0_0_clk_regs``
+========================================= ================ ==================================
+Registers                                 Offset (ps)      Clock path
+========================================= ================ ==================================
+``u_tb_ingress`` (9: tready_q, desc_open, +61.0 to +75.2   lead buffers clkbuf_own_45 to 52
+desc_pending, expect_start, fire_q,                        on trunk net
+head_valid, lim_pending, spare_valid),                     ``clknet_1_0_0_clk_regs``
 ``u_congestion_limiter`` lim_word_taken
-``u_congestion_limiter`` (lim_valid,       +51.4 to lead buffers clkbuf_own_39
-beat_valid, ready_q, slot_clk_en),         +68.9   to 44 on trunk net
-``u_ahb_bridge.reg_addr[7]``,                      ``clknet_1_1_0_clk_regs``
+``u_congestion_limiter`` (lim_valid,      +51.4 to +68.9   lead buffers clkbuf_own_39 to 44
+beat_valid, ready_q, slot_clk_en),                         on trunk net
+``u_ahb_bridge.reg_addr[7]``,                              ``clknet_1_1_0_clk_regs``
 ``u_core_reset.u_sync.q``
-========================================= ======== ======================
+========================================= ================ ==================================
 
 Both trunk nets lie below the 20 BUFx16f delay buffers at the root of the
 free branch (``delaybuf_157_clk`` to ``delaybuf_175_clk``, 57 to 420 ps at

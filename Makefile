@@ -144,7 +144,7 @@ clock-eco: route libs
 
 # repair on the routed layout's extracted parasitics, in both modes, by
 # threshold flavour alone, from ECO_SOURCE (flow/config.mk)
-ECO_SETTINGS := ECO_VT ECO_LEFS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SLEW_LIMIT_PS ECO_SLEW_MARGIN_PCT ECO_SOURCE ECO_PORT_TARGET_PS
+ECO_SETTINGS := ECO_VT ECO_LEFS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SLEW_LIMIT_PS ECO_SLEW_MARGIN_PCT ECO_SOURCE ECO_PORT_TARGET_PS ECO_LEAD_LOADS
 eco: $(if $(filter 5_2_clock_eco,$(ECO_SOURCE)),clock-eco,route) libs
 	$(call stage,5_3_eco,$(STAMPS)/$(ECO_SOURCE) flow/extract.tcl flow/eco.tcl flow/eco_apply.py flow/clock_query.tcl flow/grt_layers.tcl flow/scan_free.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS) GRT_LAYER_ADJUST $(PLACE_SETTINGS), \
 	  EXTRACT_STAGE=$(ECO_SOURCE) $(OPENROAD) flow/extract.tcl && \

@@ -403,9 +403,14 @@ clock buffers on the path of a port register later than
 from the root down, while that lowers the worst port offset either way;
 then setup misses take faster flavours (R to L by the resizer, then L to SL cell by
 cell along the paths that still miss), the drivers of pins over the slew
-limit take the next faster flavour, and hold misses at FF take slower ones
-along their worst path. Each swap is kept only where it gains and the other
-check keeps its margin (``ECO_SETUP_MARGIN_PS``, ``ECO_HOLD_MARGIN_PS``). The
+limit take the next faster flavour, hold misses at FF take slower ones
+along their worst path, and a register still under the hold margin whose
+clock buffer reaches at most ``ECO_LEAD_LOADS`` register clock pins and
+nothing else takes that buffer's next faster flavour. Each swap is kept only
+where it gains and the other check keeps its margin
+(``ECO_SETUP_MARGIN_PS``, ``ECO_HOLD_MARGIN_PS``). Each mode reads the
+routed parasitics before its SDC, so that the port reference register is
+picked from routed clock arrivals, as in sign-off. The
 final database is written from this stage (``FINAL_SOURCE``), with the SL
 views added to the final stage, the GDS and ``make power``. Run F6's
 repair by new and resized cells needed a new detailed route, which did not

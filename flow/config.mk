@@ -169,6 +169,9 @@ ECO_SETUP_MARGIN_PS := 12
 # margin of 15 ps kept the hold pass in its first round for 50 minutes on
 # F11's routed database, and was stopped.
 ECO_HOLD_MARGIN_PS := 8
+# a clock buffer that reaches this many register clock pins or fewer, and
+# nothing else, is a lead that the hold step may make faster
+ECO_LEAD_LOADS := 4
 # the slow corner's Liberty limit, which sign-off applies, and a margin on it
 ECO_SLEW_LIMIT_PS := 320
 ECO_SLEW_MARGIN_PCT := 3

@@ -8,7 +8,10 @@
 # The modes are named before the corners are made, so that each mode keeps
 # constraints and scenes of its own. The shift scenes must come after the
 # functional SDC, whose port references go wrong otherwise, and before the
-# wire parasitics are set up, which the estimator sizes by the scenes.
+# wire parasitics are set up, which the estimator sizes by the scenes. Each
+# mode's scenes read the routed parasitics before its SDC, so that the SDC
+# helper picks its port reference from routed clock arrivals, as sign-off
+# does (runs/f9_port_reference.rst).
 set_mode func
 set ::env(CORNERS) "ss ff"
 source flow/read_libs.tcl
@@ -18,6 +21,9 @@ foreach lef $::env(ECO_LEFS) {
   read_lef $lef
 }
 set ::clock_tree_built 1
+foreach scene {ss ff} {
+  read_spef -corner $scene $::env(BUILD)/objects/$::env(ECO_SOURCE).spef
+}
 read_constraints $::env(SDC_FUNC)
 source flow/scan_free.tcl
 
@@ -27,6 +33,9 @@ source flow/scan_free.tcl
 set_mode shift
 define_scene ss_shift -mode shift -liberty [concat $::env(SS_LIBS) $::env(MACRO_LIBS)]
 define_scene ff_shift -mode shift -liberty [concat $::env(FF_LIBS) $::env(MACRO_FF_LIBS)]
+foreach scene {ss_shift ff_shift} {
+  read_spef -corner $scene $::env(BUILD)/objects/$::env(ECO_SOURCE).spef
+}
 set ::clock_arrival::referenced {}
 read_constraints $::env(SDC_SHIFT)
 source flow/scan_free.tcl
@@ -62,9 +71,6 @@ proc figures {stage} {
   }
 }
 
-foreach scene {ss ff ss_shift ff_shift} {
-  read_spef -corner $scene $::env(BUILD)/objects/$::env(ECO_SOURCE).spef
-}
 figures routed
 
 # Port delays refer to a register's clock pin, and OpenSTA crashes once such
@@ -159,6 +165,14 @@ proc worst_slack {pins scenes delay} {
   return $worst
 }
 
+proc worst_from {pins scenes delay} {
+  set worst inf
+  foreach path [find_timing_paths -from $pins -scenes $scenes -path_delay $delay -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
 # Cells of the worst path into each endpoint under the margin, from the
 # endpoint back, take the flavour step flavours away (1 faster, -1 slower)
 # while the endpoint gains and the other check (other scenes and delay)
@@ -244,6 +258,7 @@ foreach clock [all_clocks] {
   set ports [port_register_pins $clock]
   set arrivals [clock_arrivals [clock_register_pins $clock]]
   set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  dict set port_sets [get_name $clock] [list $ports $mean]
   lassign [port_worst $ports $mean] worst key
   puts [format "eco: %s port registers, mean %.1f ps, worst %+.1f ps at %s" [get_name $clock] $mean $worst $key]
   while {$worst > $::env(ECO_PORT_TARGET_PS)} {
@@ -315,6 +330,87 @@ set_max_transition $::env(ECO_SLEW_LIMIT_PS) [current_design]
 # the endpoint back, take the next slower flavour while setup through them
 # keeps its margin
 repair_ends hold min {ff ff_shift} $::env(ECO_HOLD_MARGIN_PS) -1 {ss ss_shift} max $::env(ECO_SETUP_MARGIN_PS)
+figures hold
+
+# hold by clock lead: a register still under the hold margin whose clock net
+# is driven by a buffer that reaches at most ECO_LEAD_LOADS register clock
+# pins and nothing else gets that lead's next faster flavour. The swap is
+# kept where the endpoint gains, setup through the lead's registers and hold
+# from them keep their margins (or, if below, where they were), and no port
+# register of the clock moves past ECO_PORT_TARGET_PS at the slow corner.
+# On run F11b setup through the data cells of tb_tvalid into
+# u_tb_ingress.tready_q held them, while that register's lead took 70 ps at
+# FF.
+proc clock_lead {pin} {
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  set lead [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  if {![string match {BUF*} [[$lead getMaster] getName]]} {
+    return ""
+  }
+  set pins [get_pins -of_objects $net -filter "direction == input"]
+  foreach load $pins {
+    if {![get_property $load is_register_clock]} {
+      return ""
+    }
+  }
+  if {[llength $pins] > $::env(ECO_LEAD_LOADS)} {
+    return ""
+  }
+  return [list $lead $pins]
+}
+set lead_swaps 0
+set ends [dict create]
+foreach scene {ff ff_shift} {
+  foreach path [find_timing_paths -scenes $scene -path_delay min -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN_PS)] {
+    set end [get_property $path endpoint]
+    set clock [path_clock $path endpoint_clock]
+    if {$clock ne ""} {
+      dict set ends [get_full_name $end] [list $end $clock]
+    }
+  }
+}
+dict for {name item} $ends {
+  lassign $item end clock
+  set cell [get_cells -of_objects $end]
+  if {[catch {clock_pin_of $cell} clock_pin] || ![dict exists $port_sets $clock]} continue
+  set found [clock_lead $clock_pin]
+  if {$found eq ""} continue
+  lassign $found lead pins
+  set cells [get_cells -of_objects $pins]
+  set referenced 0
+  foreach c $cells {
+    if {[dict exists $kept [get_full_name $c]]} {
+      set referenced 1
+    }
+  }
+  if {$referenced} continue
+  set master [flavour_step $lead 1]
+  if {$master eq ""} continue
+  set slack [end_slack $end {ff ff_shift} min]
+  if {$slack >= $::env(ECO_HOLD_MARGIN_PS)} continue
+  set cell_pins [get_pins -of_objects $cells]
+  set setup_floor [expr {min([worst_slack $cell_pins {ss ss_shift} max], $::env(ECO_SETUP_MARGIN_PS))}]
+  set hold_floor [expr {min([worst_from $pins {ff ff_shift} min], $::env(ECO_HOLD_MARGIN_PS))}]
+  lassign [dict get $port_sets $clock] ports mean
+  set port_limit [expr {max(abs([lindex [port_worst $ports $mean] 0]), $::env(ECO_PORT_TARGET_PS))}]
+  set old [$lead getMaster]
+  $lead swapMaster $master
+  set after [end_slack $end {ff ff_shift} min]
+  if {$after <= $slack || [worst_slack $cell_pins {ss ss_shift} max] < $setup_floor ||
+      [worst_from $pins {ff ff_shift} min] < $hold_floor ||
+      abs([lindex [port_worst $ports $mean] 0]) > $port_limit} {
+    $lead swapMaster $old
+    continue
+  }
+  incr lead_swaps
+  puts [format "eco: lead %s to %s for %s, hold %.1f to %.1f ps" [$lead getName] [$master getName] $name $slack $after]
+}
+puts "eco: $lead_swaps clock leads swapped for hold"
 figures repaired
 
 set_dont_touch $references

@@ -65,6 +65,8 @@ F11   eco repair -30.2        -0.03        +3.1      n/a      n/a       16,808  
 F11   final      -30.2        -0.03        -6.0      0        0, pass   16,808     f11_function_mends.rst
 F11b  eco repair +11.2        0            +3.1      n/a      n/a       16,808     f11b_port_flavours.rst
 F11b  final      +11.2        0            -3.3      0        0, pass   16,808     f11b_port_flavours.rst
+F11c  eco repair +11.2        0            +1.2      n/a      n/a       16,808     f11c_hold_leads.rst
+F11c  final      +11.2        0            +1.4      0        0, pass   16,808     f11c_hold_leads.rst
 ===== ========== ============ ============ ========= ======== ========= ========== ==========================
 
 The final rows' timing is the sign-off command's, with extracted

@@ -2,12 +2,15 @@ Havant-SLTX integration
 =======================
 
 ``havant_sltx`` is one flat ASAP7 block with two clocks (``clk`` at
-1,105.92 MHz, ``hclk`` at 400 MHz), eight SRAM macros and about 112,000
+1,105.92 MHz, ``hclk`` at 400 MHz), eight SRAM macros and about 110,000
 placed cells. Its views for the SoC are built by ``make handoff`` from the
 final database of a run (see Hand-off views in README.rst). The measured
-figures below are from run F9b, the flow of commit b90fefe, and are marked
-*F9b*. They are replaced when a later run is handed off, and the other
-figures are design values.
+figures below are from run F11c, the flow of commit 8169de9 on run F11's
+routed database, and are marked *F11c*. The timing model's figures in
+Port budgets (the block's share of each interface and the insertion delays)
+were not read again for F11c and are marked *F9b*, from run F9b (commit
+b90fefe). Measured figures are replaced
+when a later run is handed off, and the other figures are design values.
 
 Views
 -----
@@ -68,7 +71,7 @@ Supply straps                    M8 (horizontal) and M9 (vertical)
 The pins run west to east in the order frozen with the RTL:
 
 =========================== ======= =================
-Group                       Pins    x (um), *F9b*
+Group                       Pins    x (um), *F11c*
 =========================== ======= =================
 ``tb_``                     211     3.408 to 102.768
 ``lim_``                    66      104.192 to 134.976
@@ -119,17 +122,17 @@ metal between the bump and the block's M9 straps, and the block's own grid.
 ================================================= ===============================
 Item                                              Value
 ================================================= ===============================
-Block's own drop, fed at the points above         2.46% (17.24 mV), *F9b*
-Share left for the package, bumps and SoC metal   0.54% (3.8 mV) on each rail
+Block's own drop, fed at the points above         2.45% (17.2 mV), *F11c*
+Share left for the package, bumps and SoC metal   0.55% (3.8 mV) on each rail
 SRAM power assumed                                4 mW each ``fakeram_256x128``,
                                                   2 mW each other SRAM
 Standard-cell power assumed                       the sign-off workload's
 ================================================= ===============================
 
-The worst drop is on ``VSS`` (17.1 mV on ``VDD``). The block's figure
+The worst drop is on ``VSS`` (17.0 mV, 2.43%, on ``VDD``, *F11c*). The block's figure
 holds only with the bumps directly above it at the positions above. If the
 SoC feeds the block through its own M9 or a coarser bump pattern, the
-lateral drop in the SoC's metal comes out of the 0.54%, and the block's
+lateral drop in the SoC's metal comes out of the 0.55%, and the block's
 share must be analysed again with the SoC's feed points.
 
 Clocks
@@ -155,8 +158,8 @@ BUFx4 on the clock pin and the 5% derates (late, early, in ps):
 ========= ============ ============ ======
 Clock     SS           FF           Run
 ========= ============ ============ ======
-``clk``   523.1, 444.6 310.8, 266.6 *F9b*
-``hclk``  73.0, 61.0   43.1, 36.4   *F9b*
+``clk``   527.6, 448.6 314.4, 269.9 *F11c*
+``hclk``  73.8, 61.7   44.0, 37.3   *F11c*
 ========= ============ ============ ======
 
 The clock trees are built inside the block and are propagated in every view.
@@ -273,29 +276,32 @@ delays (max, min, in ps) are:
 =================== ====== ================ =============== =============== ===============
 Budget              Clock  Input, SS        Output, SS      Input, FF       Output, FF
 =================== ====== ================ =============== =============== ===============
-405 (``tb_``,       clk    928.1, 444.6     -118.1, -444.6  715.8, 266.6    94.2, -266.6
+405 (``tb_``,       clk    932.6, 448.6     -122.6, -448.6  719.4, 269.9    90.6, -269.9
 ``sci_``)
-450 (``rssi_``,     clk    973.1, 444.6     -73.1, -444.6   760.8, 266.6    139.2, -266.6
+450 (``rssi_``,     clk    977.6, 448.6     -77.6, -448.6   764.4, 269.9    135.6, -269.9
 ``lim_``, scan)
-360 (``re_``)       clk    883.1, 444.6     -163.1, -444.6  670.8, 266.6    49.2, -266.6
-450                 hclk   523.0, 61.0      -               493.1, 36.4     -
+360 (``re_``)       clk    887.6, 448.6     -167.6, -448.6  674.4, 269.9    45.6, -269.9
+450                 hclk   523.8, 61.7      -               494.0, 37.3     -
 (``scan_in[11]``)
-1250 (``ahb_``,     hclk   1323.0, 61.0     1177.0, -61.0   1293.1, 36.4    1206.9, -36.4
+1250 (``ahb_``,     hclk   1323.8, 61.7     1176.2, -61.7   1294.0, 37.3    1206.0, -37.3
 ``hresetn``)
-3000 (shift)        clk    3523.1, 444.6    2476.9, -444.6  3310.8, 266.6   2689.2, -266.6
-3000 (shift)        hclk   3073.0, 61.0     2927.0, -61.0   3043.1, 36.4    2956.9, -36.4
+3000 (shift)        clk    3527.6, 448.6    2472.4, -448.6  3314.4, 269.9   2685.6, -269.9
+3000 (shift)        hclk   3073.8, 61.7     2926.2, -61.7   3044.0, 37.3    2956.0, -37.3
 =================== ====== ================ =============== =============== ===============
 
-These are figures of run F9b (*F9b*), and each SDC states its mean arrivals
-in its first lines.
+These are figures of run F11c (*F11c*), and each SDC states its mean
+arrivals in its first lines.
 
 Sign-off times the same budgets against the clock pin of a flip-flop that
-lies near the mean (``-reference_pin``), picked at each corner. On run F9b
-the ``clk`` reference at SS is ``u_ldpc_encoder.u_info_hi.ram_wdata[33]``.
-The worst slack of each ``clk`` interface with the hand-off SDC differs from
-that at sign-off by 0.3 ps at SS, where the reference pin is clocked later
-than the mean, and by 0.5 ps at FF, where it is clocked earlier. For
-``ahb_`` the difference is at most 0.1 ps (*F9b*).
+lies near the mean (``-reference_pin``), picked at each corner. On run F11c
+the ``clk`` reference is
+``u_rate_matcher.g_reader[7].u_reader.g_ring[0].word[13]`` at SS and
+``u_ldpc_encoder.u_info_hi.rdata[37]`` at FF. The reference pin at SS is
+clocked later than the mean: the worst input setup (``re_tready``) reads
+14.4 ps with the hand-off SDC and 12.0 ps at sign-off, and the worst output
+setup (``scan_out``) 39.6 and 42.1 ps. At FF the worst input and output
+holds differ by at most 0.1 ps. The ``ahb_`` interfaces were not compared
+on F11c (*F11c*).
 
 The block's own share of each interface, from the timing models (worst pin
 of each group, output at 11.5 fF, ps from the edge at the clock pin):
@@ -314,7 +320,8 @@ Ports               Clock  Setup, SS  Hold, FF   Clock to      Clock to
 ``hresetn``         hclk   59.0       -          -             -
 =================== ====== ========== ========== ============= =============
 
-These are figures of run F9b (*F9b*). Setup is the latest arrival before
+These are figures of run F9b (*F9b*), not read again for F11c. Setup is the
+latest arrival before
 the edge at the clock pin (a negative value lies after the edge, because the
 flip-flops are clocked 523.1 ps later on average at SS), hold the earliest
 change after it, and clock to output includes the insertion delay. The
@@ -332,8 +339,8 @@ Scan
 Scan replaces every flip-flop except the reset synchronisers with an SDFH
 flip-flop (x1 to x4 after sizing) and stitches them into 12 chains, ``scan_in[k]`` to ``scan_out[k]``. Each chain
 is ordered by clock branch and then by location, and every synchroniser's
-first stage comes ahead of its own second stage. Run F9b has 19,883 scan
-flip-flops (*F9b*).
+first stage comes ahead of its own second stage. Run F11c has 19,907 scan
+flip-flops (*F11c*).
 
 =============== ============================================================
 Input           Shift mode
@@ -350,8 +357,8 @@ Input           Shift mode
 
 In the functional mode both ``scan_en`` and ``test_mode`` are held at 0 by
 case analysis, and the SoC must tie or drive them low. ``scan_en`` reaches
-the SE pins through a buffer tree of its own, and on run F9b its slew at the
-pins meets the limit.
+the SE pins through a buffer tree of its own, and on run F11c its slew at
+the pins meets the limit.
 
 Chain 11 starts with the ``hclk`` flip-flops of the AHB bridge and continues
 into ``clk`` flip-flops through a lockup latch (``scan_lockup_11``, DLLx1),
@@ -365,8 +372,8 @@ OpenSTA passes no rising edge through an ICG whose test enable is held at 1,
 so with the shift SDC as written every flip-flop behind a clock gate is
 untimed in OpenSTA. The hand-off's shift-mode reports therefore hold the
 scan flip-flops' SE pins at 1 in place of the ``scan_en`` port. They then
-find the same worst shift hold as sign-off, +1.8 ps at FF on the write-data
-input of ``u_rate_matcher.u_coded_2`` (*F9b*). An
+find the same worst shift hold as sign-off, +1.4 ps at FF from
+``tb_tvalid`` into ``u_tb_ingress.desc_open`` (*F11c*). An
 integrator who times shift mode in OpenSTA needs the same change.
 
 SRAMs
@@ -443,18 +450,17 @@ gets ERROR. An unmapped address reads 0 with OKAY.
 Open items and limitations
 --------------------------
 
-The block is not signed off. Run F9b's sign-off gives ``SIGNOFF OPEN``
-with 26 checks passing and only ``rtl`` open, on its 'tool:' row in
+The block is not signed off. Run F11c's sign-off passes 26 checks and
+leaves ``rtl`` (on its 'tool:' row) and ``clocks`` open, each on its row in
 signoff/pending. ``make power`` fails on the partial-load ratio, and the
-placed-cell count stays above the requirements' estimate. The items that
-the release left open stand as follows:
+placed-cell count stays above the requirements' estimate:
 
-================ ======== ================================================== =====
+================ ======== ================================================== ======
 Check            Result   Figure                                             Run
-================ ======== ================================================== =====
-rtl              open     On the final netlist, 2,560 of 19,971 registers'   *F9b*
-                 (tool)   next states differ from the RTL, and 71 registers
-                          of the RTL and 109 of the netlist have no
+================ ======== ================================================== ======
+rtl              open     On the final netlist, 2,710 of 20,000 registers'   *F11c*
+                 (tool)   next states differ from the RTL, and 68 registers
+                          of the RTL and 111 of the netlist have no
                           partner. The check pairs registers by name, and
                           synthesis joins the words of two small unpacked
                           arrays and merges equal bits, so the check loses
@@ -462,38 +468,39 @@ rtl              open     On the final netlist, 2,560 of 19,971 registers'   *F9
                           different. Equivalence with the synthesised
                           netlist, gate-level simulation and
                           ``make rtl-equiv`` pass.
-slack            pass     Setup +12.0 ps at SS, worst at                     *F9b*
-                          ``u_rate_matcher.u_setup.div_quo[14]``, and
-                          +42.4 ps on the outputs. Hold +1.8 ps at FF in
-                          both modes, on one SRAM write-data input.
-clocks           pass     0 of 654 port registers lie more than 45.2 ps      *F9b*
-                          from the mean (worst 41.9 ps at SS). The clock
-                          slew is at most 51.8 ps at TT, against 60 ps.
-electrical       pass     Data slew at most 0.299 ns against 0.32 ns at SS,  *F9b*
+slack            pass     Setup +11.2 ps at SS, worst at the enable of       *F11c*
+                          ``u_symbol_builder.u_clock_gate``, and +42.1 ps
+                          on the outputs. Hold +1.4 ps at FF in both modes,
+                          from ``tb_tvalid`` into
+                          ``u_tb_ingress.desc_open``.
+clocks           open     At FF 7 of 656 port registers lie more than        *F11c*
+                          45.2 ps from the mean (worst +50.6 ps,
+                          ``u_tb_ingress.head_valid``); at SS (+36.2 ps)
+                          and TT (+42.4 ps) none does. The clock slew is at
+                          most 51.4 ps at TT, against 60 ps.
+electrical       pass     Data slew at most 0.298 ns against 0.32 ns at SS,  *F11c*
                           with no pin over, the scan enable pins included.
-power, partial   fails    Partial load 9.27 mW is 43.7% of the full load's   *F9b*
-                          21.23 mW against at most 40%. The clock network
-                          keeps 59% of its full-load power (5.58 of
-                          9.44 mW). In run F7's analysis the unit gates of
-                          the symbol builder, ``tb_ingress`` and the rate
-                          matcher were open in every cycle at partial load,
-                          although their registers almost never changed.
-power, idle      pass     Idle load 2.71 mW is 12.75% of the full load       *F9b*
+power, partial   fails    Partial load 9.78 mW is 45.2% of the full load's   *F11c*
+                          21.65 mW against at most 40%. The clock network
+                          keeps 61% of its full-load power (6.08 of
+                          9.91 mW).
+power, idle      pass     Idle load 3.09 mW is 14.3% of the full load        *F11c*
                           against at most 15%.
-placed cells     open     111,702 against about 50,000, with                 *F9b*
+placed cells     open     109,857 against about 50,000, with                 *F11c*
                           ``PARITY_ROWS`` at its smallest setting. Storage
                           of 128 to 384 bits a cycle in every unit sets the
                           size.
-================ ======== ================================================== =====
+================ ======== ================================================== ======
 
-The slack, clocks and electrical checks pass at sign-off, and the idle
-ratio meets its limit. The power figures come from ``make power`` on run
-F9b's final netlist with its extracted parasitics at TT, and
+The port budgets are timed with each register's own clock arrival, so the
+seven late port registers at FF still meet them (below). The power figures
+come from ``make power`` on
+run F11c's final netlist with its extracted parasitics at TT, and
 ``reports/power/`` of the hand-off holds them.
 
 Every port meets its budget with the hand-off views, setup at SS and hold at
-FF in both modes (*F9b*, reports/timing/). The smallest margins are 20.6 ps
-of setup on ``re_tready`` and 4.4 ps of hold on ``scan_in[10]``.
+FF in both modes (*F11c*, reports/timing/). The smallest margins are 14.4 ps
+of setup on ``re_tready`` and 1.4 ps of hold on ``tb_tvalid``.
 
 The hand-off views have these limitations of their own:
 

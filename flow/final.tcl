@@ -3,8 +3,6 @@ source flow/read_libs.tcl
 source flow/checks.tcl
 read_db $::env(BUILD)/$::env(FINAL_SOURCE).odb
 source flow/design_setup.tcl
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
 
 check_macros
 check_supplies
@@ -19,6 +17,11 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD)/6_final.spef
 read_spef $::env(BUILD)/6_final.spef
+
+# The SDC is read after the parasitics, so that its helper picks the port
+# reference register from routed clock arrivals, as sign-off does.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
 source flow/report.tcl
 source flow/clock_report.tcl
 write_sdc -no_timestamp $::env(BUILD)/6_final.sdc

@@ -104,15 +104,25 @@ Final stage and sign-off
 
 The final stage (849 s) gave 109,857 cells, mean insertion 527.6 ps at SS
 and 0 of 656 port registers over 45.2 ps at SS (worst +35.5 ps). Its own
-slack report reads setup -1.8 ps on ``re_tready`` into ``re_tdata[23]``,
-because it reads its SDC before the parasitics; sign-off reads that path at
-+12.0 ps.
+slack report read setup -1.8 ps on ``re_tready`` into ``re_tdata[23]``,
+because it read its SDC before the parasitics; sign-off reads that path at
++12.0 ps. Commit fb9c168 moves the SDC after the extraction, and the stage
+run again (934 s) wrote the same ``6_final.odb`` and ``6_final.v`` (equal
+checksums; the GDS's checksum differs, and the earlier GDS was not kept for
+a comparison) and reports setup +11.2 ps and hold +2.7 ps.
 
-``make signoff`` (sign-off command 1.6d beside the project's checks) gave
-``SIGNOFF FAIL``: 25 checks passed, rtl and clocks open, and slack failed
-only because its pending row had nothing left under it. With the row
+``make signoff`` (sign-off command 1.6d beside the project's checks) first
+gave ``SIGNOFF FAIL``: 25 checks passed, rtl and clocks open, and slack
+failed only because its pending row had nothing left under it. With the row
 removed, ``signoff run --only slack,clocks`` gave slack pass and clocks
-open.
+open. ``make signoff`` on the build with the final stage of fb9c168 gave
+the same figures:
+
+::
+
+   SIGNOFF OPEN havant_sltx (not signed off): 26 passed; open: rtl, clocks
+   OPEN  clocks  port_skew/func/FF/clk: 0.050576 ns (at most 0.04521), u_tb_ingress.head_valid$_SDFFE_PN0P_/CLK; 7 of 656 port registers over
+   OPEN  rtl     registers: 2710 of 20000 registers' next states differ from the RTL ('tool:' row)
 
 =========================== ===============================================
 Figure                      F11c sign-off
